@@ -1,0 +1,167 @@
+Interlaken-TSF design review
+============================
+
+The plan was reviewed against the requirements alone, by working concrete cases through it.
+Each row below is a failing case that the review showed, with the fix that the specification
+now contains and the test or run that covers it. Rows R1 to R18 come from the first review of
+the plan, rows C1 to C6 from a second one. No requirement was eased.
+
+Bench runs are named as in ``design.json`` (for example ``test=directed``). The protocol models
+are run by ``make model`` and recorded in the runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight stores to one line in eight cycles: later snoops compare the shootdown entries
+       before the first snoop's entry exists, miss, and complete while cores still hold the
+       line. A snoop to a victim one to three cycles after the evicting commit misses both the
+       filter and the victim entry.
+     - high
+     - The victim and flush-all compare is in cycle 4 and includes entries allocated in that
+       cycle. A snoop that matches takes an entry that depends on them. Older shootdowns of
+       the same line are covered by the completion order.
+     - ``test=directed`` (burst of 8, victim snoops), pipeline model
+   * - R2
+     - Two CACHEs of one set one cycle apart: the second merges before the first's update is
+       queued and loses a sharer, or both take one free way.
+     - high
+     - The cycle-3 merge takes the update pushed in the same cycle, youngest last.
+     - ``test=directed``, pipeline model
+   * - R3
+     - An update drained in the cycle after a lookup's read is in neither the read data nor the
+       queue at that lookup's merge.
+     - high
+     - The entry drained in the previous cycle joins the merge. Lookups never wait between
+       read and merge.
+     - ``test=directed``, random runs, pipeline model (the model without the forwarding fails)
+   * - R4
+     - A READ armed the tracker only at its commit, behind the arbiter, so a store in that
+       window was missed.
+     - high
+     - A READ writes its tracker entry in its port register's cycle, without arbitration.
+     - ``test=directed``, message model
+   * - R5
+     - A READ cleared the stale bit, so a store to a level-1 line was forgotten by the next
+       READ.
+     - high
+     - Only the CACHE response clears stale. A CACHE of another line, or of an unarmed walk, is
+       retried. The walk order is part of the interface.
+     - ``test=directed``, message model
+   * - R6
+     - A snoop whose tracker compare falls in the commit cycle set stale too late.
+     - low
+     - The commit also tests the same-cycle tracker match.
+     - ``test=directed`` (sweep of the snoop from commit minus 3 to plus 3)
+   * - R7
+     - One completion per snoop and one slot per cycle: a hit waiting for acknowledges loses
+       slots for good, and ``snp_ready`` falls.
+     - high
+     - Completions leave in acceptance order a fixed 36 cycles after acceptance.
+     - ``test=workload`` (asserts ``snp_ready`` never falls)
+   * - R8
+     - A registered ready on the invalidate path loses or repeats an invalidate.
+     - medium
+     - Every valid/ready output has a skid buffer at its edge register. Invalidate credits
+       return through a register.
+     - ``test=backpressure``
+   * - R9
+     - The workload had no READs.
+     - medium
+     - The workload sends READ and CACHE pairs.
+     - ``test=workload``
+   * - R10
+     - The planned models could not evict and had no drain timing.
+     - medium
+     - One set of two ways with three lines, drains in any idle cycle, adjacent lookups.
+     - ``make model``
+   * - R11
+     - The flush-all after reset waited for cores held in reset. A late acknowledge from before
+       the reset was counted against a reused entry.
+     - high
+     - ``core_active`` removes a core from every mask. The flush-all has its own code.
+       Acknowledges before a core's flush-all acknowledge are ignored.
+     - ``test=inactive``, ``test=core_reset``, message model
+   * - R12
+     - A reset of ``clk_core`` alone forgot an armed walk, and the readies stayed high until the
+       synchronized reset.
+     - high
+     - Every walk is disarmed. Ready and valid outputs are gated by the raw pin.
+     - ``test=core_reset``
+   * - R13
+     - After a parity error the flush-all matched no line, had no code, and no entry.
+     - high
+     - A busy flush-all matches every line and has its own code. An error while it is busy
+       makes it run again. A ring bit injects wrong parity.
+     - ``test=directed`` (parity through the ring)
+   * - R14
+     - A ring reset alone lost flit framing, and a toggle handshake replayed a request.
+     - medium
+     - A first-flit mark. The node waits for it after reset. A four-phase level handshake.
+     - ``test=ring_reset``
+   * - R15
+     - March data stayed in the arrays after BIST without a reset.
+     - medium
+     - Ports are not ready while ``mbist_mode`` is 1, and its fall starts the sweep and the
+       flush-all.
+     - ``test=mbist``
+   * - R16
+     - The 12 um macro channels leave row segments without taps.
+     - high
+     - The floorplan script places a tap in every segment under 14 um.
+     - floorplan check in CI, ``signoff run --early``
+   * - R17
+     - Channel rows were fed only where an M9 strap happened to fall.
+     - medium
+     - A VDD and a VSS M9 strap over every channel and boxed-in row segment.
+     - power grid check in CI
+   * - R18
+     - Back-invalidates could delay a shootdown to cycle 9.
+     - low
+     - Shootdowns go ahead of back-invalidates at every core.
+     - ``test=latency``
+   * - C1
+     - A snoop that hits could complete while an older back-invalidate of the same line was
+       still unacknowledged, and a miss could match two victim entries.
+     - high
+     - Every snoop, hit or miss, depends on every matching back-invalidate entry and on the
+       flush-all, through a dependency mask.
+     - ``test=directed`` (``inv_ready`` held low 100 cycles)
+   * - C2
+     - The order between a write reaching memory and its snoop was not defined, so an
+       interconnect that holds the write until the completion lets a stale walk be recorded.
+     - high
+     - The interface requires the write to be visible before ``snp_valid`` and forbids holding
+       it for the completion.
+     - message model, every bench run (the bench's memory obeys the rule)
+   * - C3
+     - A full write queue and a lookup waiting at commit for a victim entry block each other.
+     - high
+     - A lookup launches only with a queue slot reserved. A CACHE that finds no free victim
+       entry at commit is retried. Nothing waits after launch.
+     - pipeline model, ``test=directed`` (slow acknowledges)
+   * - C4
+     - Neither scan nor BIST observed the functional address and enables of a macro.
+     - high
+     - In ``test_mode`` the bypass register loads the write data XORed with a fold of the
+       address and enables.
+     - not yet covered by a netlist test
+   * - C5
+     - Snoops launched in cycle 1 and CACHEs in cycle 2, so a quarter of CACHEs met the next
+       snoop in their bank.
+     - high
+     - The arbiter chooses in the port register's cycle, so a snoop and a CACHE accepted
+       together launch together.
+     - ``test=workload``
+   * - C6
+     - No mode timed the scan capture cycle between the two clock domains.
+     - medium
+     - The shift mode leaves ``scan_en`` free with the ring domain on ``clk_core``, and has no
+       asynchronous exception between the domains.
+     - sign-off timing in mode ``shift``

@@ -1,0 +1,366 @@
+Interlaken-TSF interface
+========================
+
+Interlaken-TSF keeps a record of the cores that hold each page-table line in a TLB or walk
+cache, checks every page-table write from the coherent interconnect against that record and
+against the walks in flight, and invalidates the sharers before it returns a completion. This
+document describes what you see at its ports and registers. The internal pipeline is described
+in the Interlaken-TSF specification.
+
+All ports of the ``clk_core`` domain are sampled and driven on the rising edge of ``clk_core``.
+A transfer on a valid/ready port happens on the edge at which both are high. Cycle numbers in
+this document count from that edge: the cycle that follows the accepting edge is cycle 0.
+
+Ports
+-----
+
+Per-core signals are packed vectors. Core ``c`` owns bits ``[c*W +: W]`` of a vector whose
+per-core width is ``W``. ``WB`` is the width of a walk number, ``$clog2(WALKS_PER_CORE)``, which
+is 2 for the four walks per core of this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``clk_core`` domain, active low
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - Configuration ring clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Reset of the ring node, active low
+   * - ``snp_valid``, ``snp_ready``, ``snp_data``
+     - in, out, in
+     - 1, 1, 48
+     - core
+     - Snooped page-table writes from the interconnect
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - out, in, out
+     - 1, 1, 12
+     - core
+     - One completion for every snoop
+   * - ``fill_valid``, ``fill_ready``, ``fill_op``, ``fill_walk``, ``fill_line``
+     - in, out, in, in, in
+     - 8, 8, 8, 8*WB, 8*34
+     - core
+     - Walker reports, one port per core
+   * - ``fill_rsp_valid``, ``fill_rsp_retry``, ``fill_rsp_walk``
+     - out
+     - 8, 8, 8*WB
+     - core
+     - Response to each CACHE, no ready
+   * - ``inv_valid``, ``inv_ready``, ``inv_data``
+     - out, in, out
+     - 8, 8, 8*40
+     - core
+     - Invalidates to each core
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - 8, 8*5
+     - core
+     - Acknowledges from each core, no ready
+   * - ``core_active``
+     - in
+     - 8
+     - async
+     - Low while a core is in reset
+   * - ``ring_in_valid``, ``ring_in_first``, ``ring_in_data``
+     - in
+     - 1, 1, 16
+     - ring
+     - Ring flits from the previous node
+   * - ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``
+     - out
+     - 1, 1, 16
+     - ring
+     - Ring flits to the next node
+   * - ``test_mode``, ``mbist_mode``
+     - in
+     - 1, 1
+     - static
+     - Scan test and memory BIST selects
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 12, 12
+     - core
+     - Scan shift enable and the twelve chains
+
+Field layouts
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Layout
+   * - ``snp_data``
+     - ``{txn[7:0], address[39:0]}``. The line is ``address[39:6]``.
+   * - ``cpl_data``
+     - ``{txn[7:0], cores[3:0]}``, where ``cores`` is the number of cores that were sent a line
+       shootdown for this snoop (0 to 8).
+   * - ``fill_op``
+     - 0 is READ, 1 is CACHE.
+   * - ``inv_data``
+     - ``{kind[1:0], entry[3:0], line[33:0]}``. Kind 0 is a line shootdown (entry 0 to 15),
+       kind 1 a back-invalidate (entry 0 to 14), kind 2 the flush-all (entry 15, line 0).
+       Kind 3 is never sent.
+   * - ``ack_data``
+     - ``{pool, entry[3:0]}``. Pool 0 answers a line shootdown, pool 1 a back-invalidate or the
+       flush-all. Pool 1 entry 15 is the flush-all.
+
+A line is split as bank ``line[1:0]``, set ``line[9:2]`` and tag ``line[33:10]``.
+
+Walker protocol
+---------------
+
+Each core has ``WALKS_PER_CORE`` walks. A walk reports one line at a time, in this order:
+
+#. READ of line X for walk ``w`` on the core's fill port.
+#. The walker's memory read of X, issued only after the READ was accepted.
+#. CACHE of line X for walk ``w``.
+#. The response to that CACHE on ``fill_rsp_*``. The walker must not send the next READ for walk
+   ``w`` before it.
+
+The walker may use the walk's result only after a response with ``fill_rsp_retry`` low. After a
+retry it discards the result and may start again with a READ. A READ gets no response.
+
+A core that receives an invalidate for a line that one of its walks has read must abort that
+walk, so it never uses that result. If it had sent the CACHE, it waits for the response first.
+
+Every CACHE gets exactly one response, in cycle 6 at the earliest (counted from the edge that
+accepted it). Responses on one port come in the order of the CACHEs. A CACHE is retried if any
+of these holds:
+
+* the walk has no READ since its last CACHE response, or since the last reset;
+* its line differs from the walk's last READ;
+* a snoop of the same line was accepted on or after the edge that accepted that READ and at least
+  three cycles before the response (that is, in a cycle up to and including response cycle
+  minus 3);
+* the lookup of the CACHE found a parity error in its set;
+* the CACHE would evict a line that active cores hold while all 15 back-invalidate entries are
+  busy.
+
+Otherwise the line is recorded with the core as a sharer, and the response has ``fill_rsp_retry``
+low. The core may then keep the line until it is invalidated, and may drop it silently at any
+time.
+
+Snoop and completion
+--------------------
+
+The interconnect must make a page-table write visible to every later memory read before it
+raises ``snp_valid`` for it, and it must not hold the write back waiting for the completion.
+This is what makes the walk tracker safe: a walk whose READ is accepted after the snoop reads
+the new data, and a walk whose READ was accepted earlier is marked stale.
+
+Every accepted snoop gets exactly one completion, in the order the snoops were accepted. The
+completion for a snoop accepted on edge ``t`` is offered with ``cpl_valid`` in cycle 36
+(``CPL_DELAY``) counted from ``t``, unless one of these holds it longer:
+
+* ``cpl_ready`` is low;
+* an earlier completion is still waiting;
+* the snoop hit and some core has not yet acknowledged its line shootdown;
+* the line matched a back-invalidate that some core had not yet acknowledged when the snoop was
+  looked up, and it is still unacknowledged;
+* a flush-all was busy when the snoop was looked up, and it is still busy.
+
+When the completion leaves, every core that held the line when the snoop was accepted has
+acknowledged an invalidate of it (a line shootdown, a back-invalidate or a flush-all), or has
+been inactive since. ``cores`` counts the active sharers that were sent a line shootdown for
+this snoop.
+
+Invalidates and acknowledges
+----------------------------
+
+An uncontended snoop that hits has its line shootdowns valid at the core ports in cycle 7
+counted from the acceptance edge. ``inv_valid`` stays high until ``inv_ready`` is high.
+A core must acknowledge every invalidate exactly once, in the order in which it received them,
+by pulsing ``ack_valid`` for one cycle with ``ack_data`` echoing the pool and entry. At a core
+port, line shootdowns go ahead of back-invalidates that are waiting at the same time.
+
+A back-invalidate is sent when a CACHE of a new line evicts a line that active cores hold. The
+flush-all tells a core to drop every page-table line it holds, and is sent after a reset, after
+memory BIST, and after a parity error.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - READ and snoop of the same line
+     - A snoop accepted on the same edge as the READ, or later, marks the walk stale and its
+       CACHE is retried. A snoop accepted earlier does not.
+   * - CACHE and snoop of the same line
+     - The retry rule of the walker protocol decides. If the CACHE is recorded, a snoop accepted
+       after it hits and invalidates the core.
+   * - Two CACHEs of one line or one set
+     - They are applied in the order the block chose them. Both sharers are recorded, and two
+       lines never share a way.
+   * - Two snoops of one line
+     - Both complete in acceptance order. The second never completes before the first.
+   * - Snoop of a line that is being evicted
+     - If the evicting CACHE was chosen first, the snoop misses the record but waits for the
+       back-invalidate's acknowledges. Otherwise the snoop hits.
+   * - Snoop while a flush-all is busy
+     - The snoop waits for the flush-all's acknowledges.
+   * - Acknowledges around a reset
+     - After a reset of ``clk_core``, a core's acknowledges before its flush-all acknowledge are
+       ignored.
+   * - Ring access during BIST
+     - Every register can be read and written. BIST results are kept until the next start.
+   * - Snoop and CACHE in one bank in one cycle
+     - The snoop is looked up first and the CACHE one cycle later. The order of CACHEs from
+       different cores is otherwise free.
+
+Configuration ring
+------------------
+
+The ring carries two-flit packets. The first flit has ``ring_*_first`` high, and the data flit
+follows in the next ring cycle. Every flit leaves the node exactly eight ring cycles after it
+entered, so the node adds eight cycles to the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header bits
+     - Meaning
+   * - ``[15:10]``
+     - Hop count. A node that passes a header with ``done`` low decrements it.
+   * - ``[9]``
+     - 1 for a write, 0 for a read
+   * - ``[8]``
+     - ``done``. Set by the node that performed the access.
+   * - ``[7:0]``
+     - Register address
+
+A header with ``done`` low and hop count 0 is for this node. The node performs the access and
+sends the header on with ``done`` set. On a read the data flit leaves carrying the register
+value, and on a write it leaves unchanged. If the node is still busy with an earlier access, or
+the access does not finish before the header leaves (for example while ``clk_core`` is in
+reset), the packet leaves with ``done`` low and you must send it again. Send at most one packet
+to the node every eight ring cycles.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - 0x75F1
+   * - 0x01
+     - CONTROL
+     - RW
+     - Bit 0 INJECT_PARITY: the next write into the filter is stored with wrong parity, and the
+       bit then clears. Bit 1 MBIST_START: writing 1 while ``mbist_mode`` is high starts memory
+       BIST. Reads as 0.
+   * - 0x02
+     - STATUS
+     - RO
+     - Bit 0 ready, bit 1 sweep running, bit 2 flush-all busy, bit 3 BIST running, bit 4 BIST
+       done, bit 5 BIST passed
+   * - 0x03
+     - MBIST_FAIL
+     - RO
+     - Bit ``m`` is set if macro ``m`` failed the last BIST run. Macro ``m`` holds way ``m % 4``
+       of bank ``m / 4``.
+   * - 0x04
+     - MBIST_CYCLES
+     - RO
+     - Core cycles of the last BIST run, from start to done
+   * - 0x10
+     - SNOOPS
+     - RW
+     - Snoops accepted
+   * - 0x11
+     - SNOOP_HITS
+     - RW
+     - Snoops that sent at least one line shootdown
+   * - 0x12
+     - CACHE_UPDATES
+     - RW
+     - CACHEs answered without retry
+   * - 0x13
+     - CACHE_RETRIES
+     - RW
+     - CACHEs answered with retry
+   * - 0x14
+     - VICTIMS
+     - RW
+     - Back-invalidate entries taken
+   * - 0x15
+     - PARITY_ERRORS
+     - RW
+     - Lookups that found a parity error
+   * - 0x16
+     - FLUSHES
+     - RW
+     - Flush-alls started, the one after each reset included
+
+Counters are 16 bits wide and wrap. A write of any value clears a counter. Other addresses read
+as 0 and ignore writes.
+
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - What the block does
+   * - ``rst_core_n`` low
+     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
+       because the raw pin gates them. The filter, the walks and every transfer in flight are
+       lost. Transfers accepted before the reset get no response and no completion.
+   * - ``rst_core_n`` rises
+     - Every walk is disarmed, so a CACHE of a walk whose READ came before the reset is retried.
+       The block clears all 256 sets of every way (256 cycles), then sends the flush-all to
+       every active core. ``snp_ready`` and ``fill_ready`` rise when every active core has
+       acknowledged it. STATUS bit 0 then reads 1.
+   * - ``rst_ring_n`` low
+     - The packet in the node is dropped and nothing leaves the node. The filter keeps running.
+       A register access in progress either completes or is lost, and is never repeated.
+   * - ``rst_ring_n`` rises
+     - The node ignores flits until the next flit with ``ring_in_first`` high.
+   * - ``core_active[c]`` low
+     - Core ``c`` is no sharer. It is sent no invalidate, what is waiting for it is dropped, and
+       its pending acknowledges count as given. The input is synchronized, so allow two
+       ``clk_core`` cycles.
+   * - ``mbist_mode`` high
+     - ``snp_ready`` and ``fill_ready`` are low. Memory BIST starts on a CONTROL write.
+   * - ``mbist_mode`` falls
+     - The block clears the filter and sends the flush-all as after a reset. BIST results stay
+       readable.
+   * - ``test_mode`` high
+     - Scan test. The ring node runs on ``clk_core`` and the macros are bypassed.

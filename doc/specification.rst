@@ -1,0 +1,365 @@
+Interlaken-TSF specification
+============================
+
+Interlaken-TSF is the TLB snoop filter and shootdown engine of one eight-core real-time cluster.
+Each core's page-table walker reports the lines that it caches in its TLB or walk cache. The
+block records which cores hold each line, checks every page-table write that the coherent
+interconnect snoops against that record and against the walks in flight, invalidates the cores
+that hold a written line, and then returns a completion. It is one flat block in ASAP7 at
+1.0 GHz, with 16 SRAM macros, memory BIST and full scan. The SoC has two clusters and so two
+instances of the block.
+
+What you see at the ports and registers is in the Interlaken-TSF interface document. This
+document describes how the block produces it, and derives the main sizes and margins.
+
+Normal operation
+----------------
+
+The filter has four banks, chosen by ``line[1:0]``. Each bank has four ways of 256 sets, one
+``fakeram7_256x34`` macro per way. A way entry holds ``{tag[23:0], sharers[7:0], valid, parity}``
+in bits ``[33:10]``, ``[9:2]``, ``[1]`` and ``[0]``. Parity is even over bits ``[33:1]``, so an
+all-zero word is a clean empty entry. The filter is inclusive. When a new line needs a way that
+holds another line, the old line's sharers get a back-invalidate.
+
+A walker sends a READ before it reads a page-table line from memory, and a CACHE when it has
+cached the line. The READ arms the walk's tracker entry at once. A snoop compares its line with
+every armed tracker entry in its first cycle, and a match marks the walk stale. The CACHE is
+then retried and the filter does not record it. This is the eager conflict detection that the
+transactional-memory literature describes (Architecture-Independent Hardware Transactional Memory
+Evaluation System, section Related work).
+
+A CACHE that is not retried adds the core as a sharer. A snoop that hits clears the entry and
+sends a line shootdown to every active sharer. Its completion leaves when all of them have
+acknowledged. Completions leave in acceptance order, a fixed ``CPL_DELAY`` of 36 cycles after
+acceptance, so that a hit waiting for its acknowledges never costs a completion slot.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Clock
+     - Period
+     - Clocks
+   * - ``clk_core``
+     - 1.0 ns (10 ns in scan shift)
+     - Everything except the ring node, the macros included
+   * - ``clk_ring``
+     - 10 ns, asynchronous
+     - The ring node and its half of the register crossing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Pins
+     - Timed paths
+   * - ``func``
+     - ``test_mode`` 0, ``mbist_mode`` 0
+     - Functional paths at 1.0 GHz, the ring at 100 MHz, crossings bounded
+   * - ``mbist``
+     - ``mbist_mode`` 1
+     - BIST paths at 1.0 GHz through the collar multiplexers
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` free
+     - Shift and capture at 100 MHz, with the ring domain on ``clk_core``
+
+The setup uncertainty is 3% of each period and the hold uncertainty 8 ps. Timing is signed off
+at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with 5% on-chip variation and
+10% on the macros, whose only timing view is typical.
+
+Pipelines
+---------
+
+Snoop
+~~~~~
+
+Cycle 0 is the cycle after the edge that accepted the snoop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Unit
+     - Action
+   * - 0
+     - ``tsf_snoop_pipe``
+     - Port register with a two-entry skid buffer
+   * - 1
+     - ``tsf_walk_tracker``, ``tsf_bank``
+     - Compare with every armed walk (sets stale on a match). Launch the read of the set in
+       the four macros of the bank, if the bank has a write-queue credit. Otherwise the snoop
+       holds here and the queue drains.
+   * - 2
+     - ``tsf_bank``
+     - Macro access, read data registered beside the macros
+   * - 3
+     - ``tsf_bank``
+     - Merge of pending updates, four tag compares, parity check
+   * - 4
+     - ``tsf_bank``, ``tsf_shootdown``
+     - Push of the clear. Compare with every busy back-invalidate entry and the flush-all.
+       Shootdown entry allocation. Completion slot resolved or tied to the entry.
+   * - 5
+     - ``tsf_shootdown``
+     - Choice of the next invalidate for each core
+   * - 6
+     - ``tsf_inv_port``
+     - Station between the centre and the edge
+   * - 7
+     - ``tsf_inv_port``
+     - Edge register. ``inv_valid`` is high.
+
+The invalidate of an uncontended hit therefore leaves in cycle 7, one cycle inside the bound of
+8 that the shootdown bound of the safety case rests on.
+
+Fill
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Unit
+     - Action
+   * - 0
+     - ``tsf_fill_port``, ``tsf_fill_arb``
+     - Port register with a two-entry skid. A READ writes the walk's tracker entry (armed,
+       line). A CACHE competes in the round-robin arbiter, which takes one CACHE a cycle whose
+       bank differs from that of the snoop launching next cycle and has a write-queue credit.
+   * - 1 to 3
+     - ``tsf_bank``
+     - Launch, macro access, merge and compare, as for a snoop
+   * - 4
+     - ``tsf_bank``, ``tsf_walk_tracker``
+     - Commit. The walk must be armed with the same line, not stale and not matched by the
+       snoop in its cycle 1 in this same cycle. Otherwise the CACHE is retried. The update is
+       pushed, the evicted line takes a back-invalidate entry, the walk is disarmed.
+   * - 5, 6
+     - ``tsf_fill_port``
+     - Station and edge register of the response
+
+A snoop and a CACHE accepted on the same edge launch together in cycle 1. When they fall in
+different banks, as the workload guarantees, neither waits. This is why the arbiter works in
+the port register's own cycle. With the arbiter one cycle later, a CACHE would launch together
+with the next snoop, which is in its bank one time in four.
+
+Filter banks
+------------
+
+Write queue and merge
+~~~~~~~~~~~~~~~~~~~~~
+
+A macro is single-ported, so a lookup (a read of all four ways) and a write to the same bank
+can't share a cycle. Updates go into a write queue of 12 entries ``{set, way mask, word}`` per
+bank, which drains its oldest entry in every cycle without a lookup in that bank. A lookup
+reserves a queue slot when it launches and releases it in cycle 4, whether or not it pushes, and
+may launch only while the queue's entries and reservations leave a slot free. A push never waits,
+so no lookup ever waits between its read and its merge.
+
+In cycle 3 each way's word is taken from these sources, the youngest last:
+
+#. the macro's read data;
+#. the entry that the queue drained in cycle 2, which is in neither the read data nor the queue;
+#. every queue entry of the same set, in age order;
+#. the update that the lookup in cycle 4 is pushing in this same cycle.
+
+Without the last three, two lookups of one set a cycle or two apart lose a sharer, give one way
+to two lines, or clear a line that has just replaced a victim. Only a word that came from the
+macro is checked for parity.
+
+Commit rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Lookup result
+     - Update
+   * - CACHE hits, sharer set
+     - None
+   * - CACHE hits, sharer clear
+     - The way is written with the sharer added
+   * - CACHE misses
+     - The lowest-numbered invalid way, else the way named by the bank's replacement counter,
+       which then advances by one, is written with the line and the core as its only sharer.
+       An evicted line with active sharers takes a back-invalidate entry. If none is free the
+       CACHE is retried instead.
+   * - Snoop hits
+     - The way is cleared. Active sharers get a line shootdown.
+   * - Parity error
+     - The way is cleared, the flush-all starts (or runs again once the current one ends), and
+       a CACHE is retried.
+
+Shootdown engine
+----------------
+
+``tsf_shootdown`` holds 16 shootdown entries (pool 0), 15 back-invalidate entries (pool 1, codes
+0 to 14) and the flush-all (pool 1, code 15), so a flush-all never shares an acknowledge code
+with a line. Each entry has a send mask (cores still to be sent the invalidate) and a pending
+mask (cores still to acknowledge).
+
+A snoop takes a shootdown entry in cycle 4 if it hits with active sharers, or if its line
+matches a busy back-invalidate entry, or if the flush-all is busy. Entries allocated in the same
+cycle count. The entry then also depends on those back-invalidate entries and on the flush-all,
+and is done only when they are free and its own acknowledges have arrived. An older shootdown
+entry of the same line needs no dependency, because the older snoop completes first. When an
+entry is done, its completion slot is resolved with its count and the entry is free again.
+
+A back-invalidate entry is free when every core in its mask has acknowledged. The flush-all is
+sent to every active core after a reset, after memory BIST and after a parity error. While it
+is busy it matches every line. A parity error found while it is busy makes it run once more
+after the current round, because cores that have already acknowledged may have cached the lost
+line again.
+
+Every cycle two pickers choose the invalidates of cycle 5. The shootdown picker takes the
+lowest-numbered shootdown entry that still has a core to send to with a free invalidate credit.
+The other picker takes the flush-all, else the lowest-numbered back-invalidate entry. A core
+takes the shootdown if it is in its mask, else the other pick. So line shootdowns go ahead of
+back-invalidates at every core, and a back-invalidate in flight can't delay a hit's invalidate
+past cycle 7 unless it is already in the core's port.
+
+Acknowledges pass an edge register and a station, and clear the pending bit two cycles after
+the port. After a reset of ``clk_core`` a core's acknowledges are ignored until its flush-all
+acknowledge, since earlier ones answer invalidates from before the reset. A core whose
+``core_active`` is low is removed from every mask, its queued invalidates are dropped, and its
+acknowledges count as given.
+
+Resets
+------
+
+Each domain has its own reset synchronizer (``tsf_reset_sync``), and every flop is reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
+synchronizer passes the pin straight through. The ready and valid outputs of the core domain
+are also gated by the raw ``rst_core_n`` pin, so that no port accepts or offers a transfer in
+the two cycles before the synchronized reset takes effect.
+
+After the core reset, ``tsf_init_ctrl`` clears every set of every way (256 cycles, all macros in
+parallel), then starts the flush-all, and opens the ports when it is no longer busy. The fall of
+``mbist_mode`` starts the same sequence, so no March data is left in the arrays.
+
+The register crossing between the ring node and ``tsf_regs`` is a four-phase level handshake.
+A reset of either side returns it to idle without a request, and the core side ignores a request
+that is already high when its reset ends, so an access is never repeated.
+
+Memory BIST
+-----------
+
+``tsf_mbist_ctrl`` runs March C- on all 16 macros in parallel at 1.0 GHz, once with a solid
+background and once with a checkerboard (``34'h2AAAAAAAA`` inverted on odd addresses). Each of
+the ten operations per word takes one cycle. It broadcasts a command to the 16 collars, which
+register it beside their macro, so the broadcast wire is a cycle of its own. Each
+``tsf_mbist_collar`` compares the read data with the expected word and keeps a sticky fail bit.
+
+The collar multiplexer is selected by the static ``mbist_mode`` pin, so the functional address,
+data and enable paths see one multiplexer and nothing else of the test logic. In ``test_mode``
+the collar bypasses its macro. The read data seen by the bank is then a register that loads the
+write data XORed with a fold of the address and enables, so scan observes the logic that drives
+the macro as well as the logic that reads it.
+
+Scan
+----
+
+Every flop is a scan flop after the floorplan, and the chains are stitched by location after a
+first global placement. Clock gates are ``ICG`` cells behind ``tsf_clock_gate``, with their test
+enable on ``scan_en``. In ``test_mode`` the ring domain runs on ``clk_core`` through
+``tsf_clock_mux``, so every chain shifts on one clock and needs no lockup latch. No chain ends
+on the first stage of a synchronizer.
+
+Sizes and margins
+-----------------
+
+The figures below rest on the workload of the verification plan: every cycle one snoop and one
+CACHE in different banks, about 30% of CACHEs bring a new line, 20% add a sharer, 50% repeat,
+about 10% of snoops hit, and cores acknowledge 4 to 20 cycles after an invalidate. The goal is
+exactly one snoop and one CACHE accepted every cycle, so a single stall over the run already
+misses it.
+
+Snoop to invalidate
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline table gives 7 cycles from the port register to the edge register. The route from
+the north-west bank to the east pins, around the keep-out, is about 200 um and has the station
+of cycle 6 on it, so each of cycles 5, 6 and 7 carries at most about 100 um of wire.
+
+Completion delay
+~~~~~~~~~~~~~~~~
+
+A hit's invalidate is valid in cycle 7. The last core acknowledges at most 20 cycles later
+(cycle 27). The edge register, the station and the mask clear take three cycles (30), the
+completion head sees the entry done in cycle 31, and the completion edge register drives it in
+cycle 32. ``CPL_DELAY`` is 36, which leaves four cycles for invalidates that queue behind others
+at one core. The buffer has 44 slots: 36 hold the snoops of the last 36 cycles, and the other 8
+absorb completions that are held. Under a snoop every cycle, each cycle of hold adds one slot of
+backlog for good, so 8 cycles of hold in a run are allowed before ``snp_ready`` would fall.
+
+Write queue
+~~~~~~~~~~~
+
+The workload writes 0.6 entries a cycle over the four banks (0.3 new lines and 0.2 new sharers
+per CACHE, 0.1 cleared hits per snoop), 0.15 a bank, while each bank is idle in half the
+cycles. A busy bank holds up to four reservations (cycles 1 to 4). With 8 entries a lookup would
+stall once four entries were queued, which needs a run of about 17 busy cycles in one bank, and
+that happens about once in 30,000 cycles. With 12 entries the run must be about 27 cycles long,
+which has a probability of about 10\ :sup:`-8` a cycle.
+
+Shootdown and back-invalidate entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shootdown entry is busy from cycle 4 to its last acknowledge, about 22 cycles on average and
+at most 30. At 0.1 hits a cycle that is 2.2 entries on average. ``snp_ready`` needs more free
+entries than snoops in cycles 0 to 4, at most 5, so it falls only with 11 entries busy, which the
+workload reaches with a probability of about 3 x 10\ :sup:`-6` a cycle.
+
+A back-invalidate entry is busy for about 18 cycles on average. Once the filter is full, after
+about 20,000 cycles of the workload, about 0.2 CACHEs a cycle evict a shared line, so about 4 of
+the 15 entries are busy. Reserving an entry for every CACHE in flight would have stalled the
+fill ports in about 3% of cycles. Instead a CACHE that finds no free entry at its commit is
+retried, which never stalls a port.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose area gives 54% utilization, counted as cell and macro area
+over the core less the keep-out. The 16 macros take 6,001 um\ :sup:`2` (8.93 x 42 um each). With
+the planned 7,200 um\ :sup:`2` of cells the core is about 196 x 131 um. The outline is set from
+the first synthesis and frozen with the RTL.
+
+The north-east corner, a fifth of the width by a quarter of the height, is kept out for the
+cluster's process and thermal monitor. It has a placement blockage and routing blockages on M1
+to M5, so only M6 and M7 signals and the M8 and M9 grid cross it.
+
+The macros stand upright in facing pairs with their pins on M4 on the left edge, mirrored where
+they must face right, with a channel of about 12 um between the pins of a pair for the collars
+and read registers. Banks 0 and 1 form a row along the north edge, west of the keep-out. Banks
+2 and 3 stand at the south-west and south-east, which leaves the middle of the south edge for
+the snoop and completion pins. The walk tracker and snoop pipeline sit above those pins, the
+shootdown engine and completion buffer at the centre, and the fill and invalidate ports in
+strips along the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - South
+     - ``snp_*``, ``cpl_*``, ``clk_core``, ``rst_core_n``
+   * - West
+     - Fill, response, invalidate, acknowledge and ``core_active`` of cores 0 to 3
+   * - East, below the keep-out
+     - The same for cores 4 to 7
+   * - North
+     - ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``test_mode``, ``mbist_mode``, ``scan_*``
+
+Signals use M1 to M7 and pins M4 to M6. Power uses M8 and M9 straps with via stacks to the M1
+and M2 rails and to the macros' M4 supply pins, and no supply strap on M3 to M7. Because M8 runs
+parallel to the rails, the grid script places a VDD and a VSS strap on M9 over every channel and
+every row segment boxed in by macros, the edge or the keep-out. Rows in the channels are shorter
+than 14 um, so the floorplan script places a tap in every such row segment.
