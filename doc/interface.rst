@@ -260,8 +260,9 @@ A header with ``done`` low and hop count 0 is for this node. The node performs t
 sends the header on with ``done`` set. On a read the data flit leaves carrying the register
 value, and on a write it leaves unchanged. If the node is still busy with an earlier access, or
 the access does not finish before the header leaves (for example while ``clk_core`` is in
-reset), the packet leaves with ``done`` low and you must send it again. Send at most one packet
-to the node every eight ring cycles.
+reset), the packet leaves with ``done`` low and the hop count decremented to 63, so that no later
+node takes it, and you must send it again. A write that was not reported done may still have
+taken effect. Send at most one packet to the node every eight ring cycles.
 
 Registers
 ~~~~~~~~~
@@ -281,9 +282,10 @@ Registers
    * - 0x01
      - CONTROL
      - RW
-     - Bit 0 INJECT_PARITY: the next write into the filter is stored with wrong parity, and the
-       bit then clears. Bit 1 MBIST_START: writing 1 while ``mbist_mode`` is high starts memory
-       BIST. Reads as 0.
+     - Bit 0 INJECT_PARITY: writing 1 makes the next write into the filter be stored with
+       wrong parity. The bit reads 1 until that write happens, and writing 0 does nothing.
+       Bit 1 MBIST_START: writing 1 while ``mbist_mode`` is high and BIST is not running starts
+       memory BIST. It reads as 0.
    * - 0x02
      - STATUS
      - RO
@@ -297,7 +299,8 @@ Registers
    * - 0x04
      - MBIST_CYCLES
      - RO
-     - Core cycles of the last BIST run, from start to done
+     - Core cycles of the last BIST run, from start to done. MBIST_FAIL and MBIST_CYCLES read
+       0 while a run is in progress.
    * - 0x10
      - SNOOPS
      - RW
@@ -327,7 +330,8 @@ Registers
      - RW
      - Flush-alls started, the one after each reset included
 
-Counters are 16 bits wide and wrap. A write of any value clears a counter. Other addresses read
+Counters are 16 bits wide and wrap, and count one cycle after the event. A write of any value
+clears a counter, and wins over an event in the same cycle. Other addresses read
 as 0 and ignore writes.
 
 Resets and modes
@@ -352,7 +356,8 @@ Resets and modes
      - The packet in the node is dropped and nothing leaves the node. The filter keeps running.
        A register access in progress either completes or is lost, and is never repeated.
    * - ``rst_ring_n`` rises
-     - The node ignores flits until the next flit with ``ring_in_first`` high.
+     - The node ignores flits until the next flit with ``ring_in_first`` high that arrives on
+       the third rising ``clk_ring`` edge after the pin rises, or later.
    * - ``core_active[c]`` low
      - Core ``c`` is no sharer. It is sent no invalidate, what is waiting for it is dropped, and
        its pending acknowledges count as given. The input is synchronized, so allow two
