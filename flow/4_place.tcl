@@ -1,0 +1,15 @@
+# Global placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $layout_dir/3_scan.odb
+read_sdc $sdc_file
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the cells for timing and wire length
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+write_db $layout_dir/4_gpl.odb
