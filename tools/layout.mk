@@ -1,0 +1,75 @@
+# Layout stages through detailed placement
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/tsf.v
+LAYOUT_SDC ?= constraints/tsf_func.sdc
+LAYOUT_THREADS := 8
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS
+
+ROUTER := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+LAYOUT_SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+
+# Run one stage script in the router, keep its log and show its own lines
+define run_stage
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	  $(ROUTER) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/$(1).log; echo "layout: FAIL in $(1)"; exit 1; }; \
+	  grep -E "^(Floorplan|Power grid|Scan swap|Scan|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
+	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-fails picture
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan-swap: $(LAYOUT_DIR)/3_scan.odb
+global-place: $(LAYOUT_DIR)/4_gpl.odb
+place: $(LAYOUT_DIR)/5_place.odb
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/settings.tcl flow/1_floorplan.tcl
+	$(call run_stage,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/2_pdn.tcl
+	$(call run_stage,2_pdn)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl flow/3_scan_swap.tcl
+	$(call run_stage,3_scan_swap)
+
+$(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/4_place.tcl
+	$(call run_stage,4_place)
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/5_scan_stitch.tcl
+	$(call run_stage,5_scan_stitch)
+
+# The placed DEF, netlist and chain file come with the last stage
+$(LAYOUT_DIR)/tsf_placed.def $(LAYOUT_DIR)/tsf_placed.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_place.odb
+
+check-floorplan: $(LAYOUT_DIR)/5_place.odb flow/check_floorplan.tcl
+	@echo "check-floorplan: $(LAYOUT_DIR)/5_place.odb"
+	@mkdir -p $(LAYOUT_LOGS)
+	@$(ROUTER) flow/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|INFO|  untapped|Die|Floorplan check)" $(LAYOUT_LOGS)/check_floorplan.log; \
+	  grep -q "^Floorplan check: all checks passed" $(LAYOUT_LOGS)/check_floorplan.log && [ $$status -eq 0 ] \
+	    || { tail -3 $(LAYOUT_LOGS)/check_floorplan.log; echo "check-floorplan: FAIL"; exit 1; }
+
+# The check must fail on a layout with a cell in the keep-out, on that rule
+check-floorplan-fails: $(LAYOUT_DIR)/5_place.odb flow/check_floorplan.tcl tests/cases/keepout_cell.tcl
+	@echo "check-floorplan-fails: a cell moved into the keep-out must fail the check"
+	@$(ROUTER) tests/cases/keepout_cell.tcl > $(LAYOUT_LOGS)/check_floorplan_case.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|moved)" $(LAYOUT_LOGS)/check_floorplan_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL keepout_cells" $(LAYOUT_LOGS)/check_floorplan_case.log; then \
+	    echo "check-floorplan-fails: PASS (the check failed as it must)"; \
+	  else \
+	    echo "check-floorplan-fails: FAIL (exit $$status, no keep-out failure seen)"; exit 1; \
+	  fi
+
+picture: doc/images/tsf_placed.png
+
+doc/images/tsf_placed.png: $(LAYOUT_DIR)/tsf_placed.def flow/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl \
+	  > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -5 $(LAYOUT_LOGS)/picture.log; exit 1; }
+	@test -s $@
