@@ -4,7 +4,8 @@ package tsf_pkg;
 
   // cluster and walks
   parameter int CORES          = 8;
-  parameter int WALKS_PER_CORE = 4;
+  parameter int CORE_BITS      = $clog2(CORES);
+  parameter int WALKS_PER_CORE = 6;
   parameter int WALK_BITS      = $clog2(WALKS_PER_CORE);
 
   // addresses
@@ -37,10 +38,12 @@ package tsf_pkg;
   parameter int CPL_DELAY = 36;
   parameter int CPL_SLOTS = 44;
   parameter int CPL_BITS  = TXN_BITS + COUNT_BITS;
+  parameter int SLOT_BITS = $clog2(CPL_SLOTS);
 
   // invalidate and acknowledge
   parameter int INV_BITS = 2 + 4 + LINE_BITS;
   parameter int ACK_BITS = 1 + 4;
+  parameter int INV_CREDITS = 4;
 
   // invalidate kinds
   parameter logic [1:0] KIND_SHOOTDOWN = 2'd0;
@@ -57,7 +60,7 @@ package tsf_pkg;
   parameter int REG_ADDR_BITS = 8;
 
   // scan
-  parameter int SCAN_CHAINS = 12;
+  parameter int SCAN_CHAINS = 13;
 
   // register map
   parameter logic [7:0] REG_ID            = 8'h00;

@@ -9,6 +9,7 @@ module tsf_reset_sync (
 
   logic sample;
   logic settled;
+  logic test_mode_n;
 
   // sample the pin twice
   always_ff @(posedge clk) begin
@@ -17,7 +18,19 @@ module tsf_reset_sync (
   end
 
   // follow the pin alone for scan
-  // The pin reaches no other logic in function, so every register sees the reset two edges late.
-  assign rst_n = test_mode ? rst_pin_n : settled;
+  // Kit cells keep synthesis from adding a consensus term, through which the raw pin would reach
+  // every register with test_mode low. So every register sees the reset two edges late.
+  INVx1_ASAP7_75t_R u_select (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1(rst_pin_n),
+    .A2(test_mode),
+    .B1(settled),
+    .B2(test_mode_n),
+    .Y (rst_n)
+  );
 
 endmodule

@@ -1,0 +1,131 @@
+// Fill port of one core
+
+module tsf_fill_port
+  import tsf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  ports_open,
+
+  // fill port
+  input  logic                  fill_valid,
+  output logic                  fill_ready,
+  input  logic                  fill_op,
+  input  logic [WALK_BITS-1:0]  fill_walk,
+  input  logic [LINE_BITS-1:0]  fill_line,
+
+  // READ to the walk tracker, cycle 0
+  output logic                  read_valid,
+  output logic [WALK_BITS-1:0]  read_walk,
+  output logic [LINE_BITS-1:0]  read_line,
+
+  // CACHE to the fill arbiter, cycle 0
+  output logic                  cache_valid,
+  output logic [WALK_BITS-1:0]  cache_walk,
+  output logic [LINE_BITS-1:0]  cache_line,
+  input  logic                  cache_grant,
+
+  // response from the commit, cycle 4
+  input  logic                  commit_valid,
+  input  logic                  commit_retry,
+  input  logic [WALK_BITS-1:0]  commit_walk,
+
+  // response port, cycle 6
+  output logic                  fill_rsp_valid,
+  output logic                  fill_rsp_retry,
+  output logic [WALK_BITS-1:0]  fill_rsp_walk
+);
+
+  localparam int ENTRY_WIDTH = 1 + WALK_BITS + LINE_BITS;
+
+  // port register and skid
+  logic                   head_valid;
+  logic [ENTRY_WIDTH-1:0] head;
+  logic                   skid_valid;
+  logic [ENTRY_WIDTH-1:0] skid;
+  logic [ENTRY_WIDTH-1:0] incoming;
+  logic                   head_op;
+  logic                   accept;
+  logic                   pop;
+  logic                   head_load;
+  logic                   skid_load;
+  logic                   head_clk;
+  logic                   skid_clk;
+  logic [1:0]             occupancy_next;
+
+  assign incoming  = {fill_op, fill_walk, fill_line};
+  assign head_op   = head[ENTRY_WIDTH-1];
+  assign accept    = fill_valid && fill_ready;
+  assign pop       = head_valid && (head_op == OP_READ || cache_grant);
+  assign head_load = pop ? (skid_valid || accept) : (accept && !head_valid);
+  assign skid_load = accept && head_valid && !(pop && !skid_valid);
+
+  tsf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  tsf_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= (pop && skid_valid) ? skid : incoming;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= incoming;
+  end
+
+  assign occupancy_next = 2'(head_valid) + 2'(skid_valid) + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      fill_ready <= 1'b0;
+    end else begin
+      head_valid <= pop ? (skid_valid || accept) : (head_valid || accept);
+      skid_valid <= pop ? (skid_valid && accept) : (skid_valid || (accept && head_valid));
+      fill_ready <= ports_open && occupancy_next < 2'd2;
+    end
+  end
+
+  // requests from the port register
+  assign read_valid  = head_valid && head_op == OP_READ;
+  assign read_walk   = head[LINE_BITS+:WALK_BITS];
+  assign read_line   = head[LINE_BITS-1:0];
+  assign cache_valid = head_valid && head_op == OP_CACHE;
+  assign cache_walk  = head[LINE_BITS+:WALK_BITS];
+  assign cache_line  = head[LINE_BITS-1:0];
+
+  // response station and edge register
+  logic                 station_valid;
+  logic                 station_retry;
+  logic [WALK_BITS-1:0] station_walk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      station_valid  <= 1'b0;
+      station_retry  <= 1'b0;
+      station_walk   <= '0;
+      fill_rsp_valid <= 1'b0;
+      fill_rsp_retry <= 1'b0;
+      fill_rsp_walk  <= '0;
+    end else begin
+      station_valid  <= commit_valid;
+      station_retry  <= commit_retry;
+      station_walk   <= commit_walk;
+      fill_rsp_valid <= station_valid;
+      fill_rsp_retry <= station_retry;
+      fill_rsp_walk  <= station_walk;
+    end
+  end
+
+endmodule
