@@ -1,0 +1,15 @@
+# Interlaken-TSF memory BIST mode
+
+set tsf_mode mbist
+set constraints [file dirname [info script]]
+source [file join $constraints tsf_clocks.sdc]
+
+# Select the BIST side of every collar multiplexer, which is static for a whole BIST session, and keep the
+# ring on its own clock for the start command and the result reads.
+set_case_analysis 1 [get_ports mbist_mode]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints tsf_environment.sdc]
+source [file join $constraints tsf_ports.sdc]
+source [file join $constraints tsf_crossings.sdc]
