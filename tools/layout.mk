@@ -17,17 +17,18 @@ define run_stage
 	@start=$$(date +%s); \
 	  $(ROUTER) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/$(1).log; echo "layout: FAIL in $(1)"; exit 1; }; \
-	  grep -E "^(Floorplan|Power grid|Scan swap|Scan|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
+	  grep -E "^(Floorplan|Power grid|Constraints|Supply|Scan swap|Scan|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
 	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-fails picture
+.PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-fails check-stages-fail \
+  check-floorplan-bad picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan-swap: $(LAYOUT_DIR)/3_scan.odb
 global-place: $(LAYOUT_DIR)/4_gpl.odb
-place: $(LAYOUT_DIR)/5_place.odb
+place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/constraints.ok
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/settings.tcl flow/1_floorplan.tcl
 	$(call run_stage,1_floorplan)
@@ -43,6 +44,20 @@ $(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC_FILES) flow/setti
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/5_scan_stitch.tcl
 	$(call run_stage,5_scan_stitch)
+
+# Every endpoint must be timed in some mode; each mode runs in a session of its own
+LAYOUT_MODES := func shift mbist
+$(LAYOUT_DIR)/constraints.ok: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/check_constraints.tcl
+	@mkdir -p $(LAYOUT_LOGS)
+	@rm -f $@ $(addprefix $(LAYOUT_DIR)/reports/untimed_,$(addsuffix .txt,$(LAYOUT_MODES)))
+	@for mode in $(LAYOUT_MODES); do \
+	  CHECK_MODE=$$mode CHECK_MODES="$(LAYOUT_MODES)" $(ROUTER) flow/check_constraints.tcl \
+	    > $(LAYOUT_LOGS)/check_constraints_$$mode.log 2>&1; status=$$?; \
+	  grep -E "^Constraints" $(LAYOUT_LOGS)/check_constraints_$$mode.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(LAYOUT_LOGS)/check_constraints_$$mode.log; \
+	    echo "layout: FAIL in the constraint check of mode $$mode"; exit 1; fi; \
+	done
+	@touch $@
 
 # The placed DEF, netlist and chain file come with the last stage
 $(LAYOUT_DIR)/tsf_placed.def $(LAYOUT_DIR)/tsf_placed.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_place.odb
@@ -65,6 +80,28 @@ check-floorplan-fails: $(LAYOUT_DIR)/5_place.odb flow/check_floorplan.tcl tests/
 	  else \
 	    echo "check-floorplan-fails: FAIL (exit $$status, no keep-out failure seen)"; exit 1; \
 	  fi
+
+# The stage checks must stop on an unmatched constraint, an illegal macro, an
+# open supply pin, and on endpoints that the modes given leave untimed
+check-stages-fail: $(LAYOUT_DIR)/5_place.odb flow/settings.tcl flow/check_constraints.tcl \
+    tests/cases/stage_checks.tcl tests/cases/unmatched_port.sdc
+	@echo "check-stages-fail: faulty inputs must stop the stage checks"
+	@mkdir -p $(LAYOUT_LOGS)
+	@$(ROUTER) tests/cases/stage_checks.tcl > $(LAYOUT_LOGS)/stage_checks_case.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|moved|disconnected|Stage checks)" $(LAYOUT_LOGS)/stage_checks_case.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(LAYOUT_LOGS)/stage_checks_case.log; echo "check-stages-fail: FAIL"; exit 1; }
+	@CHECK_MODE=func CHECK_MODES=func CHECK_DATABASE=$(LAYOUT_DIR)/5_place.odb LAYOUT_DIR=$(LAYOUT_DIR)/case \
+	  $(ROUTER) flow/check_constraints.tcl \
+	  > $(LAYOUT_LOGS)/untimed_case.log 2>&1; status=$$?; \
+	  grep -E "^Constraints" $(LAYOUT_LOGS)/untimed_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "untimed in every mode" $(LAYOUT_LOGS)/untimed_case.log; then \
+	    echo "check-stages-fail: PASS (the func mode alone leaves endpoints untimed and fails)"; \
+	  else \
+	    echo "check-stages-fail: FAIL (exit $$status, no untimed endpoint failure seen)"; exit 1; \
+	  fi
+
+# Every check on a faulty input, as CI calls them
+check-floorplan-bad: check-floorplan-fails check-stages-fail
 
 picture: doc/images/tsf_placed.png
 
