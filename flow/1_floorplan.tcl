@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_libraries
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
+read_constraints $sdc_file
 source $rc_file
 
 set block [ord::get_db_block]
@@ -122,9 +122,10 @@ proc place_in_core {inst x y orient} {
 # Place one bank as two facing pairs from x: ways 0 and 2 are mirrored so
 # that their pins face ways 1 and 3 across a channel.
 set pair_width [expr {2 * $macro_width + $macro_channel}]
+set bank_width [expr {2 * $pair_width + $macro_back_gap}]
 proc place_bank {bank x y} {
   foreach pair {0 1} {
-    set pair_x [expr {$x + $pair * $::pair_width}]
+    set pair_x [expr {$x + $pair * ($::pair_width + $::macro_back_gap)}]
     place_in_core $::macro_of($bank,[expr {2 * $pair}]) $pair_x $y MY
     place_in_core $::macro_of($bank,[expr {2 * $pair + 1}]) \
       [expr {$pair_x + $::macro_width + $::macro_channel}] $y R0
@@ -135,20 +136,24 @@ proc place_bank {bank x y} {
 set north_y [expr {$core_ury - $macro_height}]
 set position 0
 foreach bank $banks_north {
-  place_bank $bank [expr {$core_llx + $position * 2 * $pair_width}] $north_y
+  place_bank $bank [expr {$core_llx + $position * ($bank_width + $macro_back_gap)}] $north_y
   incr position
 }
 foreach bank $banks_south_west {
   place_bank $bank $core_llx $core_lly
 }
 foreach bank $banks_south_east {
-  place_bank $bank [expr {$core_urx - 2 * $pair_width}] $core_lly
+  place_bank $bank [expr {$core_urx - $bank_width}] $core_lly
 }
-set north_macros_urx [expr {$core_llx + [llength $banks_north] * 2 * $pair_width}]
+set north_macros_urx [expr {$core_llx + [llength $banks_north] * ($bank_width + $macro_back_gap) \
+  - $macro_back_gap}]
 if {$north_macros_urx > $keepout_llx} {
   error "Floorplan: north macros reach into the keep-out"
 }
 set south_macros_ury [expr {$core_lly + $macro_height}]
+
+# Stop on a macro outside the core, in the keep-out, on another macro or left movable
+check_macros $keepout_llx $keepout_lly
 
 # Cut the rows around the macros
 cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
@@ -156,18 +161,19 @@ cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 # Remove the rows from the keep-out
 set keepout_llx_dbu [expr {round($keepout_llx * $dbu)}]
 set keepout_lly_dbu [expr {round($keepout_lly * $dbu)}]
+set row_end_dbu [expr {$keepout_llx_dbu - round($keepout_row_gap * $dbu)}]
 # The row under the keep-out goes too: its top rail on the boundary would get
 # no via to the straps through the blocked layers.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] < $keepout_lly_dbu || [$box xMax] <= $keepout_llx_dbu} {
+  if {[$box yMax] < $keepout_lly_dbu || [$box xMax] <= $row_end_dbu} {
     continue
   }
   set name [$row getName]
   set row_site [$row getSite]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites [expr {([$box xMax] > $keepout_llx_dbu ? $keepout_llx_dbu : [$box xMax]) - [$box xMin]}]
+  set sites [expr {([$box xMax] > $row_end_dbu ? $row_end_dbu : [$box xMax]) - [$box xMin]}]
   set sites [expr {$sites / [$row_site getWidth]}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
@@ -236,8 +242,8 @@ foreach core {0 1 2 3 4 5 6 7} {
   set_io_pin_constraint -pin_names $core_pins($core) \
     -region [format "%s:%.3f-%.3f" $edge $low $high]
 }
-set south_left [expr {$core_llx + [llength $banks_south_west] * 2 * $pair_width + $pin_corner_clearance}]
-set south_right [expr {$core_urx - [llength $banks_south_east] * 2 * $pair_width - $pin_corner_clearance}]
+set south_left [expr {$core_llx + [llength $banks_south_west] * $bank_width + $pin_corner_clearance}]
+set south_right [expr {$core_urx - [llength $banks_south_east] * $bank_width - $pin_corner_clearance}]
 set_io_pin_constraint -pin_names $south_pins \
   -region [format "bottom:%.3f-%.3f" $south_left $south_right]
 set north_left [expr {$north_macros_urx + $pin_corner_clearance}]
@@ -298,6 +304,7 @@ puts "Floorplan: $short_rows row segments under $short_row_width um, $added_taps
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 
 # Report the utilization
 set usable_area [expr {$core_width * $core_height - ($core_urx - $keepout_llx) * ($core_ury - $keepout_lly)}]

@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 
 # Connect the supplies of new cells
 global_connect
+check_supply_pins
 
 set total 0
 foreach flop [lsort [array names swapped]] {

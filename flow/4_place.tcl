@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_db $layout_dir/3_scan.odb
-read_sdc $sdc_file
+read_constraints $sdc_file
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

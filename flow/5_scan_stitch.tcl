@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_db $layout_dir/4_gpl.odb
-read_sdc $sdc_file
+read_constraints $sdc_file
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -193,6 +193,8 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
+check_supply_pins
 
 # Report timing at the slow corner with the constraints' derates and uncertainty
 estimate_parasitics -placement

@@ -22,6 +22,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Draw the cells, macros, pins and keep-out
+# Draw the cells as a density map on a 2 um grid, because a single cell is
+# far below one pixel at this width, then the macros, pins and keep-out
+gui::set_heatmap Placement ShowLegend 0
+gui::set_heatmap Placement GridX 2
+gui::set_heatmap Placement GridY 2
+gui::set_heatmap Placement rebuild
 file mkdir $root_dir/doc/images
-save_image -width 600 $root_dir/doc/images/tsf_placed.png
+save_image -width 600 -display_option {{Heat Maps/Placement Density} true} \
+  $root_dir/doc/images/tsf_placed.png
