@@ -37,16 +37,50 @@ module tsf_fill_port
   output logic [WALK_BITS-1:0]  fill_rsp_walk
 );
 
-  localparam int ENTRY_WIDTH = 1 + WALK_BITS + LINE_BITS;
+  localparam int ENTRY_WIDTH = WALK_BITS + LINE_BITS;
 
-  // port register and skid
+  // READ register
+  // A READ never waits behind a CACHE of another walk: it arms its tracker entry in the cycle after
+  // its handshake, because the walker may start its memory read right after that handshake.
+  logic                   accept;
+  logic                   accept_read;
+  logic                   accept_cache;
+  logic [ENTRY_WIDTH-1:0] incoming;
+  logic                   read_clk;
+  logic [ENTRY_WIDTH-1:0] read_entry;
+
+  assign incoming     = {fill_walk, fill_line};
+  assign accept       = fill_valid && fill_ready;
+  assign accept_read  = accept && fill_op == OP_READ;
+  assign accept_cache = accept && fill_op == OP_CACHE;
+
+  tsf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (accept_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_entry <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= accept_read;
+    end
+  end
+
+  assign read_walk = read_entry[LINE_BITS+:WALK_BITS];
+  assign read_line = read_entry[LINE_BITS-1:0];
+
+  // CACHE port register and skid
   logic                   head_valid;
   logic [ENTRY_WIDTH-1:0] head;
   logic                   skid_valid;
   logic [ENTRY_WIDTH-1:0] skid;
-  logic [ENTRY_WIDTH-1:0] incoming;
-  logic                   head_op;
-  logic                   accept;
   logic                   pop;
   logic                   head_load;
   logic                   skid_load;
@@ -54,12 +88,9 @@ module tsf_fill_port
   logic                   skid_clk;
   logic [1:0]             occupancy_next;
 
-  assign incoming  = {fill_op, fill_walk, fill_line};
-  assign head_op   = head[ENTRY_WIDTH-1];
-  assign accept    = fill_valid && fill_ready;
-  assign pop       = head_valid && (head_op == OP_READ || cache_grant);
-  assign head_load = pop ? (skid_valid || accept) : (accept && !head_valid);
-  assign skid_load = accept && head_valid && !(pop && !skid_valid);
+  assign pop       = head_valid && cache_grant;
+  assign head_load = pop ? (skid_valid || accept_cache) : (accept_cache && !head_valid);
+  assign skid_load = accept_cache && head_valid && !(pop && !skid_valid);
 
   tsf_clock_gate u_head_gate (
     .clk         (clk),
@@ -83,7 +114,7 @@ module tsf_fill_port
     skid <= incoming;
   end
 
-  assign occupancy_next = 2'(head_valid) + 2'(skid_valid) + 2'(accept) - 2'(pop);
+  assign occupancy_next = 2'(head_valid) + 2'(skid_valid) + 2'(accept_cache) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,17 +122,14 @@ module tsf_fill_port
       skid_valid <= 1'b0;
       fill_ready <= 1'b0;
     end else begin
-      head_valid <= pop ? (skid_valid || accept) : (head_valid || accept);
-      skid_valid <= pop ? (skid_valid && accept) : (skid_valid || (accept && head_valid));
+      head_valid <= pop ? (skid_valid || accept_cache) : (head_valid || accept_cache);
+      skid_valid <= pop ? (skid_valid && accept_cache) : (skid_valid || (accept_cache && head_valid));
       fill_ready <= ports_open && occupancy_next < 2'd2;
     end
   end
 
-  // requests from the port register
-  assign read_valid  = head_valid && head_op == OP_READ;
-  assign read_walk   = head[LINE_BITS+:WALK_BITS];
-  assign read_line   = head[LINE_BITS-1:0];
-  assign cache_valid = head_valid && head_op == OP_CACHE;
+  // CACHE to the arbiter
+  assign cache_valid = head_valid;
   assign cache_walk  = head[LINE_BITS+:WALK_BITS];
   assign cache_line  = head[LINE_BITS-1:0];
 

@@ -61,6 +61,7 @@ module tsf_init_ctrl
   assign sweep_active = state[0];
   assign flush_start  = state[1];
   assign init_done    = state[3];
-  assign ports_open   = init_done && !mbist_active;
+  // keep the ports closed in the cycle that sees the fall, before the state leaves DONE
+  assign ports_open   = init_done && !mbist_active && !mbist_last;
 
 endmodule

@@ -123,6 +123,7 @@ module tsf_shootdown
   assign dep_clear = {flush_finish, victim_retire};
 
   // choose the free entries for this cycle
+  // Victim vectors are widened by one bit to share the 16-bit helpers (VICTIMS + 1 = SHOOTDOWNS).
   logic [SHOOTDOWNS-1:0] entry_next;
   logic [VICTIMS-1:0]    victim_next;
 
