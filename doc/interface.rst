@@ -16,7 +16,7 @@ Ports
 
 Per-core signals are packed vectors. Core ``c`` owns bits ``[c*W +: W]`` of a vector whose
 per-core width is ``W``. ``WB`` is the width of a walk number, ``$clog2(WALKS_PER_CORE)``, which
-is 2 for the four walks per core of this build.
+is 3 for the six walks per core of this build.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +99,9 @@ is 2 for the four walks per core of this build.
      - Scan test and memory BIST selects
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 12, 12
+     - 1, 13, 13
      - core
-     - Scan shift enable and the twelve chains
+     - Scan shift enable and the thirteen chains
 
 Field layouts
 ~~~~~~~~~~~~~
@@ -182,6 +182,10 @@ completion for a snoop accepted on edge ``t`` is offered with ``cpl_valid`` in c
   looked up, and it is still unacknowledged;
 * a flush-all was busy when the snoop was looked up, and it is still busy.
 
+If every acknowledge that a completion waits for arrives on or before edge ``t + 28``, the
+completion is offered exactly in cycle 36. Otherwise it is offered within 9 cycles after the edge
+that took the last of them, unless an earlier completion or ``cpl_ready`` holds it.
+
 When the completion leaves, every core that held the line when the snoop was accepted has
 acknowledged an invalidate of it (a line shootdown, a back-invalidate or a flush-all), or has
 been inactive since. ``cores`` counts the active sharers that were sent a line shootdown for
@@ -196,7 +200,10 @@ A core must acknowledge every invalidate exactly once, in the order in which it 
 by pulsing ``ack_valid`` for one cycle with ``ack_data`` echoing the pool and entry. At a core
 port, line shootdowns go ahead of back-invalidates that are waiting at the same time.
 
-A back-invalidate is sent when a CACHE of a new line evicts a line that active cores hold. The
+A back-invalidate is sent when a CACHE of a new line evicts a line that active cores hold. A new
+line takes the lowest-numbered invalid way of its set. If all four are valid, it takes the way
+that its bank's replacement counter names, and the counter then advances by one. Each bank has
+one 2-bit counter for all its sets, reset to 0. The
 flush-all tells a core to drop every page-table line it holds, and is sent after a reset, after
 memory BIST, and after a parity error.
 
@@ -225,6 +232,9 @@ Outcomes where requests meet
        back-invalidate's acknowledges. Otherwise the snoop hits.
    * - Snoop while a flush-all is busy
      - The snoop waits for the flush-all's acknowledges.
+   * - Snoop or CACHE of a line whose way has a parity error
+     - The way never hits and is cleared, so the lookup is a miss (count 0). The flush-all that
+       the error starts stands in for the lost sharers, and the snoop waits for it.
    * - Acknowledges around a reset
      - After a reset of ``clk_core``, a core's acknowledges before its flush-all acknowledge are
        ignored.
@@ -328,7 +338,7 @@ Registers
    * - 0x16
      - FLUSHES
      - RW
-     - Flush-alls started, the one after each reset included
+     - Flush-all rounds started, the one after each reset and every repeated round included
 
 Counters are 16 bits wide and wrap, and count one cycle after the event. A write of any value
 clears a counter, and wins over an event in the same cycle. Other addresses read
