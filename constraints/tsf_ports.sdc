@@ -42,6 +42,14 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# Leave the scan outputs untimed in this mode, because they carry chain data only while the chains shift
-# and nothing outside samples them otherwise.
-set_false_path -to [get_ports scan_out*]
+# test
+# Give the scan ports the tester's budget of the shift mode, so that the timer sees their paths, and
+# leave those paths untimed here, because the scan ports carry chain data only while the chains shift.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_clock -max 4000 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 4000 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs

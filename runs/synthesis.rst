@@ -14,7 +14,9 @@ From the repository root (the top Makefile includes ``tools/synthesis.mk``)::
 
     make synth
     signoff run signoff/tsf.toml --only lock,design
-    make early EARLY_INPUT=build/synth/tsf.v
+    make early
+    make eqcheck EQ_NETLIST=build/synth/tsf.v
+    make eqcheck
 
 For the sweep, ``rtl/`` was copied once to ``build/synth_sweep/walksN/rtl``, ``WALKS_PER_CORE`` was set
 to N in that copy of ``tsf_pkg.sv`` alone, and each copy was synthesized with::
@@ -39,8 +41,8 @@ N      cells   flops   area      cell area  estimate  report    flops a chain
 =====  ======  ======  ========  =========  ========  ========  ==============
 
 Every value in the allowed range comes out below 50,000 cells. N = 6 is nearest, both for the
-synthesized netlist (41,615) and with the plan's 8,000 cells of scan repair, clock tree and timing repair
-added by the layout flow (about 49,600). Two consequences follow for N = 6. Its 12,193 flops need 13
+synthesized netlist (41,615) and with the specification's estimate of 8,000 cells that the layout flow
+adds for scan, the clock tree and repair (about 49,600). Two consequences follow for N = 6. Its 12,193 flops need 13
 scan chains to stay at or below 1,000 flops a chain (938 each), so ``SCAN_CHAINS`` must rise from 12.
 Its walk tracker compares the snoop line with 48 entries in one cycle, the deepest compare of the four,
 which is the one to watch after placement.
@@ -94,7 +96,7 @@ gen_bank[1].u_bank.head[0]        gen_bank[1] way 3 macro wd_in[8]              
 
 The first two end at the centre, the third and sixth at the fill ports and the arbiter, and all start in
 a bank, so they will lose wire delay after placement. The cycle-1 path from the snoop register to the
-macro address pins, the one the plan flags for after the clock tree, is not among them (its worst macro
+macro address pins, the one the specification flags for after the clock tree, is not among them (its worst macro
 input has 114 ps of slack). OpenSTA on the netlist without wires finds no violation in any of the three
 modes.
 
@@ -123,21 +125,41 @@ Bounds on asynchronous paths in synthesis.
     asynchronous inputs cut for synthesis       40,527  +4 ps           5.6%
     ==========================================  ======  ==============  =====
 
-Sign-off on the synthesized netlist
------------------------------------
+Sign-off checks
+---------------
 
-On the netlist with ``WALKS_PER_CORE = 6``, ``lock`` and ``design`` pass. The early run passes ``sdc``
-(30 of 30) and ``constrained`` (26 of 26) in all three modes. ``exceptions`` fails on one item, the false path to ``scan_out`` in the functional
-modes, because the RTL ties the scan outputs low and no path reaches them until the chains are stitched.
-The early run on the placed and stitched layout is the one that judges it. ``crossings`` was run on an
-unplaced DEF of the synthesized netlist and passes (12 of 12): eight ``core_active`` synchronizers, the
-reset synchronizer, the handshake's two synchronizers and 27 qualified data bits.
+On the netlist with ``WALKS_PER_CORE = 6``, ``lock`` and ``design`` pass, and ``crossings``, run on an
+unplaced DEF of the synthesized netlist, passes (12 of 12): eight ``core_active`` synchronizers, the
+reset synchronizers, the handshake's two synchronizers and 27 qualified data bits.
 
-Not checked
+The early run on the placed and stitched DEF of the layout flow (``make early``) passes ``lock``,
+``placement``, ``sdc`` (30 of 30), ``constrained`` (26 of 26) and ``exceptions`` (3 of 3) in all three
+modes. Its first try failed on the scan ports in the functional modes:
+
+=====================================================  ============================================
+scan ports in the functional modes                     early run on the placed DEF
+=====================================================  ============================================
+false path to scan_out only                            scan_in and scan_out lack a port delay, and
+                                                       the false path matches no path
+port delay of 0 and false paths                        no budget for scan_in[0], whose first flop is
+                                                       clocked only in test mode
+the tester's 4 ns budget, a scan_* entry, false paths  passes
+=====================================================  ============================================
+
+On the synthesized netlist the early run cannot judge the scan ports, because the RTL ties the scan
+outputs low and leaves the scan inputs unread, so the two false paths on them match no path until the
+chains are stitched. CI runs it on the placed DEF.
+
+Equivalence
 -----------
 
 The synthesized netlist and the placed, scan-stitched netlist of the layout flow
 (``build/layout/tsf_placed.v``, 12,193 scan flops in 13 chains) were both proved equal to the RTL with
 ``make eqcheck``, in about 15 s each, with scan_en held low and the scan outputs taken off. The check was
-seen to fail on a trial netlist with one gate changed. Hold is not timed by synthesis, and paths are
-timed at the slow corner only, without placement.
+seen to fail on a trial netlist with one gate changed.
+
+Not checked
+-----------
+
+Hold is not timed by synthesis, and its paths are timed at the slow corner only, without placement.
+The share of SLVT after the layout's repair steps is still to be measured.

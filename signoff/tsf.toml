@@ -37,6 +37,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The scan ports keep the tester's budget in the functional modes, where their paths are cut
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Every port is driven by, or drives, a repeater of the cluster's own routing
 [[timing.port]]
 name = "*"
