@@ -1,0 +1,43 @@
+# Top-level testbench on the RTL
+
+BENCH_DIR     := build/bench
+BENCH_RTL     := rtl/tsf_pkg.sv $(filter-out rtl/tsf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_SOURCES := $(BENCH_RTL) $(sort $(wildcard tests/models/*.sv)) $(sort $(wildcard tb/*.sv))
+BENCH_RUNS    := +test=workload \
+                 +test=latency \
+                 +test=mbist \
+                 "+test=mbist_stuck +sram_stuck=6,77,13,1" \
+                 +test=core_reset \
+                 +test=ring_reset \
+                 +test=inactive \
+                 +test=directed \
+                 +test=backpressure \
+                 "+test=random +seed=1" \
+                 "+test=random +seed=2"
+
+.PHONY: bench
+
+$(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tsf_tb --Mdir $(BENCH_DIR)/obj -o bench $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+
+# Run each case with its own log. A run passes only when its last line is BENCH PASS.
+bench: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_'); \
+	  start=$$(date +%s%N); \
+	  $(BENCH_DIR)/obj/bench $$run +period_ns=1.0 > $(BENCH_DIR)/$$name.log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^$$' $(BENCH_DIR)/$$name.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=1; \
+	  fi; \
+	  printf '%-5s %-40s %6d ms  %s\n' $$verdict "$$run" $$milliseconds "$$last"; \
+	  grep '^FIGURE ' $(BENCH_DIR)/$$name.log | sed 's/^/      /'; \
+	done; \
+	exit $$failed
