@@ -118,7 +118,7 @@ module tsf
 
   // snoop port
   logic                 snoop_ready;
-  logic [COUNT_BITS:0]  shootdown_free;
+  logic [SHOOTDOWN_FREE_BITS-1:0] shootdown_free;
   logic [SLOT_BITS-1:0] free_slots;
   logic                 accept_valid;
   logic [BANKS-1:0]     launch_credit;
@@ -172,6 +172,7 @@ module tsf
       .rst_n          (rst_core),
       .scan_en        (scan_en),
       .ports_open     (ports_open),
+      .core_active    (active[c]),
       .fill_valid     (fill_valid[c]),
       .fill_ready     (port_ready[c]),
       .fill_op        (fill_op[c]),
@@ -227,6 +228,7 @@ module tsf
     .clk             (clk_core),
     .rst_n           (rst_core),
     .scan_en         (scan_en),
+    .core_active     (active),
     .read_valid      (read_valid),
     .read_walk       (read_walk),
     .read_line       (read_line),

@@ -7,6 +7,7 @@ module tsf_fill_port
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  ports_open,
+  input  logic                  core_active,
 
   // fill port
   input  logic                  fill_valid,
@@ -69,7 +70,7 @@ module tsf_fill_port
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= accept_read;
+      read_valid <= accept_read && core_active;
     end
   end
 
@@ -116,8 +117,9 @@ module tsf_fill_port
 
   assign occupancy_next = 2'(head_valid) + 2'(skid_valid) + 2'(accept_cache) - 2'(pop);
 
+  // empty the port without a response while the core is in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !core_active) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       fill_ready <= 1'b0;
@@ -147,10 +149,10 @@ module tsf_fill_port
       fill_rsp_retry <= 1'b0;
       fill_rsp_walk  <= '0;
     end else begin
-      station_valid  <= commit_valid;
+      station_valid  <= commit_valid && core_active;
       station_retry  <= commit_retry;
       station_walk   <= commit_walk;
-      fill_rsp_valid <= station_valid;
+      fill_rsp_valid <= station_valid && core_active;
       fill_rsp_retry <= station_retry;
       fill_rsp_walk  <= station_walk;
     end

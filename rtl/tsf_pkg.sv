@@ -25,18 +25,20 @@ package tsf_pkg;
   parameter int MACROS     = BANKS * WAYS;
 
   // write queue
-  parameter int QUEUE_DEPTH = 12;
+  parameter int QUEUE_DEPTH = 16;
 
   // shootdown engine
-  parameter int SHOOTDOWNS    = 16;
-  parameter int VICTIMS       = 15;
-  parameter int FLUSH_CODE    = 15;
-  parameter int DEP_BITS      = VICTIMS + 1;
-  parameter int COUNT_BITS    = 4;
+  parameter int SHOOTDOWNS          = 16;
+  parameter int SHOOTDOWN_WAITING   = 4;
+  parameter int SHOOTDOWN_FREE_BITS = $clog2(SHOOTDOWNS + SHOOTDOWN_WAITING + 1);
+  parameter int VICTIMS             = 15;
+  parameter int FLUSH_CODE          = 15;
+  parameter int DEP_BITS            = VICTIMS + 1;
+  parameter int COUNT_BITS          = 4;
 
   // completion
   parameter int CPL_DELAY = 36;
-  parameter int CPL_SLOTS = 44;
+  parameter int CPL_SLOTS = 48;
   parameter int CPL_BITS  = TXN_BITS + COUNT_BITS;
   parameter int SLOT_BITS = $clog2(CPL_SLOTS);
 

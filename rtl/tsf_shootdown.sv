@@ -16,7 +16,7 @@ module tsf_shootdown
   output logic                  resolve_valid,
   output logic [SLOT_BITS-1:0]  resolve_slot,
   output logic [COUNT_BITS-1:0] resolve_count,
-  output logic [COUNT_BITS:0]   shootdown_free,
+  output logic [SHOOTDOWN_FREE_BITS-1:0] shootdown_free,
   output logic                  victim_available,
   output inv_msg_t [CORES-1:0]  inv_choice,
   input  logic [CORES-1:0]      inv_credit_return,
@@ -29,6 +29,7 @@ module tsf_shootdown
 
   localparam int CODE_BITS   = $clog2(SHOOTDOWNS);
   localparam int CREDIT_BITS = $clog2(INV_CREDITS + 1);
+  localparam int WAITING     = SHOOTDOWN_WAITING;
 
   // lowest set bit of a request vector
   function automatic logic [SHOOTDOWNS-1:0] lowest(input logic [SHOOTDOWNS-1:0] request);
@@ -58,6 +59,17 @@ module tsf_shootdown
   logic [SHOOTDOWNS-1:0][LINE_BITS-1:0]  entry_line;
   logic [SHOOTDOWNS-1:0][COUNT_BITS-1:0] entry_count;
   logic [SHOOTDOWNS-1:0][SLOT_BITS-1:0]  entry_slot;
+
+  // waiting registers, a ring from head (oldest) to tail (next to load)
+  logic [WAITING-1:0]                    waiting_busy;
+  logic [WAITING-1:0]                    waiting_head;
+  logic [WAITING-1:0]                    waiting_tail;
+  logic [WAITING-1:0][CORES-1:0]         waiting_sharers;
+  logic [WAITING-1:0][DEP_BITS-1:0]      waiting_dep;
+  logic [WAITING-1:0]                    waiting_clear;
+  logic [WAITING-1:0][LINE_BITS-1:0]     waiting_line;
+  logic [WAITING-1:0][COUNT_BITS-1:0]    waiting_count;
+  logic [WAITING-1:0][SLOT_BITS-1:0]     waiting_slot;
 
   // victim entries
   logic [VICTIMS-1:0]                    victim_busy;
@@ -132,6 +144,22 @@ module tsf_shootdown
     victim_next = VICTIMS'(lowest({1'b0, ~victim_busy}));
   end
 
+  // route the cycle-4 snoop and the oldest waiting one
+  // Both decisions use registered state only, so the late snoop_taken just qualifies them. A
+  // waiting snoop takes the free entry first, and a new snoop then waits behind it. An oldest
+  // waiting snoop that is already done needs no entry and resolves at once.
+  logic waiting_any;
+  logic entry_free_any;
+  logic head_done;
+  logic waiting_move;
+  logic snoop_waits;
+
+  assign waiting_any = |waiting_busy;
+  assign entry_free_any = |(~entry_busy);
+  assign head_done = |(waiting_head & waiting_busy & waiting_clear);
+  assign waiting_move = waiting_any & entry_free_any & !head_done;
+  assign snoop_waits = waiting_any | !entry_free_any;
+
   // compare the snoop line with every victim and the flush-all
   logic [VICTIMS-1:0]  victim_match;
   logic                alloc_match;
@@ -205,8 +233,35 @@ module tsf_shootdown
   assign take_entry = entry_cores & credit_ok;
   assign take_victim = victim_cores & credit_ok & ~take_entry;
 
+  // select the oldest waiting snoop
+  logic [CORES-1:0]      head_sharers;
+  logic [DEP_BITS-1:0]   head_dep;
+  logic [LINE_BITS-1:0]  head_line;
+  logic [COUNT_BITS-1:0] head_count;
+  logic [SLOT_BITS-1:0]  head_slot;
+
+  always_comb begin
+    head_sharers = '0;
+    head_dep = '0;
+    head_line = '0;
+    head_count = '0;
+    head_slot = '0;
+    for (int w = 0; w < WAITING; w++) begin
+      head_sharers = head_sharers | (waiting_sharers[w] & {CORES{waiting_head[w]}});
+      head_dep = head_dep | (waiting_dep[w] & {DEP_BITS{waiting_head[w]}});
+      head_line = head_line | (waiting_line[w] & {LINE_BITS{waiting_head[w]}});
+      head_count = head_count | (waiting_count[w] & {COUNT_BITS{waiting_head[w]}});
+      head_slot = head_slot | (waiting_slot[w] & {SLOT_BITS{waiting_head[w]}});
+    end
+  end
+
   // update the shootdown entries
+  // The masks of a valid cycle-4 snoop are loaded into the free entry whether or not it is taken,
+  // because a snoop that takes none has empty masks, like every free entry. Only the busy bit then
+  // waits for the late snoop_taken.
+  logic [SHOOTDOWNS-1:0] entry_load;
   logic [SHOOTDOWNS-1:0] entry_alloc;
+  logic [SHOOTDOWNS-1:0] entry_move;
   logic [SHOOTDOWNS-1:0] entry_done;
   logic [SHOOTDOWNS-1:0] entry_resolve;
 
@@ -214,8 +269,10 @@ module tsf_shootdown
     for (int e = 0; e < SHOOTDOWNS; e++) begin
       entry_done[e] = entry_busy[e] & !(|entry_send[e]) & !(|entry_pend[e]) & !(|entry_dep[e]);
     end
-    entry_resolve = lowest(entry_done);
-    entry_alloc = entry_next & {SHOOTDOWNS{snoop_taken}};
+    entry_resolve = lowest(entry_done) & {SHOOTDOWNS{!head_done}};
+    entry_load = entry_next & {SHOOTDOWNS{snoop_result.valid & !waiting_any}};
+    entry_alloc = entry_load & {SHOOTDOWNS{snoop_taken}};
+    entry_move = entry_next & {SHOOTDOWNS{waiting_move}};
   end
 
   always_ff @(posedge clk) begin
@@ -225,14 +282,17 @@ module tsf_shootdown
       entry_pend <= '0;
       entry_dep <= '0;
     end else begin
+      entry_busy <= entry_alloc | entry_move | (entry_busy & ~entry_resolve);
       for (int e = 0; e < SHOOTDOWNS; e++) begin
-        if (entry_alloc[e]) begin
-          entry_busy[e] <= 1'b1;
+        if (entry_load[e]) begin
           entry_send[e] <= snoop_sharers;
           entry_pend[e] <= snoop_sharers;
           entry_dep[e] <= snoop_dep;
+        end else if (entry_move[e]) begin
+          entry_send[e] <= head_sharers & core_active;
+          entry_pend[e] <= head_sharers & core_active;
+          entry_dep[e] <= head_dep & ~dep_clear;
         end else begin
-          entry_busy[e] <= entry_busy[e] & !entry_resolve[e];
           entry_send[e] <= entry_send[e] & ~(take_entry & {CORES{entry_pick[e]}}) & core_active;
           entry_pend[e] <= entry_pend[e] & ~entry_acked[e] & core_active;
           entry_dep[e] <= entry_dep[e] & ~dep_clear;
@@ -241,11 +301,11 @@ module tsf_shootdown
     end
   end
 
-  // resolve one done entry a cycle
+  // resolve the done oldest waiting snoop, else one done entry
   always_comb begin
-    resolve_valid = |entry_done;
-    resolve_slot = '0;
-    resolve_count = '0;
+    resolve_valid = head_done | (|entry_done);
+    resolve_slot = head_slot & {SLOT_BITS{head_done}};
+    resolve_count = head_count & {COUNT_BITS{head_done}};
     for (int e = 0; e < SHOOTDOWNS; e++) begin
       resolve_slot = resolve_slot | (entry_slot[e] & {SLOT_BITS{entry_resolve[e]}});
       resolve_count = resolve_count | (entry_count[e] & {COUNT_BITS{entry_resolve[e]}});
@@ -267,7 +327,7 @@ module tsf_shootdown
 
     tsf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (snoop_result.valid & entry_next[e]),
+      .enable      ((snoop_result.valid | waiting_move) & entry_next[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -277,14 +337,87 @@ module tsf_shootdown
     logic [SLOT_BITS-1:0]  slot;
 
     always_ff @(posedge entry_clk) begin
-      line <= snoop_result.line;
-      count <= snoop_count;
-      slot <= result_slot;
+      line <= waiting_move ? head_line : snoop_result.line;
+      count <= waiting_move ? head_count : snoop_count;
+      slot <= waiting_move ? head_slot : result_slot;
     end
 
     assign entry_line[e] = line;
     assign entry_count[e] = count;
     assign entry_slot[e] = slot;
+  end
+
+  // update the waiting registers
+  // The tail is busy only when the ring is full, and then it is also the head that leaves. As
+  // for the entries, only the busy bit waits for snoop_taken.
+  logic               snoop_parks;
+  logic [WAITING-1:0] waiting_load;
+  logic [WAITING-1:0] waiting_alloc;
+  logic [WAITING-1:0] waiting_leave;
+
+  assign snoop_parks = snoop_taken & snoop_waits;
+  assign waiting_load = waiting_tail & ~(waiting_busy & ~waiting_leave) & {WAITING{snoop_result.valid & snoop_waits}};
+  assign waiting_alloc = waiting_tail & {WAITING{snoop_parks}};
+  assign waiting_leave = waiting_head & {WAITING{waiting_move | head_done}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_busy <= '0;
+      waiting_head <= WAITING'(1);
+      waiting_tail <= WAITING'(1);
+    end else begin
+      waiting_busy <= waiting_alloc | (waiting_busy & ~waiting_leave);
+      if (waiting_move | head_done) begin
+        waiting_head <= {waiting_head[WAITING-2:0], waiting_head[WAITING-1]};
+      end
+      if (snoop_parks) begin
+        waiting_tail <= {waiting_tail[WAITING-2:0], waiting_tail[WAITING-1]};
+      end
+    end
+  end
+
+  // track the waiting masks
+  // An idle waiting register is never read, so its masks need no reset. The flag of empty masks
+  // is registered to keep the wide OR off the move and resolve paths. A snoop that waits has a
+  // mask bit set, so the flag is cleared when it loads.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAITING; w++) begin
+      if (waiting_load[w]) begin
+        waiting_sharers[w] <= snoop_sharers;
+        waiting_dep[w] <= snoop_dep;
+        waiting_clear[w] <= 1'b0;
+      end else begin
+        waiting_sharers[w] <= waiting_sharers[w] & core_active;
+        waiting_dep[w] <= waiting_dep[w] & ~dep_clear;
+        waiting_clear[w] <= !(|(waiting_sharers[w] & core_active)) & !(|(waiting_dep[w] & ~dep_clear));
+      end
+    end
+  end
+
+  // load the line of the tail waiting register
+  for (genvar w = 0; w < WAITING; w++) begin : gen_waiting
+    logic waiting_clk;
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (waiting_load[w]),
+      .test_enable (scan_en),
+      .gated_clk   (waiting_clk)
+    );
+
+    logic [LINE_BITS-1:0]  line;
+    logic [COUNT_BITS-1:0] count;
+    logic [SLOT_BITS-1:0]  slot;
+
+    always_ff @(posedge waiting_clk) begin
+      line <= snoop_result.line;
+      count <= snoop_count;
+      slot <= result_slot;
+    end
+
+    assign waiting_line[w] = line;
+    assign waiting_count[w] = count;
+    assign waiting_slot[w] = slot;
   end
 
   // update the victim entries
@@ -422,19 +555,22 @@ module tsf_shootdown
     end
   end
 
-  // count free shootdown entries
-  // Every valid snoop in cycle 4 is counted as taking an entry, and one that took none gives it
-  // back a cycle later. This keeps the late allocation out of the count, so the count is low by
-  // one for one cycle after such a snoop, never high.
-  logic snoop_untaken;
+  // count free entries and waiting registers
+  // Both results are formed from registered state and the resolve, so the late snoop_taken only
+  // selects one. A move from a waiting register into an entry leaves the count unchanged.
+  logic [SHOOTDOWN_FREE_BITS-1:0] free_kept;
+  logic [SHOOTDOWN_FREE_BITS-1:0] free_taken;
+
+  always_comb begin
+    free_kept = resolve_valid ? shootdown_free + 1'b1 : shootdown_free;
+    free_taken = resolve_valid ? shootdown_free : shootdown_free - 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snoop_untaken <= 1'b0;
-      shootdown_free <= (COUNT_BITS + 1)'(SHOOTDOWNS);
+      shootdown_free <= SHOOTDOWN_FREE_BITS'(SHOOTDOWNS + WAITING);
     end else begin
-      snoop_untaken <= snoop_result.valid & !snoop_taken;
-      shootdown_free <= shootdown_free - (COUNT_BITS + 1)'(snoop_result.valid) + (COUNT_BITS + 1)'(resolve_valid) + (COUNT_BITS + 1)'(snoop_untaken);
+      shootdown_free <= snoop_taken ? free_taken : free_kept;
     end
   end
 
@@ -452,8 +588,13 @@ module tsf_shootdown
   end
 
   // check the credit rules
-  assert property (@(posedge clk) disable iff (!rst_n) snoop_taken |-> |(~entry_busy));
+  assert property (@(posedge clk) disable iff (!rst_n) snoop_parks |-> |waiting_load);
+  assert property (@(posedge clk) disable iff (!rst_n) snoop_result.valid & !snoop_taken |-> snoop_sharers == '0 && snoop_dep == '0);
   assert property (@(posedge clk) disable iff (!rst_n) victim_alloc.valid |-> |(~victim_busy));
-  assert property (@(posedge clk) disable iff (!rst_n) shootdown_free + (COUNT_BITS + 1)'(snoop_untaken) == (COUNT_BITS + 1)'($countones(~entry_busy)));
+  assert property (@(posedge clk) disable iff (!rst_n) shootdown_free == SHOOTDOWN_FREE_BITS'(SHOOTDOWNS + WAITING - $countones(entry_busy) - $countones(waiting_busy)));
+
+  for (genvar e = 0; e < SHOOTDOWNS; e++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n) !entry_busy[e] |-> entry_send[e] == '0 && entry_pend[e] == '0 && entry_dep[e] == '0);
+  end
 
 endmodule

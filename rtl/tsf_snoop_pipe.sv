@@ -14,7 +14,7 @@ module tsf_snoop_pipe
   input  logic [SNOOP_BITS-1:0] snp_data,
 
   // credits
-  input  logic [COUNT_BITS:0]   shootdown_free,
+  input  logic [SHOOTDOWN_FREE_BITS-1:0] shootdown_free,
   input  logic [SLOT_BITS-1:0]  free_slots,
   output logic                  accept_valid,
 
@@ -116,11 +116,11 @@ module tsf_snoop_pipe
   // The ready register looks one cycle ahead, so it counts the snoop that may be accepted in
   // this cycle and the one of cycle 0 that the completion buffer has not yet seen.
   logic [1:0] occupancy_next;
-  logic       entries_free;
+  logic       shootdown_room;
   logic       slots_free;
 
   assign occupancy_next = occupancy + 2'(accept) - 2'(pop);
-  assign entries_free   = shootdown_free > (COUNT_BITS + 1)'(in_flight) + (COUNT_BITS + 1)'(accept);
+  assign shootdown_room = shootdown_free > SHOOTDOWN_FREE_BITS'(in_flight) + SHOOTDOWN_FREE_BITS'(accept);
   assign slots_free     = free_slots > SLOT_BITS'(accept_valid) + SLOT_BITS'(accept);
 
   always_ff @(posedge clk) begin
@@ -139,7 +139,7 @@ module tsf_snoop_pipe
       s1_first     <= pop;
       launched     <= {launched[1:0], s1_launch};
       accept_valid <= accept;
-      snp_ready    <= ports_open && occupancy_next < 2'd2 && entries_free && slots_free;
+      snp_ready    <= ports_open && occupancy_next < 2'd2 && shootdown_room && slots_free;
     end
   end
 

@@ -6,6 +6,7 @@ module tsf_walk_tracker
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
+  input  logic [CORES-1:0]                    core_active,
 
   // READs in the fill port registers, cycle 0
   input  logic [CORES-1:0]                    read_valid,
@@ -60,8 +61,9 @@ module tsf_walk_tracker
 
       // A READ in the commit cycle of the same walk arms the entry again, and the commit
       // still clears the stale bit that it has consumed.
+      // disarm every walk of a core in reset
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !core_active[c]) begin
           armed[c][w] <= 1'b0;
           stale[c][w] <= 1'b0;
         end else begin
