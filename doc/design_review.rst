@@ -165,3 +165,56 @@ are run by ``make model`` and recorded in the runs folder.
      - The shift mode leaves ``scan_en`` free with the ring domain on ``clk_core``, and has no
        asynchronous exception between the domains.
      - sign-off timing in mode ``shift``
+
+Faults found later
+------------------
+
+The protocol models and the testbench found these faults after the review. They changed the
+architecture, so the fixes were worked through the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A late acknowledge of an earlier flush-all, arriving after a reset, opened the ports
+       while the core still held lines that the filter had lost.
+     - high
+     - A flush-all acknowledge counts only after that flush-all was accepted at the core's
+       port, and a core acknowledges a flush-all within 256 cycles.
+     - message model, ``test=core_reset``
+   * - M2
+     - A walker waited for ever for the response to a CACHE that a reset lost.
+     - high
+     - The flush-all after a reset or BIST has invalidate kind 3, on which walkers drop their
+       waiting CACHEs.
+     - message model, ``test=core_reset``
+   * - M3
+     - A response to a CACHE from before a core's reset reached the core after it.
+     - medium
+     - While ``core_active`` is low the core's fill port is emptied without a response and its
+       walks are disarmed.
+     - message model, ``test=inactive``
+   * - B1
+     - A READ that arrived behind a CACHE waiting for the arbiter armed its walk too late, so a
+       stale fill was recorded.
+     - high
+     - READs arm their walk in the cycle after the handshake, never behind a CACHE.
+     - ``test=directed``, random runs
+   * - B2
+     - The ports opened for one cycle after the fall of ``mbist_mode``, before the sweep.
+     - medium
+     - The ports stay closed in the cycle that sees the fall.
+     - ``test=mbist``
+   * - B3
+     - The workload stalled the snoop port: nine busy shootdown entries plus six reserved left
+       none, and a busy bank filled its 12-entry write queue.
+     - high
+     - Four waiting registers behind the 16 entries with an exact free count, and 16-entry
+       write queues.
+     - ``test=workload``

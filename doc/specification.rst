@@ -156,7 +156,7 @@ Write queue and merge
 ~~~~~~~~~~~~~~~~~~~~~
 
 A macro is single-ported, so a lookup (a read of all four ways) and a write to the same bank
-can't share a cycle. Updates go into a write queue of 12 entries ``{set, way mask, word}`` per
+can't share a cycle. Updates go into a write queue of 16 entries ``{set, way mask, word}`` per
 bank, which drains its oldest entry in every cycle without a lookup in that bank. A lookup
 reserves a queue slot when it launches and releases it in cycle 4, whether or not it pushes, and
 may launch only while the queue's entries and reservations leave a slot free. A push never waits,
@@ -212,6 +212,14 @@ and is done only when they are free and its own acknowledges have arrived. An ol
 entry of the same line needs no dependency, because the older snoop completes first. When an
 entry is done, its completion slot is resolved with its count and the entry is free again.
 
+Only 16 entry codes exist, so a snoop that finds every entry busy goes into one of four waiting
+registers, which keep its sharers, count, slot and dependencies exactly as an entry does. The
+oldest waiting snoop moves into the first entry that frees, ahead of a new snoop, and only then
+sends its invalidates. A waiting snoop whose dependencies clear and that needs no invalidate is
+resolved without an entry. ``snp_ready`` requires the free entries and waiting registers together
+to outnumber the snoops in cycles 0 to 4 plus the one accepted in this cycle. The count is
+registered and exact, because it takes in the allocation and the free of the current cycle.
+
 A back-invalidate entry is free when every core in its mask has acknowledged. The flush-all is
 sent to every active core after a reset, after memory BIST and after a parity error. While it
 is busy it matches every line. A parity error found while it is busy makes it run once more
@@ -227,7 +235,12 @@ past cycle 7 unless it is already in the core's port.
 
 Acknowledges pass an edge register and a station, and clear the pending bit two cycles after
 the port. After a reset of ``clk_core`` a core's acknowledges are ignored until its flush-all
-acknowledge, since earlier ones answer invalidates from before the reset. A core whose
+acknowledge, since earlier ones answer invalidates from before the reset. A flush-all
+acknowledge counts only if it reached the port after the flush-all was accepted there. With the
+interface's rule that a core acknowledges a flush-all within 256 cycles, and the 256-cycle sweep
+before the flush-all after a reset, a late acknowledge of an earlier flush-all therefore never
+opens the ports. The flush-all after a reset or BIST has its own invalidate kind (3), so that
+the walkers drop the CACHEs whose responses the reset lost. A core whose
 ``core_active`` is low is removed from every mask, its queued invalidates are dropped, and its
 acknowledges count as given.
 
@@ -295,33 +308,151 @@ A hit's invalidate is valid in cycle 7. The last core acknowledges at most 20 cy
 (cycle 27). The edge register, the station and the mask clear take three cycles (30), the
 completion head sees the entry done in cycle 31, and the completion edge register drives it in
 cycle 32. ``CPL_DELAY`` is 36, which leaves four cycles for invalidates that queue behind others
-at one core. The buffer has 44 slots: 36 hold the snoops of the last 36 cycles, and the other 8
+at one core. The buffer has 48 slots: 36 hold the snoops of the last 36 cycles, and the other 12
 absorb completions that are held. Under a snoop every cycle, each cycle of hold adds one slot of
-backlog for good, so 8 cycles of hold in a run are allowed before ``snp_ready`` would fall.
+backlog for good, so 12 cycles of hold in a run are allowed before ``snp_ready`` would fall.
 
 Write queue
 ~~~~~~~~~~~
 
 The workload writes 0.6 entries a cycle over the four banks (0.3 new lines and 0.2 new sharers
 per CACHE, 0.1 cleared hits per snoop), 0.15 a bank, while each bank is idle in half the
-cycles. A busy bank holds up to four reservations (cycles 1 to 4). With 8 entries a lookup would
-stall once four entries were queued, which needs a run of about 17 busy cycles in one bank, and
-that happens about once in 30,000 cycles. With 12 entries the run must be about 27 cycles long,
-which has a probability of about 10\ :sup:`-8` a cycle.
+cycles on average. A busy bank holds up to four reservations (cycles 1 to 4), and the credit that
+the arbiter reads is registered a cycle ahead, so it counts one more. The random mix is not
+uniform over short stretches: in the workload run one bank had a lookup in 80 of 84 cycles and
+its entries and reservations reached 11. With 12 entries that stalled the snoop port once in
+30,000 cycles (see the testbench run record). With 16 entries the same run has no stall, and a stall needs
+about 12 entries queued.
 
 Shootdown and back-invalidate entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A shootdown entry is busy from cycle 4 to its last acknowledge, about 22 cycles on average and
-at most 30. At 0.1 hits a cycle that is 2.2 entries on average. ``snp_ready`` needs more free
-entries than snoops in cycles 0 to 4, at most 5, so it falls only with 11 entries busy, which the
-workload reaches with a probability of about 3 x 10\ :sup:`-6` a cycle.
+A shootdown entry is busy from cycle 4 to three cycles after its last acknowledge, 20 to 25
+cycles on average. At 0.1 hits a cycle that is a Poisson count with a mean of 2 to 2.5. With
+the 16 entries alone and six of them reserved for snoops in flight, the port stalled once 10
+entries were busy, which the workload reached about once a run, and the first RTL did stall.
+The four waiting registers raise the places to 20, so a stall needs 14 busy, about
+4 x 10\ :sup:`-7` a cycle or once in 80 runs. The completion buffer grew from 44 to 48 slots,
+because a snoop that waits may hold its completion for a few cycles.
 
 A back-invalidate entry is busy for about 18 cycles on average. Once the filter is full, after
 about 20,000 cycles of the workload, about 0.2 CACHEs a cycle evict a shared line, so about 4 of
 the 15 entries are busy. Reserving an entry for every CACHE in flight would have stalled the
 fill ports in about 3% of cycles. Instead a CACHE that finds no free entry at its commit is
 retried, which never stalls a port.
+
+Size and scan chains
+~~~~~~~~~~~~~~~~~~~~
+
+The number of walks tracked per core moves the size most. Synthesis at the slow corner gave
+these counts (see the synthesis run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Walks per core
+     - Cells
+     - Flops
+     - Area (um\ :sup:`2`, macros included)
+   * - 3
+     - 38,731
+     - 11,284
+     - 12,071
+   * - 4
+     - 39,576
+     - 11,572
+     - 12,234
+   * - 5
+     - 40,580
+     - 11,905
+     - 12,413
+   * - 6
+     - 41,615
+     - 12,193
+     - 12,602
+
+Every value in the allowed range stays below 50,000 cells, and six is nearest, also with the
+scan, clock tree and repair cells that the layout adds. The design therefore tracks six walks
+per core, and a walk number is three bits wide. Its 12,193 flops need 13 scan chains to stay at
+or below 1,000 flops a chain (938 each), so the block has 13 scan inputs and outputs.
+
+Port drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input is driven by a repeater of the cluster's routing next to the block edge, taken as
+``BUFx4_ASAP7_75t_R``, the middle of the kit's drive range, and the clock pins too. Every output
+drives such a repeater (0.51 fF) through about 25 um of wire at 0.173 fF/um, about 4.8 fF,
+taken as 5 fF.
+
+In the shift mode the test clock is 100 MHz. The scan inputs and the functional inputs of the
+capture cycle come from the SoC's test access registers on the same clock, and the outputs go
+to such registers. That network crosses the SoC, so it gets 40% of the period on each side of
+the block: 4.0 ns outside for every input and output, with 0 as the minimum. The block keeps
+6.0 ns, less 0.3 ns of uncertainty, for its longest shift paths, the scan enable tree (about
+0.5 ns) and the hops from ``scan_in`` and to ``scan_out`` (about 0.2 ns). The scan ports keep the
+same budget in the functional modes, where their paths are cut because they carry chain data
+only while shifting.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each exception has its reason in the constraints. In the functional and BIST modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Path
+     - Bound
+     - Reason
+   * - From ``core_active``
+     - 1 ns, no hold
+     - Asynchronous, read only through a two-flop synchronizer
+   * - From ``rst_core_n``
+     - 1 ns, no hold
+     - Asynchronous assertion, reaches its synchronizer, the bypass and the output AND gates
+   * - From ``rst_ring_n``
+     - 10 ns, no hold
+     - The same for the ring domain
+   * - Between ``clk_ring`` and ``clk_core``
+     - 1 ns, no hold
+     - The four-phase handshake is the only path. Its levels pass two-flop synchronizers and
+       its data is held until the far side has seen the level.
+   * - From ``scan_in``, to ``scan_out``
+     - cut
+     - Chain data only while shifting, timed in the shift mode
+
+The shift mode has no exception. Both domains run on ``clk_core`` there, so the capture cycle
+between them is timed with setup and hold like any other path. Synthesis cuts the asynchronous
+paths for its own run only, because its timer took the bounds as misses and slowed the whole
+netlist. Sign-off keeps the bounds.
+
+Protocol models
+---------------
+
+The message protocol and the bank pipeline are model-checked in Murphi (``make model``, see the
+model run record). The message model has two cores with one walk each, shootdown and victim
+entries, the flush-all, resets of the core domain, ``core_active`` and a core that stops
+acknowledging. The pipeline model steps one bank cycle by cycle with the write queue, its
+credits and drains, the tracker and the entry compare. Without the merge of the same-cycle push
+and of the drained entry it loses a sharer, as the review predicted.
+
+The message model found three faults in the plan, each now fixed and each a bench case:
+
+#. A late acknowledge of an earlier flush-all, arriving after a reset, opened the ports while
+   the core still held lines that the filter had lost. Fixed by the delivery rule and the
+   256-cycle bound of the shootdown engine section.
+#. A walker waited for ever for the response to a CACHE that the reset lost. Fixed by the
+   kind-3 flush-all, on which walkers drop such CACHEs.
+#. A response to a CACHE from before a core's reset could reach the core after it. Fixed by
+   emptying the core's fill port and disarming its walks while ``core_active`` is low.
+
+Writing the models also fixed these rules, which the interface states: the interconnect
+treats every snoop accepted before a reset as complete when the ports open again; a walker reads
+memory only after its READ handshake; an aborted walk ignores a response without retry, which
+may leave an extra sharer but never a missing one; a READ in the same cycle as a snoop's
+compare is not seen by it, which is safe because its memory read comes later; and a lookup
+holds its write-queue credit to the end of cycle 4.
 
 Floorplan
 ---------
