@@ -19,7 +19,7 @@ LIB_FILES := $(foreach vt,RVT LVT SLVT,\
 comma := ,
 space := $() $()
 
-.PHONY: synth eqcheck early
+.PHONY: synth equivalence early
 
 synth: $(SYNTH_NETLIST)
 
@@ -34,14 +34,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 # refuses inputs behind a symbolic link or in its working folder, so it runs in the real folder with
 # its inputs one level below. The scan outputs are taken off both sides, and scan_en is held low.
 EQ_NETLIST ?= build/layout/tsf_placed.v
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 EQ_WALL_S ?= 3600
 
-eqcheck:
-	@echo "eqcheck: $(EQ_NETLIST) against $(words $(RTL_FILES)) RTL files"
-	@test -s $(EQ_NETLIST) || { echo "eqcheck: FAIL, there is no netlist $(EQ_NETLIST)"; exit 1; }
+equivalence:
+	@echo "equivalence: $(EQ_NETLIST) against $(words $(RTL_FILES)) RTL files"
+	@test -s $(EQ_NETLIST) || { echo "equivalence: FAIL, there is no netlist $(EQ_NETLIST)"; exit 1; }
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@echo "eqcheck: writing the reference"
+	@echo "equivalence: writing the reference"
 	@gatesyn ref --top tsf --threads 4 $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top tsf --port scan_out
@@ -62,11 +62,11 @@ eqcheck:
 	   echo "report_json: report.json"; \
 	   echo "threads: 4"; \
 	   echo "budget_wall_s: $(EQ_WALL_S)"; } > $(EQ_DIR)/job.yaml
-	@echo "eqcheck: proving, at most $(EQ_WALL_S) s"
+	@echo "equivalence: proving, at most $(EQ_WALL_S) s"
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -E "Verdict|differ" eqcheck.log | tail -5; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL, exit $$status (log in $(EQ_DIR)/eqcheck.log)"; exit 1; fi; \
-	  echo "eqcheck: PASS"
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status (log in $(EQ_DIR)/eqcheck.log)"; exit 1; fi; \
+	  echo "equivalence: PASS"
 
 # Early sign-off of the constraints and taps, by default on the placed DEF, else on the synthesized netlist
 EARLY_INPUT ?= $(firstword $(wildcard build/layout/tsf_placed.def) $(SYNTH_NETLIST))
