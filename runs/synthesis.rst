@@ -15,8 +15,8 @@ From the repository root (the top Makefile includes ``tools/synthesis.mk``)::
     make synth
     signoff run signoff/tsf.toml --only lock,design
     make early
-    make eqcheck EQ_NETLIST=build/synth/tsf.v
-    make eqcheck
+    make equivalence EQ_NETLIST=build/synth/tsf.v
+    make equivalence
 
 For the sweep, ``rtl/`` was copied once to ``build/synth_sweep/walksN/rtl``, ``WALKS_PER_CORE`` was set
 to N in that copy of ``tsf_pkg.sv`` alone, and each copy was synthesized with::
@@ -155,7 +155,7 @@ Equivalence
 
 The synthesized netlist and the placed, scan-stitched netlist of the layout flow
 (``build/layout/tsf_placed.v``, 12,193 scan flops in 13 chains) were both proved equal to the RTL with
-``make eqcheck``, in about 15 s each, with scan_en held low and the scan outputs taken off. The check was
+``make equivalence``, in about 15 s each, with scan_en held low and the scan outputs taken off. The check was
 seen to fail on a trial netlist with one gate changed.
 
 Not checked

@@ -1,0 +1,36 @@
+# Interlaken-TSF
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all ci ci-signoff signoff model help
+
+all: place check-floorplan picture
+
+include tools/synthesis.mk
+include tools/layout.mk
+include tests/bench.mk
+
+# checks of every landing
+ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early
+	@echo "ci: every step passed"
+
+ci-signoff:
+	@echo "ci: sign-off of lock, design, bench and mutants"
+	signoff run signoff/tsf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
+
+# whole sign-off of the level
+signoff: gds
+	signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS)
+
+help:
+	@echo "make bench | model | synth | place | check-floorplan | picture | equivalence | early | ci | signoff"
+
+# protocol models, outside CI
+model:
+	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	models/run_models.sh
