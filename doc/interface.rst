@@ -121,8 +121,8 @@ Field layouts
      - 0 is READ, 1 is CACHE.
    * - ``inv_data``
      - ``{kind[1:0], entry[3:0], line[33:0]}``. Kind 0 is a line shootdown (entry 0 to 15),
-       kind 1 a back-invalidate (entry 0 to 14), kind 2 the flush-all (entry 15, line 0).
-       Kind 3 is never sent.
+       kind 1 a back-invalidate (entry 0 to 14), kind 2 the flush-all after a parity error and
+       kind 3 the flush-all after a reset or memory BIST (both entry 15, line 0).
    * - ``ack_data``
      - ``{pool, entry[3:0]}``. Pool 0 answers a line shootdown, pool 1 a back-invalidate or the
        flush-all. Pool 1 entry 15 is the flush-all.
@@ -143,8 +143,10 @@ Each core has ``WALKS_PER_CORE`` walks. A walk reports one line at a time, in th
 The walker may use the walk's result only after a response with ``fill_rsp_retry`` low. After a
 retry it discards the result and may start again with a READ. A READ gets no response.
 
-A core that receives an invalidate for a line that one of its walks has read must abort that
-walk, so it never uses that result. If it had sent the CACHE, it waits for the response first.
+A core that receives an invalidate for a line that one of its walks has read, or any flush-all,
+must abort that walk, so it never uses that result. If it had sent the CACHE, it waits for the
+response first and ignores it. A flush-all of kind 3 means that the block was reset: no CACHE
+that is still waiting will get a response, so the walker drops them all.
 
 Every CACHE gets exactly one response, in cycle 6 at the earliest (counted from the edge that
 accepted it). Responses on one port come in the order of the CACHEs. A CACHE is retried if any
@@ -197,15 +199,19 @@ Invalidates and acknowledges
 An uncontended snoop that hits has its line shootdowns valid at the core ports in cycle 7
 counted from the acceptance edge. ``inv_valid`` stays high until ``inv_ready`` is high.
 A core must acknowledge every invalidate exactly once, in the order in which it received them,
-by pulsing ``ack_valid`` for one cycle with ``ack_data`` echoing the pool and entry. At a core
+by pulsing ``ack_valid`` for one cycle with ``ack_data`` echoing the pool and entry. It must
+acknowledge a flush-all within 256 cycles, or hold ``core_active`` low. A flush-all acknowledge
+counts only if it arrives after that flush-all was accepted at the core's port, and an
+acknowledge that matches nothing pending is ignored. At a core
 port, line shootdowns go ahead of back-invalidates that are waiting at the same time.
 
 A back-invalidate is sent when a CACHE of a new line evicts a line that active cores hold. A new
 line takes the lowest-numbered invalid way of its set. If all four are valid, it takes the way
 that its bank's replacement counter names, and the counter then advances by one. Each bank has
-one 2-bit counter for all its sets, reset to 0. The
-flush-all tells a core to drop every page-table line it holds, and is sent after a reset, after
-memory BIST, and after a parity error.
+one 2-bit counter for all its sets, reset to 0.
+
+A flush-all tells a core to drop every page-table line it holds. Kind 3 is sent after a reset
+and after memory BIST, kind 2 after a parity error.
 
 Outcomes where requests meet
 ----------------------------
@@ -356,7 +362,9 @@ Resets and modes
    * - ``rst_core_n`` low
      - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
        because the raw pin gates them. The filter, the walks and every transfer in flight are
-       lost. Transfers accepted before the reset get no response and no completion.
+       lost. Transfers accepted before the reset get no response and no completion. The
+       interconnect must treat every snoop accepted before the reset as complete once
+       ``snp_ready`` rises again, because the flush-all after the reset covers them.
    * - ``rst_core_n`` rises
      - Every walk is disarmed, so a CACHE of a walk whose READ came before the reset is retried.
        The block clears all 256 sets of every way (256 cycles), then sends the flush-all to
@@ -370,8 +378,10 @@ Resets and modes
        the third rising ``clk_ring`` edge after the pin rises, or later.
    * - ``core_active[c]`` low
      - Core ``c`` is no sharer. It is sent no invalidate, what is waiting for it is dropped, and
-       its pending acknowledges count as given. The input is synchronized, so allow two
-       ``clk_core`` cycles.
+       its pending acknowledges count as given. ``fill_ready[c]`` is low, a CACHE waiting in its
+       port is dropped without a response, no response is given to it, and its walks are
+       disarmed. The input is synchronized, so allow two ``clk_core`` cycles, and hold it low
+       for at least 8 cycles.
    * - ``mbist_mode`` high
      - ``snp_ready`` and ``fill_ready`` are low. Memory BIST starts on a CONTROL write.
    * - ``mbist_mode`` falls
