@@ -5,17 +5,34 @@ set -u
 models=$(cd "$(dirname "$0")" && pwd)
 work=${MODEL_WORK:-$models/../build/models}
 mkdir -p "$work"
+selected=" $* "
 failures=0
 
-# Run one model: name, source, expected result (pass or the failing
-# invariant), then sed edits of its constants.
+# Run one model: name, source, expected result (pass, or the errors it may
+# fail with, separated by |), then sed edits of its constants. Names given
+# on the command line restrict the run to those models.
 check() {
     name=$1
     source=$2
     expect=$3
     edits=$4
+    if [ "$selected" != "  " ]; then
+        case "$selected" in
+        *" $name "*) ;;
+        *) return ;;
+        esac
+    fi
     echo "model $name: generating"
     sed "$edits" "$models/$source" > "$work/$name.m"
+
+    # check that every edit changed its line
+    wanted=$(printf '%s\n' "$edits" | grep -o '\(^\|;\)s/' | wc -l)
+    changed=$(diff "$models/$source" "$work/$name.m" | grep -c '^>')
+    if [ "$changed" -ne "$wanted" ]; then
+        echo "model $name: FAIL ($changed of $wanted constant edits applied)"
+        failures=$((failures + 1))
+        return
+    fi
     if ! rumur --threads 4 --deadlock-detection stuck --pack-state off \
             --set-capacity 4294967296 --output "$work/$name.c" "$work/$name.m" \
             > "$work/$name.gen.log" 2>&1; then
@@ -53,26 +70,56 @@ check() {
             failures=$((failures + 1))
         fi
     else
-        case "$found" in
-        *"$expect"*)
+        # match the error against each expected one
+        rest=$expect
+        matched=no
+        while [ -n "$found" ]; do
+            alternative=${rest%%|*}
+            case "$found" in
+            *"$alternative"*) matched=yes ;;
+            esac
+            [ "$rest" = "$alternative" ] && break
+            rest=${rest#*|}
+        done
+        if [ "$matched" = yes ]; then
             echo "model $name: PASS, fails as expected ($found, $states states, $seconds s)"
-            ;;
-        *)
+        else
             echo "model $name: FAIL (expected \"$expect\", got \"${found:-no error}\")"
             failures=$((failures + 1))
-            ;;
-        esac
+        fi
     fi
 }
 
-# Message model, in three configurations of one set of one way
+# Message model on one set of one way, with one feature group per run
 small='s/LINE_COUNT: 3;/LINE_COUNT: 2;/;s/WAY_COUNT: 2;/WAY_COUNT: 1;/;s/INV_DEPTH: 2;/INV_DEPTH: 1;/;s/ACK_DEPTH: 2;/ACK_DEPTH: 1;/'
-check messages_reset tsf_messages.m pass \
-    "$small;s/CORE_RESETS: true;/CORE_RESETS: false;/;s/PARITY_ERRORS: 1;/PARITY_ERRORS: 0;/"
-check messages_active tsf_messages.m pass \
-    "$small;s/BLOCK_RESETS: true;/BLOCK_RESETS: false;/;s/PARITY_ERRORS: 1;/PARITY_ERRORS: 0;/;s/SNOOP_SLOTS: 2;/SNOOP_SLOTS: 1;/"
-check messages_parity tsf_messages.m pass \
-    "$small;s/BLOCK_RESETS: true;/BLOCK_RESETS: false;/;s/CORE_RESETS: true;/CORE_RESETS: false;/;s/SNOOP_SLOTS: 2;/SNOOP_SLOTS: 1;/"
+one_slot='s/SNOOP_SLOTS: 2;/SNOOP_SLOTS: 1;/'
+no_retry='s/VICTIM_FULL_RETRY: true;/VICTIM_FULL_RETRY: false;/'
+no_block_reset='s/BLOCK_RESETS: true;/BLOCK_RESETS: false;/'
+no_core_reset='s/CORE_RESETS: true;/CORE_RESETS: false;/'
+no_parity='s/PARITY_ERRORS: 1;/PARITY_ERRORS: 0;/'
+reset="$small;$no_core_reset;$no_parity;$no_retry"
+reset_retry="$small;$no_core_reset;$no_parity;$one_slot"
+active="$small;$no_block_reset;$no_parity;$one_slot"
+parity="$small;$no_block_reset;$no_core_reset;$one_slot;$no_retry"
+reset_parity="$small;$no_core_reset;$one_slot;$no_retry"
+
+check messages_reset tsf_messages.m pass "$reset"
+check messages_reset_retry tsf_messages.m pass "$reset_retry"
+check messages_active tsf_messages.m pass "$active"
+check messages_parity tsf_messages.m pass "$parity"
+check messages_reset_parity tsf_messages.m pass "$reset_parity"
+
+# Each flush-all, walker and fill port rule taken out must fail. An early
+# flush-all acknowledge shows as either of two errors, depending on threads.
+early_ack='core keeps a line after the completion of a write to it|fill response for a walk that sent no CACHE'
+check messages_no_delivery_rule tsf_messages.m "$early_ack" \
+    "$reset_parity;s/FLUSH_ACK_AFTER_DELIVERY: true;/FLUSH_ACK_AFTER_DELIVERY: false;/;s/FLUSH_ACK_WITHIN_SWEEP: true;/FLUSH_ACK_WITHIN_SWEEP: false;/"
+check messages_late_flush_ack tsf_messages.m "$early_ack" \
+    "$reset_parity;s/FLUSH_ACK_WITHIN_SWEEP: true;/FLUSH_ACK_WITHIN_SWEEP: false;/"
+check messages_lost_cache tsf_messages.m deadlock \
+    "$reset;s/WALKER_DROPS_LOST_CACHE: true;/WALKER_DROPS_LOST_CACHE: false;/"
+check messages_inactive_fill_port tsf_messages.m 'fill response for a walk that sent no CACHE' \
+    "$active;s/FILL_PORT_DROPS_INACTIVE: true;/FILL_PORT_DROPS_INACTIVE: false;/"
 
 # Bank pipeline, with and without forwarding
 check pipeline tsf_pipeline.m pass ''

@@ -18,13 +18,13 @@ const
   BLOCK_RESETS: true;
   CORE_RESETS: true;
 
-  -- The flush-all after a reset has an acknowledge code of its own, so an
-  -- acknowledge of an earlier parity flush-all cannot open the ports.
-  RESET_FLUSH_OWN_CODE: true;
+  -- Both flush-alls answer with pool 1 entry 15. Their acknowledge counts
+  -- only once that flush-all was accepted at the core's port.
+  FLUSH_ACK_AFTER_DELIVERY: true;
 
-  -- A core acknowledges a flush-all within the 256 cycles of the init sweep,
-  -- so no acknowledge of an earlier reset flush-all is still on its way when
-  -- the next one is sent.
+  -- A core acknowledges a flush-all within 256 cycles, the length of the
+  -- init sweep, so the sweep ends with no acknowledge of an earlier
+  -- flush-all still on its way.
   FLUSH_ACK_WITHIN_SWEEP: true;
 
   -- On the flush-all after a reset the walker drops a CACHE that waits for its
@@ -34,6 +34,11 @@ const
   -- The fill port of a core whose core_active has fallen drops its CACHE, so
   -- no response reaches the core after it leaves reset.
   FILL_PORT_DROPS_INACTIVE: true;
+
+  -- A CACHE that must evict while the victim entry is busy is retried. Set
+  -- to false, the CACHE waits in its port for the entry instead, which
+  -- leaves out the retries and keeps the larger runs within their limit.
+  VICTIM_FULL_RETRY: true;
 
 type
   core_t: scalarset(CORE_COUNT);
@@ -45,17 +50,21 @@ type
   core_mask_t: array [core_t] of boolean;
 
   inv_kind_t: enum { LINE_SHOOTDOWN, BACK_INVALIDATE, FLUSH_ALL, RESET_FLUSH };
-  ack_code_t: enum { CODE_SHOOTDOWN, CODE_VICTIM, CODE_FLUSH, CODE_RESET_FLUSH };
+  ack_code_t: enum { CODE_SHOOTDOWN, CODE_VICTIM, CODE_FLUSH };
 
+  -- old marks an invalidate that the core accepted before a block reset.
+  -- Its acknowledge may legally match nothing.
   invalidate_t: record
     kind: inv_kind_t;
     entry: entry_t;
     line: line_t;
+    old: boolean;
   end;
 
   acknowledge_t: record
     code: ack_code_t;
     entry: entry_t;
+    old: boolean;
   end;
 
   walk_state_t: enum { WALK_IDLE, WALK_DATA, WALK_WAIT };
@@ -78,7 +87,10 @@ type
     state: core_state_t;
     walk: walk_t;
     copy: copy_t;
+    -- The first inv_accepted invalidates have passed the port handshake
+    -- and wait in the core, the rest wait at the block's port.
     inv_count: 0..INV_DEPTH;
+    inv_accepted: 0..INV_DEPTH;
     inv: array [0..INV_DEPTH-1] of invalidate_t;
     ack_count: 0..ACK_DEPTH;
     ack: array [0..ACK_DEPTH-1] of acknowledge_t;
@@ -126,6 +138,7 @@ type
     again: boolean;
     send: core_mask_t;
     pend: core_mask_t;
+    delivered: core_mask_t;
   end;
 
   snoop_t: record
@@ -146,6 +159,7 @@ var
 
   active_seen: core_mask_t;
   ack_armed: core_mask_t;
+  sweeping: boolean;
   ports_open: boolean;
   filter: array [way_t] of way_record_t;
   replace: way_t;
@@ -233,28 +247,79 @@ begin
   for c: core_t do
     flush.send[c] := active_seen[c];
     flush.pend[c] := active_seen[c];
+    flush.delivered[c] := false;
   endfor;
 end;
 
--- Retire finished victim and flush-all entries
+procedure clear_flush();
+begin
+  flush.busy := false;
+  undefine flush.after_reset;
+  flush.again := false;
+  for c: core_t do
+    flush.send[c] := false;
+    flush.pend[c] := false;
+    flush.delivered[c] := false;
+  endfor;
+end;
+
+-- A flush-all acknowledge is owed while a flush-all waits at the port or in
+-- the core, or its acknowledge is on its way.
+function flush_ack_owed(c: core_t): boolean;
+begin
+  for i := 0 to INV_DEPTH - 1 do
+    if i < core[c].inv_count then
+      if core[c].inv[i].kind = FLUSH_ALL | core[c].inv[i].kind = RESET_FLUSH then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for i := 0 to ACK_DEPTH - 1 do
+    if i < core[c].ack_count then
+      if core[c].ack[i].code = CODE_FLUSH then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Retire finished entries
 
 procedure settle();
 begin
+  -- retire the victim
   if victim.busy & mask_empty(victim.send) & mask_empty(victim.pend) then
     victim.busy := false;
     undefine victim.line;
     for e: entry_t do shootdown[e].wait_victim := false; endfor;
   endif;
 
+  -- repeat or retire the flush-all
   if flush.busy & flush.again & mask_empty(flush.send) & mask_empty(flush.pend) then
     start_flush(flush.after_reset);
   endif;
   if flush.busy & mask_empty(flush.send) & mask_empty(flush.pend) then
-    flush.busy := false;
-    undefine flush.after_reset;
-    flush.again := false;
+    clear_flush();
     for e: entry_t do shootdown[e].wait_flush := false; endfor;
   endif;
+
+  -- free done shootdown entries and resolve their completions
+  for e: entry_t do
+    if shootdown[e].busy & shootdown_done(e) then
+      for i := 0 to SNOOP_SLOTS - 1 do
+        if i < completion_count then
+          if completion[i].has_entry then
+            if completion[i].entry = e then
+              completion[i].has_entry := false;
+              undefine completion[i].entry;
+            endif;
+          endif;
+        endif;
+      endfor;
+      free_shootdown(e);
+    endif;
+  endfor;
 end;
 
 -- Check the watched write at its completion
@@ -299,6 +364,7 @@ startstate "cold start"
     clear_walk(core[c].walk);
     core[c].copy := COPY_NONE;
     core[c].inv_count := 0;
+    core[c].inv_accepted := 0;
     undefine core[c].inv;
     core[c].ack_count := 0;
     undefine core[c].ack;
@@ -307,6 +373,7 @@ startstate "cold start"
     clear_tracker(tracker[c]);
     clear_fill_port(fill_port[c]);
   endfor;
+  sweeping := false;
   ports_open := true;
   for w: way_t do clear_way(filter[w]); endfor;
   replace := 0;
@@ -316,12 +383,8 @@ startstate "cold start"
   for c: core_t do
     victim.send[c] := false;
     victim.pend[c] := false;
-    flush.send[c] := false;
-    flush.pend[c] := false;
   endfor;
-  flush.busy := false;
-  undefine flush.after_reset;
-  flush.again := false;
+  clear_flush();
   completion_count := 0;
   undefine completion;
   watch := WATCH_NONE;
@@ -443,17 +506,15 @@ end;
 
 -- Completion
 
+-- A shootdown entry is freed when it is done, and its completion is then
+-- resolved, so only a completion without an entry may leave.
 rule "completion leaves in acceptance order"
-  completion_count > 0
-  & (!completion[0].has_entry | shootdown_done(completion[0].entry))
+  completion_count > 0 & !completion[0].has_entry
 ==>
 var
   watched: boolean;
 begin
   watched := completion[0].watched;
-  if completion[0].has_entry then
-    free_shootdown(completion[0].entry);
-  endif;
   for i := 0 to SNOOP_SLOTS - 1 do
     if i + 1 < completion_count then
       completion[i] := completion[i + 1];
@@ -491,9 +552,10 @@ ruleset c: core_t do
     core[c].walk.state := WALK_WAIT;
   endrule;
 
-  -- Commit a CACHE
+  -- A CACHE that must evict a line held by active cores while no victim
+  -- entry is free is retried and writes nothing.
   rule "CACHE committed"
-    fill_port[c].state = FILL_CACHE & !victim.busy
+    fill_port[c].state = FILL_CACHE & (VICTIM_FULL_RETRY | !victim.busy)
   ==>
   var
     l: line_t;
@@ -509,26 +571,20 @@ ruleset c: core_t do
       retry := tracker[c].line != l | tracker[c].stale;
     endif;
 
+    -- find the hit way or the way to fill
+    hit := false;
+    found := false;
+    for k: core_t do evict_mask[k] := false; endfor;
     if !retry then
-      -- check that no write already snooped is lost
-      if core[c].walk.state = WALK_WAIT & core[c].walk.missed then
-        if watch != WATCH_WAITING then
-          error "stale fill recorded after the snoop of the write passed the filter";
-        endif;
-      endif;
-
-      hit := false;
       for w: way_t do
         if filter[w].valid then
           if filter[w].line = l then
             hit := true;
-            filter[w].sharers[c] := true;
+            way := w;
           endif;
         endif;
       endfor;
-
       if !hit then
-        found := false;
         for w: way_t do
           if !found & !filter[w].valid then
             found := true;
@@ -537,10 +593,28 @@ ruleset c: core_t do
         endfor;
         if !found then
           way := replace;
-          replace := (replace + 1) % WAY_COUNT;
           for k: core_t do
             evict_mask[k] := filter[way].sharers[k] & active_seen[k];
           endfor;
+          retry := !mask_empty(evict_mask) & victim.busy;
+        endif;
+      endif;
+    endif;
+
+    if !retry then
+      -- check that no write already snooped is lost
+      if core[c].walk.state = WALK_WAIT & core[c].walk.missed then
+        if watch != WATCH_WAITING then
+          error "stale fill recorded after the snoop of the write passed the filter";
+        endif;
+      endif;
+
+      -- record the sharer, evicting if needed
+      if hit then
+        filter[way].sharers[c] := true;
+      else
+        if !found then
+          replace := (replace + 1) % WAY_COUNT;
           if !mask_empty(evict_mask) then
             victim.busy := true;
             victim.line := filter[way].line;
@@ -600,6 +674,7 @@ ruleset c: core_t do
     found: boolean;
   begin
     undefine message;
+    message.old := false;
     found := false;
     for e: entry_t do
       if !found & shootdown[e].busy & shootdown[e].send[c] then
@@ -628,9 +703,21 @@ ruleset c: core_t do
     core[c].inv_count := core[c].inv_count + 1;
   endrule;
 
-  rule "core takes an invalidate"
-    core[c].inv_count > 0 & core[c].state != CORE_HUNG
-    & (core[c].state = CORE_RESET | core[c].ack_count < ACK_DEPTH)
+  rule "core accepts an invalidate"
+    core[c].state = CORE_RUN & core[c].inv_accepted < core[c].inv_count
+  ==>
+  var
+    kind: inv_kind_t;
+  begin
+    kind := core[c].inv[core[c].inv_accepted].kind;
+    if (kind = FLUSH_ALL | kind = RESET_FLUSH) & flush.busy then
+      flush.delivered[c] := true;
+    endif;
+    core[c].inv_accepted := core[c].inv_accepted + 1;
+  endrule;
+
+  rule "core acts on an invalidate and acknowledges it"
+    core[c].state = CORE_RUN & core[c].inv_accepted > 0 & core[c].ack_count < ACK_DEPTH
   ==>
   var
     message: invalidate_t;
@@ -643,48 +730,47 @@ ruleset c: core_t do
       endif;
     endfor;
     core[c].inv_count := core[c].inv_count - 1;
+    core[c].inv_accepted := core[c].inv_accepted - 1;
     undefine core[c].inv[core[c].inv_count];
 
-    -- drop the line or everything, and acknowledge
-    if core[c].state = CORE_RUN then
-      undefine answer;
-      switch message.kind
-      case LINE_SHOOTDOWN, BACK_INVALIDATE:
-        if message.line = WATCHED_LINE then
-          core[c].copy := COPY_NONE;
-        endif;
-        if core[c].walk.state != WALK_IDLE then
-          if core[c].walk.line = message.line then
-            abort_walk(c, message.kind);
-          endif;
-        endif;
-        if message.kind = LINE_SHOOTDOWN then
-          answer.code := CODE_SHOOTDOWN;
-          answer.entry := message.entry;
-        else
-          answer.code := CODE_VICTIM;
-        endif;
-      case FLUSH_ALL, RESET_FLUSH:
+    -- drop the line or everything
+    undefine answer;
+    switch message.kind
+    case LINE_SHOOTDOWN, BACK_INVALIDATE:
+      if message.line = WATCHED_LINE then
         core[c].copy := COPY_NONE;
-        abort_walk(c, message.kind);
-        if message.kind = RESET_FLUSH & RESET_FLUSH_OWN_CODE then
-          answer.code := CODE_RESET_FLUSH;
-        else
-          answer.code := CODE_FLUSH;
+      endif;
+      if core[c].walk.state != WALK_IDLE then
+        if core[c].walk.line = message.line then
+          abort_walk(c, message.kind);
         endif;
-      endswitch;
-      core[c].ack[core[c].ack_count] := answer;
-      core[c].ack_count := core[c].ack_count + 1;
-    endif;
+      endif;
+      if message.kind = LINE_SHOOTDOWN then
+        answer.code := CODE_SHOOTDOWN;
+        answer.entry := message.entry;
+      else
+        answer.code := CODE_VICTIM;
+      endif;
+    case FLUSH_ALL, RESET_FLUSH:
+      core[c].copy := COPY_NONE;
+      abort_walk(c, message.kind);
+      answer.code := CODE_FLUSH;
+    endswitch;
+
+    -- acknowledge
+    answer.old := message.old;
+    core[c].ack[core[c].ack_count] := answer;
+    core[c].ack_count := core[c].ack_count + 1;
   endrule;
 
-  -- Take an acknowledge
+  -- The block ignores an acknowledge that matches nothing pending. A core
+  -- can send one only for an invalidate it accepted before a block reset.
   rule "acknowledge reaches the block"
     core[c].ack_count > 0
   ==>
   var
     answer: acknowledge_t;
-    flush_code: boolean;
+    matched: boolean;
   begin
     answer := core[c].ack[0];
     for i := 0 to ACK_DEPTH - 1 do
@@ -695,39 +781,37 @@ ruleset c: core_t do
     core[c].ack_count := core[c].ack_count - 1;
     undefine core[c].ack[core[c].ack_count];
 
-    -- arm only after the reset flush-all has left for this core
-    flush_code := answer.code = CODE_RESET_FLUSH
-                  | (answer.code = CODE_FLUSH & !RESET_FLUSH_OWN_CODE);
-    if !ack_armed[c] & flush_code & !flush.send[c] then
-      ack_armed[c] := true;
-    endif;
-
-    if ack_armed[c] then
-      switch answer.code
-      case CODE_SHOOTDOWN:
-        if !shootdown[answer.entry].busy then
-          error "acknowledge for a free shootdown entry";
-        endif;
-        if !shootdown[answer.entry].pend[c] then
+    -- count a flush-all acknowledge only once that flush-all was delivered
+    matched := false;
+    switch answer.code
+    case CODE_FLUSH:
+      if flush.busy then
+        matched := flush.pend[c] & (flush.delivered[c] | !FLUSH_ACK_AFTER_DELIVERY);
+      endif;
+      if matched then
+        flush.pend[c] := false;
+        ack_armed[c] := true;
+      endif;
+    case CODE_SHOOTDOWN:
+      if ack_armed[c] then
+        matched := shootdown[answer.entry].busy & shootdown[answer.entry].pend[c];
+        if matched then
+          shootdown[answer.entry].pend[c] := false;
+        elsif !answer.old then
           error "acknowledge for a shootdown entry that waits for none";
         endif;
-        shootdown[answer.entry].pend[c] := false;
-      case CODE_VICTIM:
-        if !victim.busy | !victim.pend[c] then
-          error "unexpected victim acknowledge";
+      endif;
+    case CODE_VICTIM:
+      if ack_armed[c] then
+        matched := victim.busy & victim.pend[c];
+        if matched then
+          victim.pend[c] := false;
+        elsif !answer.old then
+          error "acknowledge for a victim that waits for none";
         endif;
-        victim.pend[c] := false;
-      case CODE_FLUSH, CODE_RESET_FLUSH:
-        if !flush.busy | !flush.pend[c] then
-          error "unexpected flush-all acknowledge";
-        endif;
-        if RESET_FLUSH_OWN_CODE & (flush.after_reset != (answer.code = CODE_RESET_FLUSH)) then
-          error "flush-all acknowledge with the wrong code";
-        endif;
-        flush.pend[c] := false;
-      endswitch;
-      settle();
-    endif;
+      endif;
+    endswitch;
+    settle();
   endrule;
 endruleset;
 
@@ -753,15 +837,6 @@ endruleset;
 
 rule "core clock domain reset"
   BLOCK_RESETS & !draining
-  & (!FLUSH_ACK_WITHIN_SWEEP
-     | forall c: core_t do
-         forall i: 0..INV_DEPTH-1 do
-           i < core[c].inv_count -> core[c].inv[i].kind != RESET_FLUSH
-         endforall
-         & forall i: 0..ACK_DEPTH-1 do
-           i < core[c].ack_count -> core[c].ack[i].code != CODE_RESET_FLUSH
-         endforall
-       endforall)
 ==>
 begin
   -- drop the filter, the walks and every transfer in flight
@@ -779,6 +854,25 @@ begin
     victim.send[c] := false;
     victim.pend[c] := false;
   endfor;
+  clear_flush();
+
+  -- lose what waits at the invalidate ports, and mark what the cores hold
+  for c: core_t do
+    for i := 0 to INV_DEPTH - 1 do
+      if i < core[c].inv_accepted then
+        core[c].inv[i].old := true;
+      elsif i < core[c].inv_count then
+        undefine core[c].inv[i];
+      endif;
+    endfor;
+    core[c].inv_count := core[c].inv_accepted;
+    for i := 0 to ACK_DEPTH - 1 do
+      if i < core[c].ack_count then
+        core[c].ack[i].old := true;
+      endif;
+    endfor;
+  endfor;
+
   -- lose the accepted snoops
   dropped_count := dropped_count + completion_count;
   completion_count := 0;
@@ -787,8 +881,19 @@ begin
     watch := WATCH_DROPPED;
   endif;
 
-  -- sweep, then flush every active core
   ports_open := false;
+  sweeping := true;
+end;
+
+-- The sweep takes 256 cycles, and a core acknowledges a flush-all within
+-- 256 cycles, so every acknowledge of an earlier flush-all has arrived
+-- before the new one starts.
+rule "init sweep ends and the reset flush-all starts"
+  sweeping
+  & (!FLUSH_ACK_WITHIN_SWEEP | forall c: core_t do !flush_ack_owed(c) endforall)
+==>
+begin
+  sweeping := false;
   start_flush(true);
   settle();
 end;
@@ -796,7 +901,7 @@ end;
 -- The interconnect takes the writes whose snoops were lost by the reset as
 -- complete when snp_ready is high again.
 rule "ports open after the flush-all"
-  !ports_open & !flush.busy
+  !ports_open & !sweeping & !flush.busy
 ==>
 begin
   ports_open := true;
@@ -825,6 +930,7 @@ ruleset c: core_t do
     clear_walk(core[c].walk);
     core[c].copy := COPY_NONE;
     core[c].inv_count := 0;
+    core[c].inv_accepted := 0;
     undefine core[c].inv;
 
     active_seen[c] := false;
@@ -837,6 +943,7 @@ ruleset c: core_t do
     victim.pend[c] := false;
     flush.send[c] := false;
     flush.pend[c] := false;
+    flush.delivered[c] := false;
     if FILL_PORT_DROPS_INACTIVE then
       clear_tracker(tracker[c]);
       clear_fill_port(fill_port[c]);
@@ -881,7 +988,7 @@ begin
 end;
 
 rule "everything drained"
-  draining & ports_open & port_count = 0 & completion_count = 0
+  draining & ports_open & !sweeping & port_count = 0 & completion_count = 0
   & !victim.busy & !flush.busy
   & forall c: core_t do
       core[c].inv_count = 0 & core[c].ack_count = 0

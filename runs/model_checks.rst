@@ -4,47 +4,157 @@ Protocol model checks
 The snoop, fill, invalidate, acknowledge and completion protocol is checked with two Murphi
 models in ``models/``. The message model (``tsf_messages.m``) treats each block step as atomic
 and lets messages wait for any time where the specification leaves order free. Invalidates and
-acknowledges keep their order per core. The pipeline model (``tsf_pipeline.m``) steps one bank
-cycle by cycle, as the Interlaken-TSF specification, sections Snoop pipeline, Fill pipeline and
-Bank, state it. Any message that a state does not expect is an error in either model.
+acknowledges keep their order per core, and a core accepts an invalidate at its port before it
+acts on it and acknowledges it. The pipeline model (``tsf_pipeline.m``) steps one bank cycle by
+cycle, as the Interlaken-TSF specification, sections Snoop pipeline, Fill pipeline and Bank, state
+it. Any message that a state does not expect is an error in either model.
 
 You run them with ``models/run_models.sh`` (or ``make model``). The script uses the installed
 ``rumur``, compiles each verifier with ``cc -O2 -mcx16``, runs it with 4 threads and a limit of
-300 s, and prints one line per model. It fails on a time-out, a missing summary, a model that
-should pass and does not, or an unforwarded run that does not fail on the expected invariant.
-Work files go to ``build/models/``.
+300 s, and prints one line per model. You can name models on the command line to run only those.
+Work files go to ``build/models/``, or to ``$MODEL_WORK`` if it is set. The script fails on a
+time-out, a missing summary, a constant edit that did not apply, a model that should pass and does
+not, or a model that should fail and does not fail with one of its named errors. The whole script
+takes about 11 minutes.
 
 Results
 -------
 
-All runs use rumur 2025.02.02 with 4 threads.
+All runs use rumur 2025.02.02 with 4 threads. The message runs use one set of one way, two lines
+and one invalidate and one acknowledge in flight per core.
 
-+-----------------------+----------------------------------+------------+--------+--------------------------------------+
-| run                   | configuration                    | states     | time   | result                               |
-+=======================+==================================+============+========+======================================+
-| messages_reset        | 2 snoops in flight, clk_core     | 16,336,008 | 83 s   | pass                                 |
-|                       | reset                            |            |        |                                      |
-+-----------------------+----------------------------------+------------+--------+--------------------------------------+
-| messages_active       | 1 snoop in flight, core_active,  | 2,474,738  | 11 s   | pass                                 |
-|                       | a core that stops acknowledging  |            |        |                                      |
-+-----------------------+----------------------------------+------------+--------+--------------------------------------+
-| messages_parity       | 1 snoop in flight, one parity    | 10,776,966 | 44 s   | pass                                 |
-|                       | error                            |            |        |                                      |
-+-----------------------+----------------------------------+------------+--------+--------------------------------------+
-| pipeline              | forwarding as specified          | 8,483,666  | 110 s  | pass                                 |
-+-----------------------+----------------------------------+------------+--------+--------------------------------------+
-| pipeline_unforwarded  | ``FORWARD`` false                | 470-1,386  | < 1 s  | fails, "filter covers every holder"  |
-+-----------------------+----------------------------------+------------+--------+--------------------------------------+
++-----------------------------+------------------------------------+------------+-------+----------+
+| run                         | configuration                      | states     | time  | result   |
++=============================+====================================+============+=======+==========+
+| messages_reset              | 2 snoops in flight, clk_core reset | 28,641,056 | 158 s | pass     |
++-----------------------------+------------------------------------+------------+-------+----------+
+| messages_reset_retry        | 1 snoop, clk_core reset, victim    | 4,598,404  | 20 s  | pass     |
+|                             | retry                              |            |       |          |
++-----------------------------+------------------------------------+------------+-------+----------+
+| messages_active             | 1 snoop, core_active, a core that  | 21,154,574 | 110 s | pass     |
+|                             | stops acknowledging, victim retry  |            |       |          |
++-----------------------------+------------------------------------+------------+-------+----------+
+| messages_parity             | 1 snoop, one parity error          | 20,840,070 | 89 s  | pass     |
++-----------------------------+------------------------------------+------------+-------+----------+
+| messages_reset_parity       | 1 snoop, clk_core reset and one    | 21,525,222 | 103 s | pass     |
+|                             | parity error                       |            |       |          |
++-----------------------------+------------------------------------+------------+-------+----------+
+| pipeline                    | forwarding as specified            | 8,483,666  | 110 s | pass     |
++-----------------------------+------------------------------------+------------+-------+----------+
+
+The runs that must fail take out one rule each and stop within a few seconds:
+
++-----------------------------+------------------------------------+-----------------+----------------------------+
+| run                         | rule taken out                     | states          | error found                |
++=============================+====================================+=================+============================+
+| messages_no_delivery_rule   | FLUSH_ACK_AFTER_DELIVERY and       | 12,806 to 2.5 M | kept line or unexpected    |
+|                             | FLUSH_ACK_WITHIN_SWEEP, on         |                 | fill response              |
+|                             | messages_reset_parity              |                 |                            |
++-----------------------------+------------------------------------+-----------------+----------------------------+
+| messages_late_flush_ack     | FLUSH_ACK_WITHIN_SWEEP, on         | 6,775 to 2.4 M  | kept line or unexpected    |
+|                             | messages_reset_parity              |                 | fill response              |
++-----------------------------+------------------------------------+-----------------+----------------------------+
+| messages_lost_cache         | WALKER_DROPS_LOST_CACHE, on        | 74,513 to       | deadlock                   |
+|                             | messages_reset                     | 148,545         |                            |
++-----------------------------+------------------------------------+-----------------+----------------------------+
+| messages_inactive_fill_port | FILL_PORT_DROPS_INACTIVE, on       | 899 to 1,766    | fill response for a walk   |
+|                             | messages_active                    |                 | that sent no CACHE         |
++-----------------------------+------------------------------------+-----------------+----------------------------+
+| pipeline_unforwarded        | ``FORWARD``                        | 470 to 1,442    | "filter covers every       |
+|                             |                                    |                 | holder"                    |
++-----------------------------+------------------------------------+-----------------+----------------------------+
+
+The state counts of a failing run change from run to run with the thread timing, and so does which
+of the two errors an early flush-all acknowledge shows first.
+
+Compared with the first version of the message model, the runs grew by the split of each
+invalidate into acceptance and action, and by the retry of a CACHE that finds the victim entry
+busy:
+
++------------------+--------------------------+--------------------------+
+| run              | before                   | after                    |
++==================+==========================+==========================+
+| messages_reset   | 16,336,008 states, 83 s  | 28,641,056 states, 158 s |
++------------------+--------------------------+--------------------------+
+| messages_active  | 2,474,738 states, 11 s   | 21,154,574 states, 110 s |
++------------------+--------------------------+--------------------------+
+| messages_parity  | 10,776,966 states, 44 s  | 20,840,070 states, 89 s  |
++------------------+--------------------------+--------------------------+
 
 The message model checks that no core keeps a copy of a line older than a write after that
 write's completion, that no fill older than a write is recorded once the write's snoop has passed
-the filter, that completions leave in acceptance order, and that the block does not deadlock.
-For the deadlock check the environment may stop offering new work in any state, and every state
-reached after that must either progress or be fully drained. The pipeline model checks that the
-filter (the macro overlaid with the write queue) holds every core that holds a line and has no
-invalidate allocated for it, that no way holds two lines, that no fill is recorded for a walk
-whose line was snooped after its READ, that a push never finds the queue full, and that a snoop
-waits in cycle 1 for at most 4 cycles.
+the filter, that a walker gets a fill response only for a CACHE it is waiting on, that completions
+leave in acceptance order, and that the block does not deadlock. For the deadlock check the
+environment may stop offering new work in any state, and every state reached after that must
+either progress or be fully drained. The pipeline model checks that the filter (the macro overlaid
+with the write queue) holds every core that holds a line and has no invalidate allocated for it,
+that no way holds two lines, that no fill is recorded for a walk whose line was snooped after its
+READ, that a push never finds the queue full, and that a snoop waits in cycle 1 for at most 4
+cycles.
+
+Flush-all acknowledges around a reset
+-------------------------------------
+
+Both flush-alls answer with pool 1 entry 15. The one after a reset is sent as kind 3, the one
+after a parity error as kind 2. The model counts a flush-all acknowledge only while the flush-all
+is busy, the core's pend bit is set and the flush-all has been accepted at that core's port.
+Every other flush-all acknowledge is ignored. The sweep after a reset ends only when no
+acknowledge of an earlier flush-all is still owed by a core, which stands for the 256-cycle bound
+of the interface. A reset itself may come at any time, also while such an acknowledge is on its
+way, so an old acknowledge that arrives during the sweep is seen to be ignored.
+
+Without both rules (``messages_no_delivery_rule``) the checker finds the parity case of the
+shared code:
+
+#. A parity error starts the flush-all (kind 2). Core 0 accepts it, drops its lines and
+   acknowledges, but the acknowledge is late.
+#. The ports stay open during this flush-all. Core 0 reads line 0, the interconnect writes line
+   0, and core 0's CACHE is recorded before the snoop of the write is looked up. Core 0 takes the
+   response and now holds the old line.
+#. ``rst_core_n`` pulses. The filter and the accepted snoop are lost.
+#. The sweep ends and the reset flush-all is sent to both cores. Core 1 acknowledges it. Core 0's
+   late acknowledge of the parity flush-all arrives while the reset flush-all still waits at its
+   port, and is counted for it.
+#. The ports open, so the write whose snoop the reset lost counts as complete, while core 0 still
+   holds the old line ("core keeps a line after the completion of a write to it", 19 rules).
+
+With the delivery rule alone (``messages_late_flush_ack``) the acknowledge must wait until core 0
+has accepted the new flush-all, and the checker then finds this trace:
+
+#. Reset A, sweep, flush-all A to core 1. Core 1 acts on it and its acknowledge is late.
+#. Reset B, sweep, flush-all B to both cores. Both accept it, core 0 acknowledges it.
+#. Core 1's late acknowledge of flush-all A arrives. Flush-all B has been delivered to core 1, so
+   it counts and the ports open.
+#. Core 1, which has not acted on flush-all B yet, sends READ and CACHE of line 0, and the CACHE
+   is committed. Core 1 then acts on flush-all B (kind 3) and drops the walk that waits for a
+   response, because kind 3 says none will come. The response comes ("fill response for a walk
+   that sent no CACHE", 20 rules).
+
+Either error can come first in either run. With both rules the combined run passes. With the
+delivery rule taken out and the sweep bound kept, ``messages_reset_parity`` also passes (21,525,222
+states, 98 s): once no old acknowledge is owed when the reset flush-all starts, every flush-all
+acknowledge that follows answers that flush-all, so the model cannot tell the two rules apart. The
+delivery rule still narrows the window if a core breaks the bound.
+
+Other findings
+--------------
+
++--------------------------+-----------------------------------------------+---------------------------------------+
+| constant                 | failure without it                            | rule in the model                     |
++==========================+===============================================+=======================================+
+| WALKER_DROPS_LOST_CACHE  | Core 1 sends READ and CACHE of line 0, and    | On a kind 3 flush-all the walker      |
+|                          | the CACHE waits in the port register.         | drops every CACHE still waiting for a |
+|                          | ``rst_core_n`` pulses and the CACHE is lost.  | response. On kind 2 the response      |
+|                          | After the reset flush-all the ports open, but | still comes and the aborted walk      |
+|                          | the walk waits for a response for ever        | ignores it.                           |
+|                          | (deadlock).                                   |                                       |
++--------------------------+-----------------------------------------------+---------------------------------------+
+| FILL_PORT_DROPS_INACTIVE | Core 0 sends READ and CACHE, and the CACHE is | While core_active is low the core's   |
+|                          | committed. Core 0 enters reset and leaves it  | fill port is not ready, its port      |
+|                          | before it takes the response, and then gets a | register is emptied without response  |
+|                          | response for a walk it never sent ("fill      | and its tracker entries disarmed.     |
+|                          | response for a walk that sent no CACHE").     |                                       |
++--------------------------+-----------------------------------------------+---------------------------------------+
 
 Unforwarded run
 ---------------
@@ -76,47 +186,28 @@ The other trace has the two CACHEs of A launch in cycles 1 and 2. Core 1 pushes 
 core 0 merges without that push, so core 0 writes {A, sharers 0} over way 0 in cycle 5. With both
 merges the model passes.
 
-Message model findings
-----------------------
-
-Four rules had to be added to the message model before it passed. Each one has a constant in
-``tsf_messages.m``, and setting it to false brings back the counterexample.
-
-+--------------------------+-----------------------------------------------+---------------------------------------+
-| constant                 | failure without it                            | rule in the model                     |
-+==========================+===============================================+=======================================+
-| FLUSH_ACK_WITHIN_SWEEP,  | A late acknowledge of the flush-all before a  | The flush-all after a reset has its   |
-| RESET_FLUSH_OWN_CODE     | reset is taken for the new one. The ports     | own kind and acknowledge code, arms   |
-|                          | open while the core still holds lines that    | a core only after it has left for     |
-|                          | the filter lost ("unexpected flush-all        | that core, and is acknowledged        |
-|                          | acknowledge", 3,975 states).                  | within the 256-cycle init sweep.      |
-+--------------------------+-----------------------------------------------+---------------------------------------+
-| WALKER_DROPS_LOST_CACHE  | A CACHE accepted before a reset gets no       | On the flush-all after a reset, the   |
-|                          | response, and its walk waits for ever         | walker drops every CACHE that still   |
-|                          | (deadlock, 27,678 states).                    | waits for its response.               |
-+--------------------------+-----------------------------------------------+---------------------------------------+
-| FILL_PORT_DROPS_INACTIVE | The response to a CACHE from before a core's  | While core_active is low the core's   |
-|                          | reset reaches the core after it ("fill        | fill port is not ready, its port      |
-|                          | response for a walk that sent no CACHE",      | register is emptied without response  |
-|                          | 1,336 states).                                | and its tracker entries disarmed.     |
-+--------------------------+-----------------------------------------------+---------------------------------------+
-
 Rules the models assume
 -----------------------
 
-These rules are assumed by the models and must be stated by the specification:
+These rules are assumed by the models. The specification must state them, or states them already:
 
 - The interconnect takes every snoop accepted before a clk_core reset as complete at the first
   cycle snp_ready is high after the reset.
 - A walker reads memory right after the READ handshake at the earliest. The model reads at once,
   the worst case.
-- An acknowledge that names a free entry, or an entry that waits for none from that core, is a
-  protocol error of the core.
+- A core accepts an invalidate at its port and acts on it later. It keeps its lines and walks
+  until it acts, and its walker may go on in between.
+- A clk_core reset drops the invalidates waiting at the block's ports. Those a core has accepted
+  stay with the core, which acts on them and acknowledges them after the reset.
+- The block ignores an acknowledge that matches nothing pending. The model still reports one as
+  an error of the core if the core accepted its invalidate after the last reset, because a core
+  that keeps the protocol cannot send it.
 - Acknowledges already in the block's acknowledge path when core_active falls are applied before
   the core's pend bits are cleared.
 - A walk that receives an invalidate for its line, or any flush-all, is aborted, and a response
   without retry that follows is ignored. The filter can then hold an extra sharer, but never
   loses one.
+- A shootdown entry is freed as soon as it is done, and its completion is then resolved.
 - A snoop's tracker compare sees the READs written up to the cycle before its cycle 1. A READ
   written in that same cycle is not seen, which is safe because its memory read follows the write.
 - A lookup's write-queue credit is held from launch to the end of its cycle 4, so a lookup that
@@ -126,14 +217,24 @@ What the models leave out
 -------------------------
 
 The message model runs on one set of one way with two lines instead of two ways and three lines,
-with one invalidate and one acknowledge in flight per core. It is run in three configurations
-because all features together ran past the time limit. Only writes to line 0 are watched and
-snooped, and line 1 is walked to evict it. The parity error is limited to one per run, so a
-flush-all that must run again is not reached. The completion delay is free, so the fixed delay D
-and its buffer are not checked. The completion order is checked only as a FIFO of the buffer.
+with one invalidate and one acknowledge in flight per core. It is run in five configurations
+because all features together ran past the time limit. Only ``messages_reset`` has two snoops in
+flight, so the completion order across two slots is checked with block resets alone. Core resets
+are never combined with block resets or parity errors. The retry of a CACHE that finds the victim
+entry busy (``VICTIM_FULL_RETRY``) is checked with block resets and with core_active only. In the
+other runs the CACHE waits for the victim entry instead, because with the retry
+``messages_reset``, ``messages_parity`` and ``messages_reset_parity`` each ran past 300 s
+(``messages_reset`` had reached 55 million states). A core that stops acknowledging neither accepts nor acts on invalidates. Only
+writes to line 0 are watched and snooped, and line 1 is walked to evict it. The parity error is
+limited to one per run, so a flush-all that must run again is not reached. Memory BIST is not
+modelled. Its flush-all is the same kind 3 as after a reset. The completion delay is free, so the
+fixed delay D and its buffer are not checked. The completion order is checked only as a FIFO of
+the buffer.
 
 The pipeline model has one bank with one set. A core counts as invalidated when its invalidate
 is allocated, so the acknowledge delay appears only as busy entries that hold credits. A CACHE
-follows its READ at once and then waits only for the arbiter. Parity errors, the flush-all and
-resets are left out, and so is the same-cycle victim allocation of another bank, which cannot
-occur in one bank. Completions and invalidate ports are not modelled.
+follows its READ at once and then waits only for the arbiter, which still takes a victim credit
+before it chooses a CACHE. The retry of a CACHE that finds every victim entry busy is therefore not
+in this model. Parity errors, the flush-all and resets are left out, and so is the same-cycle
+victim allocation of another bank, which cannot occur in one bank. Completions and invalidate ports
+are not modelled.
