@@ -350,6 +350,7 @@ module tsf
   inv_msg_t [CORES-1:0]            inv_choice;
   logic [CORES-1:0]                inv_credit_return;
   ack_msg_t [CORES-1:0]            ack;
+  logic [CORES-1:0]                flush_delivered;
   logic                            event_snoop_hit;
   logic                            event_victim;
   logic                            event_flush;
@@ -374,6 +375,7 @@ module tsf
     .inv_choice        (inv_choice),
     .inv_credit_return (inv_credit_return),
     .ack               (ack),
+    .flush_delivered   (flush_delivered),
     .flush_busy        (flush_busy),
     .event_snoop_hit   (event_snoop_hit),
     .event_victim      (event_victim),
@@ -402,18 +404,19 @@ module tsf
 
   for (genvar c = 0; c < CORES; c++) begin : gen_inv
     tsf_inv_port u_inv (
-      .clk           (clk_core),
-      .rst_n         (rst_core),
-      .scan_en       (scan_en),
-      .core_active   (active[c]),
-      .choice        (inv_choice[c]),
-      .credit_return (inv_credit_return[c]),
-      .inv_valid     (port_inv_valid[c]),
-      .inv_ready     (inv_ready[c]),
-      .inv_data      (inv_data[c*INV_BITS+:INV_BITS]),
-      .ack_valid     (ack_valid[c]),
-      .ack_data      (ack_data[c*ACK_BITS+:ACK_BITS]),
-      .ack           (ack[c])
+      .clk             (clk_core),
+      .rst_n           (rst_core),
+      .scan_en         (scan_en),
+      .core_active     (active[c]),
+      .choice          (inv_choice[c]),
+      .credit_return   (inv_credit_return[c]),
+      .inv_valid       (port_inv_valid[c]),
+      .inv_ready       (inv_ready[c]),
+      .inv_data        (inv_data[c*INV_BITS+:INV_BITS]),
+      .ack_valid       (ack_valid[c]),
+      .ack_data        (ack_data[c*ACK_BITS+:ACK_BITS]),
+      .ack             (ack[c]),
+      .flush_delivered (flush_delivered[c])
     );
   end
 

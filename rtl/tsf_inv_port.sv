@@ -14,7 +14,8 @@ module tsf_inv_port
   output logic [INV_BITS-1:0] inv_data,
   input  logic                ack_valid,
   input  logic [ACK_BITS-1:0] ack_data,
-  output ack_msg_t            ack
+  output ack_msg_t            ack,
+  output logic                flush_delivered
 );
 
   // The edge register holds one credit and the store the others, so the choice is always taken.
@@ -163,6 +164,27 @@ module tsf_inv_port
   end
 
   assign ack = {station_valid, station_data};
+
+  // delay the flush-all handshake like the acknowledge
+  // The pulse passes the same two registers as an acknowledge, so an acknowledge that reached the
+  // port on the handshake edge or before is applied no later than the pulse, and is not counted.
+  logic [1:0] out_kind;
+  logic       flush_edge;
+  logic       flush_station;
+
+  assign out_kind = out_data[INV_BITS-1-:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_edge <= 1'b0;
+      flush_station <= 1'b0;
+    end else begin
+      flush_edge <= out_valid & inv_ready & core_active & ((out_kind == KIND_FLUSH) | (out_kind == KIND_RESET_FLUSH));
+      flush_station <= flush_edge;
+    end
+  end
+
+  assign flush_delivered = flush_station;
 
   // check that the store never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !(store_push & !store_pop & (store_fill == FILL_BITS'(STORE))));

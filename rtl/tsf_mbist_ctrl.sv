@@ -188,6 +188,7 @@ module tsf_mbist_ctrl
     end
   end
 
-  assign cycles = {cycles_high, cycles_low};
+  // show the count of the last run only, as MBIST_FAIL does
+  assign cycles = busy ? 16'd0 : {cycles_high, cycles_low};
 
 endmodule

@@ -48,9 +48,10 @@ package tsf_pkg;
   parameter int INV_CREDITS = 4;
 
   // invalidate kinds
-  parameter logic [1:0] KIND_SHOOTDOWN = 2'd0;
-  parameter logic [1:0] KIND_VICTIM    = 2'd1;
-  parameter logic [1:0] KIND_FLUSH     = 2'd2;
+  parameter logic [1:0] KIND_SHOOTDOWN   = 2'd0;
+  parameter logic [1:0] KIND_VICTIM      = 2'd1;
+  parameter logic [1:0] KIND_FLUSH       = 2'd2;
+  parameter logic [1:0] KIND_RESET_FLUSH = 2'd3;
 
   // fill operations
   parameter logic OP_READ  = 1'b0;

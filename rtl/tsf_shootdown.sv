@@ -21,6 +21,7 @@ module tsf_shootdown
   output inv_msg_t [CORES-1:0]  inv_choice,
   input  logic [CORES-1:0]      inv_credit_return,
   input  ack_msg_t [CORES-1:0]  ack,
+  input  logic [CORES-1:0]      flush_delivered,
   output logic                  flush_busy,
   output logic                  event_snoop_hit,
   output logic                  event_victim,
@@ -79,8 +80,10 @@ module tsf_shootdown
 
   // flush-all
   logic                                  flush_again;
+  logic                                  flush_reset;
   logic [CORES-1:0]                      flush_send;
   logic [CORES-1:0]                      flush_pend;
+  logic [CORES-1:0]                      flush_received;
 
   // invalidate credits
   logic [CORES-1:0][CREDIT_BITS-1:0]     credit_count;
@@ -89,7 +92,11 @@ module tsf_shootdown
   logic [CORES-1:0]                      ack_armed;
 
   // accept acknowledges
+  // A flush-all acknowledge counts only after the core has received this round's flush-all. A late
+  // acknowledge of an earlier round, for example one from before a reset, is dropped and does not
+  // arm the core.
   logic [CORES-1:0] ack_flush;
+  logic [CORES-1:0] flush_acked;
   logic [CORES-1:0] ack_taken;
   logic [SHOOTDOWNS-1:0][CORES-1:0] entry_acked;
   logic [VICTIMS-1:0][CORES-1:0]    victim_acked;
@@ -97,7 +104,8 @@ module tsf_shootdown
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
       ack_flush[c] = ack[c].valid & ack[c].pool & (ack[c].entry == CODE_BITS'(FLUSH_CODE));
-      ack_taken[c] = ack[c].valid & (ack_armed[c] | ack_flush[c]);
+      flush_acked[c] = ack_flush[c] & flush_pend[c] & flush_received[c];
+      ack_taken[c] = ack[c].valid & ack_armed[c];
     end
     for (int e = 0; e < SHOOTDOWNS; e++) begin
       for (int c = 0; c < CORES; c++) begin
@@ -489,8 +497,22 @@ module tsf_shootdown
         flush_pend <= core_active;
       end else begin
         flush_send <= flush_send & ~(take_victim & {CORES{flush_want}}) & core_active;
-        flush_pend <= flush_pend & ~ack_flush & core_active;
+        flush_pend <= flush_pend & ~flush_acked & core_active;
       end
+    end
+  end
+
+  // note the kind of the round and where it has arrived
+  // The kind is read only while the round has invalidates to send, and the arrival flags only
+  // with a pend bit set. Both are loaded at the launch, so neither needs a reset. A round that
+  // runs again after a parity error is kind 2, also when the start of initialization was folded
+  // into it.
+  always_ff @(posedge clk) begin
+    if (flush_launch) begin
+      flush_reset <= flush_start;
+      flush_received <= '0;
+    end else begin
+      flush_received <= flush_received | flush_delivered;
     end
   end
 
@@ -499,7 +521,7 @@ module tsf_shootdown
     if (!rst_n) begin
       ack_armed <= '0;
     end else begin
-      ack_armed <= ack_armed | ack_flush | ~core_active;
+      ack_armed <= ack_armed | flush_acked | ~core_active;
     end
   end
 
@@ -523,6 +545,9 @@ module tsf_shootdown
   logic [CORES-1:0][1:0]            choice_kind;
   logic [CORES-1:0][CODE_BITS-1:0]  choice_entry;
   logic [CORES-1:0][LINE_BITS-1:0]  choice_line;
+  logic [1:0]                       flush_kind;
+
+  assign flush_kind = flush_reset ? KIND_RESET_FLUSH : KIND_FLUSH;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -539,7 +564,7 @@ module tsf_shootdown
         choice_entry[c] <= entry_pick_code;
         choice_line[c] <= entry_pick_line;
       end else begin
-        choice_kind[c] <= flush_want ? KIND_FLUSH : KIND_VICTIM;
+        choice_kind[c] <= flush_want ? flush_kind : KIND_VICTIM;
         choice_entry[c] <= victim_pick_code;
         choice_line[c] <= victim_pick_line;
       end
