@@ -99,9 +99,9 @@ is 3 for the six walks per core of this build.
      - Scan test and memory BIST selects
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 13, 13
+     - 1, 14, 14
      - core
-     - Scan shift enable and the thirteen chains
+     - Scan shift enable and the fourteen chains
 
 Field layouts
 ~~~~~~~~~~~~~

@@ -373,8 +373,10 @@ these counts (see the synthesis run record):
 
 Every value in the allowed range stays below 50,000 cells, and six is nearest, also with the
 scan, clock tree and repair cells that the layout adds. The design therefore tracks six walks
-per core, and a walk number is three bits wide. Its 12,193 flops need 13 scan chains to stay at
-or below 1,000 flops a chain (938 each), so the block has 13 scan inputs and outputs.
+per core, and a walk number is three bits wide. The sweep was made before the waiting registers
+and the deeper write queues. With them, synthesis gives 45,805 cells and 13,601 flops, which
+need 14 scan chains to stay at or below 1,000 flops a chain (972 each), so the block has 14
+scan inputs and outputs.
 
 Port drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~

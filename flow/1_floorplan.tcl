@@ -106,13 +106,16 @@ if {[array size macro_of] != 16} {
 
 # Place a macro on the M4 track grid inside the core. The placer snaps the
 # pins to the nearest track, which can push a flush macro past the core edge
-# by half a pitch, so such a macro is moved back by more than that.
+# by up to half a pitch, so such a macro is moved down a track at a time.
 proc place_in_core {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  set box [$inst getBBox]
-  set overshoot [expr {[um [$box yMax]] - $::core_ury}]
-  if {$overshoot > 0} {
-    set y [expr {$y - $overshoot - 0.012}]
+  for {set step 0} {$step < 4} {incr step} {
+    set box [$inst getBBox]
+    set overshoot [expr {[um [$box yMax]] - $::core_ury}]
+    if {$overshoot <= 0} {
+      break
+    }
+    set y [expr {$y - $overshoot - 0.048}]
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }

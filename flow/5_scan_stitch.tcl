@@ -21,6 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_count [llength $flops]
+
+# Count the chains from the scan_in ports of the netlist
+set scan_chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    incr scan_chains
+  }
+}
 if {$flop_count > $scan_chains * $scan_chain_limit} {
   error "Scan: $flop_count flops do not fit $scan_chains chains of $scan_chain_limit"
 }

@@ -63,7 +63,7 @@ package tsf_pkg;
   parameter int REG_ADDR_BITS = 8;
 
   // scan
-  parameter int SCAN_CHAINS = 13;
+  parameter int SCAN_CHAINS = 14;
 
   // register map
   parameter logic [7:0] REG_ID            = 8'h00;

@@ -84,3 +84,18 @@ reason = "four-phase handshake levels, each read through a two-flop synchronizer
 scheme = "qualified"
 from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata", "u_regs.ack_rdata"]
 reason = "held stable while the request or acknowledge is high, and taken only under the synchronized level"
+
+# The last flop of a chain may be a ring register. scan_out is read only while shifting, when the
+# ring registers run on clk_core, so this path carries no data between the domains in function.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "scan_out is sampled only in shift mode, where the ring domain runs on clk_core; in function it is a cut path"
+
+# Byte offset of the snooped address
+[[allow]]
+what = "unread_input"
+names = ["snp_data[0]", "snp_data[1]", "snp_data[2]", "snp_data[3]", "snp_data[4]", "snp_data[5]"]
+reason = "the filter tracks 64-byte lines, so the byte offset of a snooped write is not needed"
