@@ -82,6 +82,9 @@ proc low_layer {layer} {
   return [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < 6 \
                 || [$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] < 6}]
 }
+# Routed wires are read shape by shape through an iterator
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 set low_wires 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -104,8 +107,21 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps $shape $kx1 $ky1 $kx2 $ky2] && [low_layer [$shape getTechLayer]]} {
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $shape]} {
+      if {![overlaps $shape $kx1 $ky1 $kx2 $ky2]} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[low_layer $layer]} {
         incr low_wires
       }
     }
@@ -392,7 +408,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $shape]} {
       if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
         incr high_wires
       }

@@ -180,7 +180,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Scan
-set scan_chains 13
+set scan_chains 14
 set scan_chain_limit 1000
 set scan_balance 0.05
 set scan_flop_map {
@@ -195,3 +195,178 @@ set synchronizer_pattern {*sync*}
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Libraries at the fast corner: the same groups, and the macro's typical view again
+set fast_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
+
+# Read the views for timing at the slow and fast corners together
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+  foreach lib $::lib_files {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_lib_files {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_pin clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Timing repair
+set hold_buffer BUFx2_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 10
+
+# Report the worst setup and hold slack of every mode and corner, and return
+# the worst setup slack
+proc report_scene_slacks {stage} {
+  set file [open $::report_dir/${stage}_slacks.rpt w]
+  set worst_setup ""
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set line "Slack: $stage $name"
+    foreach side {max min} {
+      tee -quiet -variable text [list report_checks -path_delay $side -scenes $name -format end \
+        -group_path_count 1 -digits 1]
+      set worst ""
+      foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      append line [format " %s %s" [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+      if {$side eq "max" && $worst ne "" && ($worst_setup eq "" || $worst < $worst_setup)} {
+        set worst_setup $worst
+      }
+    }
+    puts $line
+    puts $file $line
+  }
+  foreach side {max min} {
+    tee -quiet -variable text [list report_tns -$side -digits 1]
+    puts "Slack: $stage [string trim $text]"
+    puts $file [string trim $text]
+  }
+  close $file
+  return $worst_setup
+}
+
+# Routing
+set routing_adjustment 0.25
+set route_time_limit 3600
+# Detailed routing starts only if setup misses by less than this on the global routes
+set route_setup_limit [setting_from_env ROUTE_SETUP_LIMIT 50]
+
+# Finish
+# Each threshold voltage has its own implant, so gaps beside each kind need its filler
+set filler_cells {}
+foreach vt $vt_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Add a test mode at both corners, timed against the built tree
+proc add_timing_mode {mode} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::lib_files
+  define_scene ${mode}_fast -mode $mode -liberty $::fast_lib_files
+  read_constraints $::root_dir/constraints/tsf_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Repair slew and load with the test pins free. Case analysis holds some nets
+# constant in every mode, such as those behind the ring clock select, and the
+# timer then gives them no slew, while sign-off holds them to the limits too.
+proc repair_design_untied {} {
+  set_mode func
+  unset_case_analysis [get_ports {test_mode mbist_mode scan_en}]
+  repair_design -case_ports
+  read_constraints $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# Follow a scan hop back from a pin through buffers and inverters, which
+# repair may have put there, to the cell or port that drives it
+proc scan_hop_driver {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [lindex [$net getBTerms] 0] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      return [list $inst $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list NULL $inversions]
+}
+
+# Stop unless every chain of the chain file runs from its scan_in port
+# through its flops in order to its scan_out port, with an even count of
+# inverters on each hop
+proc check_scan_chains {chain_file} {
+  set block [ord::get_db_block]
+  set file [open $chain_file]
+  set lines [split [read $file] \n]
+  close $file
+  set faults {}
+  set flops 0
+  set chains 0
+  set previous ""
+  lappend lines "chain end"
+  foreach line $lines {
+    if {[regexp {^chain } $line]} {
+      if {$previous ne ""} {
+        lassign [scan_hop_driver [$scan_out getNet]] driver inversions
+        if {$driver ne $previous || $inversions % 2} {
+          lappend faults "[$scan_out getName] is not driven by the last flop of its chain"
+        }
+      }
+      if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)} $line -> chain scan_in scan_out_name length]} {
+        set previous [$block findBTerm $scan_in]
+        set scan_out [$block findBTerm $scan_out_name]
+        if {$previous eq "NULL" || $scan_out eq "NULL"} {
+          lappend faults "chain $chain has no port $scan_in or $scan_out_name"
+          set previous ""
+        }
+        incr chains
+      }
+      continue
+    }
+    if {![regexp {^  (\S+)$} $line -> name] || $previous eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is missing"
+      continue
+    }
+    lassign [scan_hop_driver [[$inst findITerm SI] getNet]] driver inversions
+    if {$driver ne $previous || $inversions % 2} {
+      lappend faults "$name is not fed from the flop before it"
+    }
+    set previous $inst
+    incr flops
+  }
+  if {[llength $faults] > 0} {
+    error "Scan: [llength $faults] chain faults: [join [lrange $faults 0 4] {; }]"
+  }
+  if {$flops == 0} {
+    error "Scan: no flop found in $chain_file"
+  }
+  puts "Scan: $chains chains of $flops flops run in order from scan_in to scan_out"
+}
