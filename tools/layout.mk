@@ -17,12 +17,12 @@ define run_stage
 	@start=$$(date +%s); \
 	  $(ROUTER) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/$(1).log; echo "layout: FAIL in $(1)"; exit 1; }; \
-	  grep -E "^(Floorplan|Power grid|Constraints|Supply|Scan swap|Scan|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
+	  grep -E "^(Floorplan|Power grid|Constraints|Supply|Scan swap|Scan|Clock tree|Slack|Routing|Antennas|Finish|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
 	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-fails check-stages-fail \
-  check-floorplan-bad picture
+  check-floorplan-bad picture cts route finish gds routed-picture check-chains-fails
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -44,6 +44,32 @@ $(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC_FILES) flow/setti
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/5_scan_stitch.tcl
 	$(call run_stage,5_scan_stitch)
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+finish: $(LAYOUT_DIR)/tsf_final.odb
+gds: $(LAYOUT_DIR)/tsf_final.gds
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/6_cts.tcl
+	$(call run_stage,6_cts)
+
+# Global and detailed routing write both databases in one stage
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/7_route.tcl
+	$(call run_stage,7_route)
+
+# The final stage writes the database, the DEF and the netlist together
+$(LAYOUT_DIR)/tsf_final.odb $(LAYOUT_DIR)/tsf_final.def $(LAYOUT_DIR)/tsf_final.v &: $(LAYOUT_DIR)/7_route.odb \
+    flow/settings.tcl flow/8_finish.tcl
+	$(call run_stage,8_finish)
+
+# Merge the cell layouts into the routed DEF
+$(LAYOUT_DIR)/tsf_final.gds: $(LAYOUT_DIR)/tsf_final.def flow/merge_gds.py
+	@echo "layout: merge_gds"
+	@start=$$(date +%s); \
+	  LAYOUT_DIR=$(LAYOUT_DIR) klayout -zz -r flow/merge_gds.py > $(LAYOUT_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/merge_gds.log; echo "layout: FAIL in merge_gds"; exit 1; }; \
+	  grep -E "^GDS:" $(LAYOUT_LOGS)/merge_gds.log || true; \
+	  echo "layout: merge_gds took $$(( $$(date +%s) - start )) s"
 
 # Every endpoint must be timed in some mode; each mode runs in a session of its own
 LAYOUT_MODES := func shift mbist
@@ -100,6 +126,14 @@ check-stages-fail: $(LAYOUT_DIR)/5_place.odb flow/settings.tcl flow/check_constr
 	    echo "check-stages-fail: FAIL (exit $$status, no untimed endpoint failure seen)"; exit 1; \
 	  fi
 
+# The chain check of the final stage must fail on a chain with two flops swapped
+check-chains-fails: $(LAYOUT_DIR)/tsf_final.odb flow/settings.tcl tests/cases/broken_chain.tcl
+	@echo "check-chains-fails: a chain with two flops swapped must fail the chain check"
+	@mkdir -p $(LAYOUT_LOGS)
+	@$(ROUTER) tests/cases/broken_chain.tcl > $(LAYOUT_LOGS)/broken_chain_case.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|Scan|swapped)" $(LAYOUT_LOGS)/broken_chain_case.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(LAYOUT_LOGS)/broken_chain_case.log; echo "check-chains-fails: FAIL"; exit 1; }
+
 # Every check on a faulty input, as CI calls them
 check-floorplan-bad: check-floorplan-fails check-stages-fail
 
@@ -109,4 +143,12 @@ doc/images/tsf_placed.png: $(LAYOUT_DIR)/tsf_placed.def flow/picture.tcl
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl \
 	  > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -5 $(LAYOUT_LOGS)/picture.log; exit 1; }
+	@test -s $@
+
+routed-picture: doc/images/tsf_routed.png
+
+doc/images/tsf_routed.png: $(LAYOUT_DIR)/tsf_final.def flow/routed_picture.tcl
+	@echo "routed-picture: $@"
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/routed_picture.tcl \
+	  > $(LAYOUT_LOGS)/routed_picture.log 2>&1 || { tail -5 $(LAYOUT_LOGS)/routed_picture.log; exit 1; }
 	@test -s $@
