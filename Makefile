@@ -14,21 +14,31 @@ all: place check-floorplan picture
 include tools/synthesis.mk
 include tools/layout.mk
 include tests/bench.mk
+include tests/scan.mk
+include tools/simulation.mk
+include tools/final_checks.mk
 
 # checks of every landing
-ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early
+ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early xcheck xcheck-fails
 	@echo "ci: every step passed"
 
 ci-signoff:
 	@echo "ci: sign-off of lock, design, bench and mutants"
 	signoff run signoff/tsf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
-# whole sign-off of the level
+# whole sign-off of the level, then the own checks of the final netlist and layout, each run even
+# when sign-off or an earlier check fails
 signoff: gds
-	signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS)
+	@status=0; \
+	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  for check in scan-sim xcheck check-targets; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	  done; \
+	  exit $$status
 
 help:
 	@echo "make bench | model | synth | place | check-floorplan | picture | equivalence | early | ci | signoff"
+	@echo "     scan-sim | xcheck | check-targets, and each with -fails on its faulty input"
 
 # protocol models, outside CI
 model:
