@@ -23,8 +23,8 @@ ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early xchec
 	@echo "ci: every step passed"
 
 ci-signoff:
-	@echo "ci: sign-off of lock, design, bench and mutants"
-	signoff run signoff/tsf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
+	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
 # whole sign-off of the level, then the own checks of the final netlist and layout, each run even
 # when sign-off or an earlier check fails
