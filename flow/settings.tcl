@@ -280,6 +280,16 @@ proc add_timing_mode {mode} {
   define_scene ${mode}_fast -mode $mode -liberty $::fast_lib_files
   read_constraints $::root_dir/constraints/tsf_$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # Read the budgets again once the new mode has been timed on the tree.
+  # Before that its mean clock arrival reads zero, and the port budgets of the
+  # mode would not follow the tree (mbist missed by 170 ps at global route).
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    read_constraints $::root_dir/constraints/tsf_$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Repair slew and load with the test pins free. Case analysis holds some nets
