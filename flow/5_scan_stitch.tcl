@@ -66,10 +66,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $members
 }
 
-# End no chain on a synchronizer stage: swap it with the last flop before it
-# that is none
+# End no chain on a synchronizer stage or a ring register: swap it with the
+# last flop before it that is neither. A ring register ahead of scan_out would
+# make the port a crossing from clk_ring in function.
 proc is_synchronizer {inst} {
-  return [string match $::synchronizer_pattern [$inst getName]]
+  foreach pattern $::chain_end_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 set moved 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

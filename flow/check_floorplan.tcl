@@ -373,8 +373,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
   if {$last eq "NULL"} {
     lappend scan_errors "chain $chain is empty"
-  } elseif {[string match $synchronizer_pattern [$last getName]]} {
-    lappend scan_errors "chain $chain ends on [$last getName]"
+  } else {
+    foreach pattern $chain_end_patterns {
+      if {[string match $pattern [$last getName]]} {
+        lappend scan_errors "chain $chain ends on [$last getName]"
+      }
+    }
   }
   if {!$reaches_out} {
     lappend scan_errors "chain $chain does not reach scan_out\[$chain\]"

@@ -85,15 +85,6 @@ scheme = "qualified"
 from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata", "u_regs.ack_rdata"]
 reason = "held stable while the request or acknowledge is high, and taken only under the synchronized level"
 
-# The last flop of a chain may be a ring register. scan_out is read only while shifting, when the
-# ring registers run on clk_core, so this path carries no data between the domains in function.
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "scan_out is sampled only in shift mode, where the ring domain runs on clk_core; in function it is a cut path"
-
 # Byte offset of the snooped address
 [[allow]]
 what = "unread_input"
