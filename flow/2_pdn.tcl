@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A group of VDD and VSS pairs on M9 spans this far either side of its centre
-set pair_half [expr {($strap_pairs_m9 * 2 * ($strap_width_m9 + $strap_spacing_m9) - $strap_spacing_m9) / 2}]
+# A VDD and VSS pair on M9 spans this far either side of its centre
+set pair_half [expr {$strap_pair_gap / 2 + $strap_width_m9}]
 set pair_centres {}
 proc pair_fits {centre} {
   foreach placed $::pair_centres {
@@ -109,12 +109,9 @@ foreach layer $rail_layers {
 }
 set core_width [expr {$core_urx - $core_llx}]
 foreach centre [lsort -real $pair_centres] {
-  for {set pair 0} {$pair < $strap_pairs_m9} {incr pair} {
-    set offset [expr {$centre - $core_llx - $pair_half + $strap_width_m9 / 2
-                      + 2 * $pair * ($strap_width_m9 + $strap_spacing_m9)}]
-    add_pdn_stripe -grid core_grid -layer M9 -width $strap_width_m9 -spacing $strap_spacing_m9 \
-      -pitch $core_width -offset $offset -number_of_straps 2 -starts_with POWER -extend_to_boundary
-  }
+  set offset [expr {$centre - $core_llx - $pair_half + $strap_width_m9 / 2}]
+  add_pdn_stripe -grid core_grid -layer M9 -width $strap_width_m9 -spacing $strap_pair_gap \
+    -pitch $core_width -offset $offset -number_of_straps 2 -starts_with POWER -extend_to_boundary
 }
 
 # Join the rails to M9 by via stacks with a safe cut pitch

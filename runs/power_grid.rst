@@ -4,8 +4,9 @@ Power grid
 The block is powered from M8 and M9 only. The cell rows carry VDD and VSS rails on M1 and M2,
 which alternate every 0.27 um row. Groups of M9 straps cross the rails, one group over every
 macro column, every macro channel and every row segment that macros, the core edge or the keep-out
-box in, with further groups so that no gap exceeds 10.8 um. A group holds three VDD and VSS pairs
-of straps 0.48 um wide and 0.2 um apart (VDD, VSS, VDD, VSS, VDD, VSS), 3.88 um in all. Each strap
+box in, with further groups so that no gap exceeds 10.8 um. In the flow a group is one VDD and
+VSS pair of 1.6 um straps 1.2 um apart. A grid of three pairs of 0.48 um straps a group was tried
+to clear the DRC deck's M7 width rule, and is described below, but it is not in the flow. Each strap
 drops a via stack onto every rail of its net and onto the macros' M4 supply pins. The M9 straps
 are the block's supply pins. M8 straps, 0.32 um wide, lie exactly over rails of their own
 net at a pitch of 2.16 um a net, the second net's strap three rows above the first. Where an M9
@@ -71,7 +72,7 @@ One 1.6 um pair a group               pass        8,564       8,564       0.83 /
 Three 0.48 um pairs a group, 0.2 um   pass        0           0           0.67 / 0.76 %
 ====================================  ==========  ==========  ==========  ==============
 
-The second row is the grid in the flow. No other rule of the deck's upper layers fires on it
+The second row is the narrow grid that was tried. No other rule of the deck's upper layers fires on it
 that stock blocks do not break too. The drop falls, because each group now drops three stacks onto
 every rail of each net, and the worst VSS drop is 4.8 mV. The specification allows 3% per rail. The grid DRC is the
 router's checker on ``2_pdn.odb``, which holds the grid, the macros and the taps alone. The worst
@@ -126,10 +127,12 @@ resistances in ``flow/settings.tcl`` with ``set_layer_rc``, set each macro to 1.
 ``analyze_power_grid -net VDD -source_type FULL`` (and VSS). For the point-fed case, give the
 points in a file to ``-vsrc``.
 
-A routed run with this grid stopped before detailed routing. Its first global routes met setup
-by 20.2 ps at the slow corner, but after the repair on those routes the worst setup slack was
--108.6 ps (hold -202.5 ps), beyond the stage's 50 ps limit. So no routed GDS with this grid has
-been through the DRC deck yet.
+A routed run with the narrow grid stopped before detailed routing. Its first global routes met
+setup by 20.2 ps at the slow corner, but after the repair on those routes the worst setup slack
+was -108.6 ps (hold -202.5 ps), beyond the stage's 50 ps limit, while the same stages with the
+1.6 um pairs met setup by 13.5 ps. The cause was not found in the time there was, so the flow
+keeps the 1.6 um pairs and the M7.W.2 markers stay on the pending list. No routed GDS with the
+narrow grid has been through the DRC deck.
 
 Not yet checked: the drop at the typical corner that sign-off uses, the drop with the clock tree
 and the final cells, current density, and the whole sign-off DRC on a routed GDS with this grid.
