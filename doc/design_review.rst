@@ -151,7 +151,8 @@ are run by ``make model`` and recorded in the runs folder.
      - high
      - In ``test_mode`` the bypass register loads the write data XORed with a fold of the
        address and enables.
-     - not yet covered by a netlist test
+     - ``test=ring_reset`` runs traffic with ``test_mode`` high through the bypass; no fault
+       simulation of the capture has been run
    * - C5
      - Snoops launched in cycle 1 and CACHEs in cycle 2, so a quarter of CACHEs met the next
        snoop in their bank.

@@ -496,3 +496,12 @@ and M2 rails and to the macros' M4 supply pins, and no supply strap on M3 to M7.
 parallel to the rails, the grid script places a VDD and a VSS strap on M9 over every channel and
 every row segment boxed in by macros, the edge or the keep-out. Rows in the channels are shorter
 than 14 um, so the floorplan script places a tap in every such row segment.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cc254c7``. Its synthesis gives 45,721 cells, and the floorplan
+sets the outline from that area: a die of 201.312 x 134.460 um (27,068 um\ :sup:`2`) with a core
+of 199.152 x 132.300 um, 53.9% utilized over the core less the keep-out. Any later change of the
+RTL needs a reason from a sign-off report, a review finding or a failing test, and the run
+records name it.
