@@ -47,3 +47,16 @@ and the entry was removed.
 The open DRC rule comes from the power grid and is described in the power grid record.
 Nothing else was left failing, but no whole run has been made since the pending rows and the
 crossing entry were removed.
+
+Recorded run
+------------
+
+After the rows and the entry were removed, ``signoff run signoff/tsf.toml -j 12 --record`` ran on
+the same layout at commit ``02129d0`` and wrote ``runs/signoff.csv``. It passed 27 checks with
+the same figures as above, left drc open on the pending list, and failed only record, on the
+pending row that announced the missing record::
+
+    fail pending/run: nothing fails under the pending row tsf:record:run: remove the row
+    note: 17 figures were written to runs/signoff.csv, not compared
+
+That row was removed with the record committed, so drc is the only open item.

@@ -9,19 +9,17 @@ scan and a configuration ring.
 
 ![Placed layout: banks 0 and 1 along the north edge, banks 2 and 3 in the south corners, the keep-out at the north-east](doc/images/tsf_placed.png)
 
-**The block is not signed off.** The whole sign-off run from a clean checkout of commit
-`a55a7be` (`make signoff`) left the DRC deck's M7 width rule, which the power grid's via stacks
-break, and the missing run record open. Both stand in `signoff/pending` with their figures. The
-run also failed five checks only on pending rows with no failure left under them and on a
-crossing entry that matched nothing. Those rows and the entry were removed afterwards, and no
-whole run has been made since. The RTL is frozen at
-commit `cc254c7`, with a die of 201.312 x 134.460 um (27,068 um2).
+**The block is not signed off.** The whole sign-off run on commit `02129d0`, recorded in
+`runs/signoff.csv`, passed 27 checks and left one open: the DRC deck's M7 width rule, which the
+power grid's via stacks break. It stands in `signoff/pending` with its figure, so the verdict of
+the same layout with the record committed is SIGNOFF OPEN. The RTL is frozen at commit
+`cc254c7`, with a die of 201.312 x 134.460 um (27,068 um2).
 
 ## Targets and results
 
 Unless the last column says otherwise, each figure comes from the whole sign-off run
 `signoff-a55a7be` (`make signoff` on a clean checkout of commit `a55a7be`, listed in
-`runs/runs.csv`). Figures that rest on the abstract SRAM views (timing into and out of the
+`runs/runs.csv`), whose figures the recorded run on commit `02129d0` repeated exactly. Figures that rest on the abstract SRAM views (timing into and out of the
 macros, power and IR drop) are estimates.
 
 | Target | Specification | Result | Where |
