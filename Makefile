@@ -11,6 +11,20 @@ SIGNOFF_JOBS ?= 8
 
 all: place check-floorplan picture
 
+# Content stamps
+# A result depends on a digest file of its inputs, and the digest file is replaced only when a
+# digest or a setting in it differs. A touched input or a fresh checkout then redoes nothing.
+# Arguments: digest file, input files, names of the variables that change the result.
+define input_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); $(foreach name,$(3),echo '$(name)=$$($(name))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs: $$@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/synthesis.mk
 include tools/layout.mk
 include tests/bench.mk
