@@ -21,6 +21,22 @@ define run_stage
 	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
+# Stages rerun when the content of their inputs changes, not their dates. Every stage reads the
+# settings and its own script, and the thread count can change a placement.
+LAYOUT_INPUTS := $(LAYOUT_DIR)/inputs
+LAYOUT_VARIABLES := FLOW_HOME LAYOUT_SDC LAYOUT_THREADS
+# Stitching and the final stage each write several results in one session
+LAYOUT_PLACED := $(addprefix $(LAYOUT_DIR)/,5_place.odb tsf_placed.def tsf_placed.v scan_chains.txt)
+LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/,tsf_final.odb tsf_final.def tsf_final.v)
+
+# Arguments: stage, outputs, inputs besides the settings and the stage script, more variables.
+define layout_stage
+$(call input_stamp,$(LAYOUT_INPUTS)/$(1).inputs,$(3) flow/settings.tcl flow/$(1).tcl,$(LAYOUT_VARIABLES) $(4))
+
+$(2) &: $(LAYOUT_INPUTS)/$(1).inputs
+	$$(call run_stage,$(1))
+endef
+
 .PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-fails check-stages-fail \
   check-floorplan-bad picture cts route finish gds routed-picture check-chains-fails
 
@@ -30,40 +46,26 @@ scan-swap: $(LAYOUT_DIR)/3_scan.odb
 global-place: $(LAYOUT_DIR)/4_gpl.odb
 place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/constraints.ok
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) flow/settings.tcl flow/1_floorplan.tcl
-	$(call run_stage,1_floorplan)
-
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/2_pdn.tcl
-	$(call run_stage,2_pdn)
-
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl flow/3_scan_swap.tcl
-	$(call run_stage,3_scan_swap)
-
-$(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/4_place.tcl
-	$(call run_stage,4_place)
-
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/5_scan_stitch.tcl
-	$(call run_stage,5_scan_stitch)
+# placement stages
+$(eval $(call layout_stage,1_floorplan,$(LAYOUT_DIR)/1_floorplan.odb,$(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,2_pdn,$(LAYOUT_DIR)/2_pdn.odb,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,$(LAYOUT_DIR)/3_scan.odb,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_place,$(LAYOUT_DIR)/4_gpl.odb,$(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,5_scan_stitch,$(LAYOUT_PLACED),$(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_SDC_FILES)))
 
 cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
 finish: $(LAYOUT_DIR)/tsf_final.odb
 gds: $(LAYOUT_DIR)/tsf_final.gds
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/6_cts.tcl
-	$(call run_stage,6_cts)
-
-# Global and detailed routing write both databases in one stage
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/7_route.tcl
-	$(call run_stage,7_route)
-
-# The final stage writes the database, the DEF and the netlist together
-$(LAYOUT_DIR)/tsf_final.odb $(LAYOUT_DIR)/tsf_final.def $(LAYOUT_DIR)/tsf_final.v &: $(LAYOUT_DIR)/7_route.odb \
-    flow/settings.tcl flow/8_finish.tcl
-	$(call run_stage,8_finish)
+# clock tree, routing and finish
+$(eval $(call layout_stage,6_cts,$(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,7_route,$(LAYOUT_DIR)/7_route.odb,$(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC_FILES),ROUTE_SETUP_LIMIT))
+$(eval $(call layout_stage,8_finish,$(LAYOUT_FINAL),$(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/scan_chains.txt))
 
 # Merge the cell layouts into the routed DEF
-$(LAYOUT_DIR)/tsf_final.gds: $(LAYOUT_DIR)/tsf_final.def flow/merge_gds.py
+$(eval $(call input_stamp,$(LAYOUT_INPUTS)/merge_gds.inputs,$(LAYOUT_DIR)/tsf_final.def flow/merge_gds.py,FLOW_HOME))
+$(LAYOUT_DIR)/tsf_final.gds: $(LAYOUT_INPUTS)/merge_gds.inputs
 	@echo "layout: merge_gds"
 	@start=$$(date +%s); \
 	  LAYOUT_DIR=$(LAYOUT_DIR) klayout -zz -r flow/merge_gds.py > $(LAYOUT_LOGS)/merge_gds.log 2>&1 \
@@ -73,7 +75,9 @@ $(LAYOUT_DIR)/tsf_final.gds: $(LAYOUT_DIR)/tsf_final.def flow/merge_gds.py
 
 # Every endpoint must be timed in some mode; each mode runs in a session of its own
 LAYOUT_MODES := func shift mbist
-$(LAYOUT_DIR)/constraints.ok: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/check_constraints.tcl
+$(eval $(call input_stamp,$(LAYOUT_INPUTS)/check_constraints.inputs,\
+  $(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES) flow/settings.tcl flow/check_constraints.tcl,$(LAYOUT_VARIABLES) LAYOUT_MODES))
+$(LAYOUT_DIR)/constraints.ok: $(LAYOUT_INPUTS)/check_constraints.inputs
 	@mkdir -p $(LAYOUT_LOGS)
 	@rm -f $@ $(addprefix $(LAYOUT_DIR)/reports/untimed_,$(addsuffix .txt,$(LAYOUT_MODES)))
 	@for mode in $(LAYOUT_MODES); do \
@@ -84,9 +88,6 @@ $(LAYOUT_DIR)/constraints.ok: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES) flow
 	    echo "layout: FAIL in the constraint check of mode $$mode"; exit 1; fi; \
 	done
 	@touch $@
-
-# The placed DEF, netlist and chain file come with the last stage
-$(LAYOUT_DIR)/tsf_placed.def $(LAYOUT_DIR)/tsf_placed.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_place.odb
 
 check-floorplan: $(LAYOUT_DIR)/5_place.odb flow/check_floorplan.tcl
 	@echo "check-floorplan: $(LAYOUT_DIR)/5_place.odb"

@@ -23,7 +23,8 @@ space := $() $()
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(eval $(call input_stamp,$(SYNTH_DIR)/synth.inputs,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,FLOW_HOME))
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) RTL files from $(RTL_DIR), log in $(SYNTH_DIR)/synth.log"
 	@gatesyn tools/synth.tcl $(RTL_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
