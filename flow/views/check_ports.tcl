@@ -1,0 +1,74 @@
+# Port slack at SS, flat or through the timing model
+
+source [file join [file dirname [info script]] .. settings.tcl]
+
+set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
+set check_dir [setting_from_env VIEWS_CHECK_DIR $views_dir/check]
+set side [setting_from_env VIEWS_SIDE flat]
+file mkdir $check_dir
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $lib_files {
+  read_liberty $lib
+}
+
+# Read the module header of the netlist view
+set file [open $views_dir/tsf.v]
+set header {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\S+);} $line -> direction range name]} {
+    lappend header [list $direction $range $name]
+  } elseif {[llength $header] > 0 && ![regexp {^\s*$} $line]} {
+    break
+  }
+}
+close $file
+
+set file [open $views_dir/tsf_func.sdc]
+set constraints [split [read $file] \n]
+close $file
+
+if {$side eq "flat"} {
+  # Time the netlist view with its parasitics and constraints
+  read_verilog $views_dir/tsf.v
+  link_design tsf
+  read_spef $views_dir/tsf.spef
+  read_constraints $views_dir/tsf_func.sdc
+} else {
+  # Time the model in a wrapper with the same ports. The model's arcs carry
+  # no derate, so the block's own derates stay on, and only the macros' line
+  # is left out, which names cells that the model hides.
+  read_lef $views_dir/tsf.lef
+  read_liberty $views_dir/tsf_SS.lib
+  set wrapper [open $check_dir/tsf_wrapper.v w]
+  puts $wrapper "module tsf_wrapper ([join [lmap port $header {lindex $port 2}] {, }]);"
+  foreach port $header {
+    lassign $port direction range name
+    puts $wrapper "  $direction $range $name;"
+  }
+  puts $wrapper "  tsf u_tsf ([join [lmap port $header {format .%s(%s) [lindex $port 2] [lindex $port 2]}] {, }]);"
+  puts $wrapper "endmodule"
+  close $wrapper
+  read_verilog $check_dir/tsf_wrapper.v
+  link_design tsf_wrapper
+  set file [open $check_dir/tsf_func_model.sdc w]
+  puts $file [join [lsearch -all -inline -not -regexp $constraints {^current_design |get_lib_cells}] \n]
+  close $file
+  read_constraints $check_dir/tsf_func_model.sdc
+}
+
+# Write the setup and hold slack of every port
+set out [open $check_dir/ports_$side.txt w]
+set timed 0
+foreach port [get_ports *] {
+  set setup [get_property $port slack_max]
+  set hold [get_property $port slack_min]
+  if {[string is double -strict $setup] && abs($setup) < 1e6} {
+    incr timed
+  }
+  puts $out [list [get_full_name $port] $setup $hold]
+}
+close $out
+puts "Ports: $side, $timed of [llength [get_ports *]] ports timed for setup"

@@ -1,0 +1,34 @@
+# Timing model of one corner
+
+source [file join [file dirname [info script]] .. settings.tcl]
+
+set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
+set database [setting_from_env VIEWS_DATABASE $layout_dir/tsf_final.odb]
+set corner [setting_from_env VIEWS_CORNER SS]
+set work_dir $views_dir/work
+
+# Read the layout at this corner alone. With several corners loaded, the
+# fast model takes the slow clock-to-output.
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $lib_files {
+  read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+read_db $database
+read_spef $views_dir/tsf.spef
+
+# Read the func constraints without the port drivers, which the model would
+# count into every arc through the clock port's driver
+set file [open $views_dir/tsf_func.sdc]
+set lines [split [read $file] \n]
+close $file
+set file [open $work_dir/tsf_func_model.sdc w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] \n]
+close $file
+read_constraints $work_dir/tsf_func_model.sdc
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name tsf_$corner -cell_name tsf $views_dir/tsf_$corner.lib
+puts "Views: timing model tsf_$corner.lib"
