@@ -31,6 +31,7 @@ include tests/bench.mk
 include tests/scan.mk
 include tools/simulation.mk
 include tools/final_checks.mk
+include tools/views.mk
 
 # checks of every landing
 ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early xcheck xcheck-fails
