@@ -44,40 +44,47 @@ set open_layers {M1 M2 M3 M4 M5}
 set out [open $views_dir/tsf.lef w]
 set section ""
 set layer ""
-set rect_count 0
 set cut_count 0
 set pin_rects {}
-foreach line $lines {
-  if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
-    set section pin
-    set pin_rects {}
-  } elseif {[regexp {^\s*OBS\s*$} $line]} {
-    set section obs
-  } elseif {[regexp {^\s*END (tsf|\S+)\s*$} $line -> name] && $section eq "pin" && $name eq $pin} {
-    set section ""
-  }
-  if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
-    puts $out $line
-    continue
-  }
-  if {![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> indent x1 y1 x2 y2]} {
-    puts $out $line
-    continue
-  }
 
-  # Drop the stub boxes that repeat the ends of an M9 strap
-  if {$section eq "pin"} {
+# Write a pin's boxes without those inside another box of the pin, which
+# repeat the ends of each M9 strap
+proc flush_pin_rects {out} {
+  foreach rect $::pin_rects {
+    lassign $rect line x1 y1 x2 y2
     set inside 0
-    foreach rect $pin_rects {
-      lassign $rect layer_seen rx1 ry1 rx2 ry2
-      if {$layer_seen eq $layer && $x1 >= $rx1 && $y1 >= $ry1 && $x2 <= $rx2 && $y2 <= $ry2} {
+    foreach other $::pin_rects {
+      lassign $other other_line ox1 oy1 ox2 oy2
+      if {$other ne $rect && $x1 >= $ox1 && $y1 >= $oy1 && $x2 <= $ox2 && $y2 <= $oy2
+          && ($x1 != $ox1 || $y1 != $oy1 || $x2 != $ox2 || $y2 != $oy2)} {
         set inside 1
       }
     }
-    lappend pin_rects [list $layer $x1 $y1 $x2 $y2]
     if {!$inside} {
       puts $out $line
     }
+  }
+  set ::pin_rects {}
+}
+
+foreach line $lines {
+  set rect [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> indent x1 y1 x2 y2]
+  if {$section eq "pin" && !$rect} {
+    flush_pin_rects $out
+  }
+  if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+    set section pin
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
+    set section obs
+  } elseif {[regexp {^\s*END (\S+)\s*$} $line -> name] && $section eq "pin" && $name eq $pin} {
+    set section ""
+  }
+  if {[regexp {^\s*LAYER (\S+)} $line -> layer] || !$rect} {
+    puts $out $line
+    continue
+  }
+  if {$section eq "pin"} {
+    lappend pin_rects [list $line $x1 $y1 $x2 $y2]
     continue
   }
 
@@ -85,7 +92,6 @@ foreach line $lines {
   if {$section ne "obs" || $layer ni $open_layers
       || !($x1 < $kx2_um && $x2 > $kx1_um && $y1 < $ky2_um && $y2 > $ky1_um)} {
     puts $out $line
-    incr rect_count
     continue
   }
   incr cut_count
