@@ -58,8 +58,8 @@ proc trace_constraints {mode} {
   return $result
 }
 
-# Follow a source inside the constraints folder, and leave out the helper
-# that gives the clock arrival, whose result becomes numbers here
+# Follow a source inside the constraints folder, and leave out the sign-off
+# file that gives the clock arrival, whose result becomes numbers here
 proc source_inside {sdc file} {
   set file [file normalize $file]
   if {[string first $::constraints_dir/ $file] == 0} {
