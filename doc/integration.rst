@@ -1,0 +1,346 @@
+Interlaken-TSF integration notes
+================================
+
+Interlaken-TSF is the TLB snoop filter and shootdown engine of one eight-core cluster. It is
+one flat, hardened block in ASAP7, and the SoC places two instances of it, one for each
+cluster. These notes tell you, the team that places them, what the block's views contain and
+what the parent must provide at its edges.
+
+The figures below come from two runs, which are listed in the table of runs and in the run
+records. The layout itself is that of the whole sign-off run ``signoff-02129d0-record``. The
+views were built from it and read back by the run ``views-first``. Figures that rest on the
+abstract SRAM model are marked as estimates.
+
+Views
+-----
+
+``make views`` writes the views of the final layout into ``build/views`` (set ``VIEWS_DIR`` for
+another folder, and ``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_NETLIST``, ``VIEWS_GDS`` and
+``VIEWS_CHAINS`` for another layout). ``make views-check`` reads each of them back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - ``tsf.gds``
+     - The merged layout as sign-off reads it, cells and SRAM layouts included
+   * - ``tsf.lef``
+     - Abstract: outline, signal pins, M9 supply pins and obstructions, with the keep-out open
+       below M6
+   * - ``tsf_SS.lib``, ``tsf_TT.lib``, ``tsf_FF.lib``
+     - Timing models of the functional mode, one corner each, from the extracted parasitics
+   * - ``tsf.v``, ``tsf_physical.v``
+     - The final netlist without and with the fill and tap cells (the block has no decap cells)
+   * - ``tsf.spef``
+     - Parasitics of the final layout. The kit's extraction rules hold one corner only, so
+       there is one file, and it serves SS, TT and FF alike.
+   * - ``tsf_func.sdc``, ``tsf_shift.sdc``, ``tsf_mbist.sdc``
+     - Constraints of each mode, stand-alone, as sign-off used them
+   * - ``tsf_scan.txt``
+     - The scan chains in shift order
+
+Outline and pins
+----------------
+
+The die is 201.312 x 134.460 um, with the core 1.08 um inside it on every side. The cells stand
+in rows of 0.27 um on a 0.054 um site. Pins lie on the die edge, 0.069 to 0.084 um deep, on M4 and M6 on
+the west and east edges and on M5 on the north and south edges. Positions are the pin centres
+along the edge, measured from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 32
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``snp_*``, ``cpl_*``, ``rst_core_n``
+     - south
+     - M5
+     - 65
+     - x 63.4 to 131.0
+   * - ``clk_core``
+     - south
+     - M5
+     - 1
+     - x 94.4
+   * - ``ring_*``, ``rst_ring_n``, ``clk_ring``
+     - north
+     - M5
+     - 38
+     - x 124.3 to 129.9
+   * - ``test_mode``, ``mbist_mode``, ``scan_en``
+     - north
+     - M5
+     - 3
+     - x 124.2 to 127.2
+   * - ``scan_out``, ``scan_in``
+     - north
+     - M5
+     - 28
+     - x 130.8 to 132.0 and 157.0 to 159.0
+   * - Core 0: ``fill_*``, ``fill_rsp_*``, ``inv_*``, ``ack_*``, ``core_active[0]``
+     - west
+     - M4, M6
+     - 94
+     - y 78.4 to 89.4
+   * - Core 1
+     - west
+     - M4, M6
+     - 94
+     - y 67.3 to 78.3
+   * - Core 2
+     - west
+     - M4, M6
+     - 94
+     - y 56.2 to 67.2
+   * - Core 3
+     - west
+     - M4, M6
+     - 94
+     - y 45.1 to 56.1
+   * - Core 4
+     - east
+     - M4, M6
+     - 94
+     - y 85.4 to 96.5
+   * - Core 5
+     - east
+     - M4, M6
+     - 94
+     - y 71.9 to 85.3
+   * - Core 6
+     - east
+     - M4, M6
+     - 94
+     - y 58.5 to 71.8
+   * - Core 7
+     - east
+     - M4, M6
+     - 94
+     - y 45.1 to 58.5
+
+A core's pins are its slices of the per-core vectors described in the Interlaken-TSF interface
+document (section Ports). Because cores 0 to 3 face west and 4 to 7 face east, each cluster's
+cores must be wired to the edge that their slice faces. The two instances are identical. If you
+mirror one of them, its keep-out and its core slices change sides with it.
+
+Power
+-----
+
+The block is fed over its M9 straps, which are its only supply pins. They run the full height
+of the die in VDD and VSS pairs. The parent's grid must land on every strap of both nets from
+above, with bumps or with a top strap across them. No supply strap lies on M3 to M7, and M8
+straps join the M9 straps to the cell rails inside the block.
+
+The power grid is being redesigned with narrower M9 straps. The figures below are those of
+``flow/2_pdn.tcl`` and the layout of ``signoff-02129d0-record``, and will be replaced with the
+closing run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Grid figure (``signoff-02129d0-record``)
+     - Value
+   * - M9 strap width, VDD to VSS gap in a pair
+     - 1.6 um, 1.2 um
+   * - Greatest pitch between pairs
+     - 10.8 um, with extra pairs over every macro, channel and boxed row segment
+   * - Pairs, VDD strap centres
+     - 20 pairs, VDD at x = 4.145, 14.611, 25.075, 34.545, 45.013, 55.475, 64.945, 75.415,
+       85.875, 95.345, 105.817, 116.275, 125.196, 134.116, 143.037, 153.499, 163.967, 173.437,
+       183.901, 194.367 um, each VSS strap 2.8 um east of its VDD strap
+   * - M8 straps over the rails
+     - 0.32 um, 2.16 um apart for each net
+   * - Static IR drop of the block, fed at its M9 pins (estimate)
+     - 0.57% (3.99 mV) at 85.3 mW
+
+The specification allows 3% of static drop on each rail from the bumps to the cells. The drop
+above counts from the block's M9 pins, so the parent's grid may take the remaining 2.4%. Power
+and drop rest on the SRAMs' abstract power model (69.4 mW of the 85.3 mW), so both are
+estimates.
+
+Keep-out
+--------
+
+The north-east corner from (161.028, 100.710) um to the die's corner, 40.284 x 33.750 um, is
+kept out for the cluster's process and thermal monitor. It holds no cell, no row and no wire of
+the block below M6. The block's own M6 and M7 signals cross it, and its M8 and M9 grid runs
+over it. The abstract shows that: its obstructions on M1 to M5 stop at the keep-out's edge,
+while those on M6 to M8 and the M9 straps continue over it.
+
+You may place the monitor in the keep-out and route to it on M1 to M5, from the north and east
+die edges. Route nothing of the parent's over the keep-out on M6 and above. The technology LEF
+has no overlap layer, so the abstract cannot describe the notch as outside the block: the
+monitor must be placed as an overlap that the parent's placer is told to allow.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Clock
+     - Period and uncertainty
+     - Clocks
+   * - ``clk_core``
+     - 1.0 ns, setup 30 ps, hold 8 ps (10 ns and 300 ps in scan shift)
+     - Everything except the ring node, the macros included
+   * - ``clk_ring``
+     - 10 ns, setup 300 ps, hold 8 ps, asynchronous to ``clk_core``
+     - The ring node and its half of the register crossing
+
+The block contains its own clock trees. At SS the mean arrival at its registers is 233 ps
+after the clock pin, with 39 ps of skew (``signoff-02129d0-record``).
+
+A port's budget is the time that the parent may take outside the block. It counts from the mean
+clock arrival at the block's registers, not from the clock pin. In the sign-off constraints this is a reference
+register near the mean. The stand-alone constraints turn every budget into a delay from the
+clock edge at the clock pin, as below, so that the same file serves the timing models, whose
+registers are hidden.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Budget
+     - Input, from the clock pin
+     - Output, from the clock pin
+   * - ``snp_*``, ``cpl_*``
+     - 450 ps
+     - 701.9 ps (SS), 122.8 ps (FF, min)
+     - 236.7 ps (SS), -143.3 ps (FF, min)
+   * - ``fill_*``, ``fill_rsp_*``, ``inv_*``, ``ack_*``
+     - 550 ps
+     - 801.9 ps (SS), 122.8 ps (FF, min)
+     - 336.7 ps (SS), -143.3 ps (FF, min)
+   * - ``ring_*``
+     - 4.0 ns
+     - 4118.1 ps (SS), 56.4 ps (FF, min)
+     - 3901.6 ps (SS), -66.6 ps (FF, min)
+
+The maximum delays add the reference register's late arrival at SS on inputs and take off its
+early arrival on outputs. The minimum delays do the same with its arrivals at FF (``views-first``).
+Time setup at SS and hold at FF with these files. At the other corners the fixed numbers are
+off by the difference in tree delay, about 90 ps, which at SS makes input hold read up to
+58 ps negative where sign-off passed. With fixed numbers the output paths lose the credit for
+the tree they share with the reference register, so they read up to 9 ps worse than at
+sign-off.
+
+``core_active``, ``rst_core_n`` and ``rst_ring_n`` are asynchronous and synchronized inside the
+block, which bounds its paths from them to one period of their clock (1 ns, or 10 ns for
+``rst_ring_n``) with no hold check. They need no timing relation to either clock at the parent.
+In shift mode every input but the clocks, ``test_mode`` and ``mbist_mode`` has a tester budget
+of 4 ns, and so has every output.
+
+The timing models hold the functional mode only, with the test pins at 0. Their arcs carry no
+on-chip variation, so time them with the block's 5% derates, late and early. The SRAM paths
+inside the block get 10% in sign-off, which the models do not show. With those derates the SS
+model came within -6.3 to +1.4 ps of flat timing in setup, and within 5 ps in hold, at all 838
+ports that were compared (``views-first``). The bound on ``core_active`` ignores the clock
+latency, which no model arc can show, so for those eight inputs the model reads about 195 ps
+more slack than flat timing. Hold them to the bound from the crossing constraints instead.
+
+The views' parasitics come from the router's extraction, which gives 10% more wire
+capacitance than sign-off's (90.6 against 82.5 pF). Flat timing on the views reads +13.5 ps of
+setup slack at SS, against sign-off's +21.5 ps, so the models err on the slow side.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized inside the block. You may reset either
+domain alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - What the ports show
+   * - ``rst_core_n`` low
+     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once.
+       Transfers accepted before the reset get no response and no completion. The ring node
+       keeps passing flits, but an access to this node's registers leaves with ``done`` low.
+   * - ``rst_core_n`` rises
+     - The block clears the filter (256 cycles) and sends the flush-all of kind 3 to every
+       active core. ``snp_ready`` and ``fill_ready`` rise when every active core has
+       acknowledged it. The interconnect must treat every snoop accepted before the reset as
+       complete from then on.
+   * - ``rst_ring_n`` low
+     - Nothing leaves the ring node and the packet in it is dropped. The filter and every
+       core-domain port keep running.
+   * - ``rst_ring_n`` rises
+     - The node takes the next first flit that arrives on the third rising ``clk_ring`` edge
+       after the pin rises, or later.
+
+Test
+----
+
+``test_mode``, ``mbist_mode`` and ``scan_en`` are low in normal operation. ``test_mode`` and
+``mbist_mode`` must not change during a session.
+
+A scan session runs entirely on ``clk_core``, at 100 MHz at most:
+
+#. Set ``test_mode`` to 1 and ``mbist_mode`` to 0. The ring node moves onto ``clk_core``, the
+   reset synchronizers pass their pins straight through and the SRAMs are bypassed.
+#. Set ``scan_en`` to 1 and shift 972 cycles, enough for the longest of the 14 chains.
+#. Set ``scan_en`` to 0 for the capture cycles, then shift out while shifting in the next
+   pattern.
+#. Set ``test_mode`` to 0 and reset both domains before normal operation.
+
+``tsf_scan.txt`` lists the chains. After three comment lines its header gives the scan enable,
+the test mode pin and the clock edge. Each chain starts with a line ``chain N SCAN_IN SCAN_OUT
+LENGTH INVERTED`` and continues with one line for each flop, ``POSITION INSTANCE INVERTED``,
+from ``scan_in`` to ``scan_out``. ``INVERTED`` is 1 where the bit is the complement of the bit
+that entered at ``scan_in``, because the scan flops have an inverting output. The chains hold
+971 or 972 flops (``signoff-02129d0-record``).
+
+A memory BIST session is run over the ring:
+
+#. Set ``mbist_mode`` to 1. ``snp_ready`` and ``fill_ready`` go low.
+#. Write 1 to bit 1 (MBIST_START) of CONTROL (address 0x01).
+#. Read STATUS (0x02) until bit 4 (done) is 1. Bit 5 tells whether every macro passed.
+#. Read MBIST_FAIL (0x03) and, if you need the duration, MBIST_CYCLES (0x04). The testbench's
+   run took 5,124 core cycles (``signoff-02129d0-record``).
+#. Set ``mbist_mode`` to 0. The block clears the filter and sends the flush-all of kind 3, as
+   after a reset. The results stay readable until the next start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - MBIST_FAIL bit
+     - Macro
+   * - ``m`` (0 to 15)
+     - Way ``m % 4`` of bank ``m / 4``: bits 0 to 3 are bank 0, bits 12 to 15 bank 3
+
+Configuration ring
+------------------
+
+The two instances sit in the SoC's configuration ring, one after the other. Wire the first
+instance's ``ring_out_*`` to the second's ``ring_in_*``, and clock both ring nodes from one
+``clk_ring``. Each node takes a header with hop count 0 and ``done`` low, and decrements the hop
+count of any other header that it passes. From the ring controller, send a packet with hop
+count 0 for the first instance and 1 for the second. Each node adds exactly eight ring cycles,
+so the two add sixteen. Send at most one packet to a node every eight ring cycles. An access that a node could not finish leaves with ``done`` low and hop
+count 63, so that no later node takes it, and it must be sent again.
+
+With the two models abutted and one ideal ``clk_ring``, the path from the first node to the
+second had 9,366 ps of setup slack at SS and 83.6 ps of hold slack at FF (``views-first``). The
+parent may therefore let the second instance's ``clk_ring`` arrive up to about 80 ps after the
+first's. The delay of the ring wires between them adds to that margin.
+
+Estimates
+---------
+
+The SRAM macros have only an abstract, typical timing and power view, used at every corner
+with 10% of derate. The following rest on it and are estimates: timing of every path into and
+out of the macros, including the arcs of the timing models that pass through them, the block's
+power (85.3 mW in the workload, 69.4 mW of it in the macros) and the static IR drop.
