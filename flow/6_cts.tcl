@@ -115,11 +115,12 @@ global_connect
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+check_port_budgets func [dict get $budget_ports func]
 
 # Time the test modes too, so that hold repair covers the chain hops and
 # the BIST paths into the macros
-add_timing_mode shift
 add_timing_mode mbist
+add_timing_mode shift
 set_mode func
 
 # Report the tree

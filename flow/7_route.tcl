@@ -18,8 +18,9 @@ report_worst_slack -max -digits 1
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-add_timing_mode shift
+check_port_budgets func [dict get $budget_ports func]
 add_timing_mode mbist
+add_timing_mode shift
 set_mode func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

@@ -273,7 +273,30 @@ foreach vt $vt_tags {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Add a test mode at both corners, timed against the built tree
+# Stop if a port budget counts from no clock arrival. A budget read against
+# the tree counts from a register clock pin at the mean arrival, and the pin is
+# chosen over every scene loaded. A pin that only another mode clocks (a ring
+# register that clk_core reaches in shift alone) leaves the port's delay
+# counting from zero, which showed as 225 ps of false hold misses at the fill
+# inputs and 3,900 needless hold buffers at global route.
+proc check_port_budgets {mode ports} {
+  set scene [expr {$mode eq "func" ? "slow" : "${mode}_slow"}]
+  foreach port $ports {
+    tee -quiet -variable text [list report_checks -from [get_ports $port] -path_delay min \
+      -scenes $scene -format full_clock_expanded -digits 1]
+    if {![regexp {(-?[0-9.]+)\s+(-?[0-9.]+) [v^] input external delay} $text -> delay time]} {
+      error "Constraints: no timed path from $port in mode $mode"
+    }
+    if {$time - $delay <= 0} {
+      error "Constraints: the budget of $port in mode $mode counts from no clock arrival"
+    }
+  }
+  puts "Constraints: budgets of [join $ports {, }] in mode $mode count from the tree"
+}
+set budget_ports {func {fill_line[0] ring_in_valid} mbist {fill_line[0] ring_in_valid} shift {scan_in[0]}}
+
+# Add a test mode at both corners, timed against the built tree. Add mbist
+# before shift, so that its budgets are chosen over scenes of the same clocks.
 proc add_timing_mode {mode} {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty $::lib_files
@@ -289,18 +312,22 @@ proc add_timing_mode {mode} {
     report_worst_slack -max -digits 1
     read_constraints $::root_dir/constraints/tsf_$mode.sdc
     set_propagated_clock [all_clocks]
+    check_port_budgets $mode [dict get $::budget_ports $mode]
   }
 }
 
 # Repair slew and load with the test pins free. Case analysis holds some nets
 # constant in every mode, such as those behind the ring clock select, and the
 # timer then gives them no slew, while sign-off holds them to the limits too.
+# The functional values are set again by hand, because reading the mode's
+# constraints again would choose its budgets over the scenes of every mode.
 proc repair_design_untied {} {
   set_mode func
-  unset_case_analysis [get_ports {test_mode mbist_mode scan_en}]
+  set test_pins [get_ports {test_mode mbist_mode scan_en}]
+  unset_case_analysis $test_pins
   repair_design -case_ports
-  read_constraints $::sdc_file
-  set_propagated_clock [all_clocks]
+  set_case_analysis 0 $test_pins
+  check_port_budgets func [dict get $::budget_ports func]
 }
 
 # Follow a scan hop back from a pin through buffers and inverters, which
