@@ -158,7 +158,10 @@ set short_row_width 14.0
 # Power grid
 set rail_layers {M1 M2}
 set rail_width 0.018
-set strap_width_m9 1.6
+# A stack's pads are as wide as its M9 strap allows. At 0.48 um they hold four
+# cuts and land 0.366 um wide on M5 and 0.374 um on M7, inside the deck's width
+# limits and off the even multiples of the minimum width that it forbids.
+set strap_width_m9 0.48
 set strap_pitch_m9 10.8
 set strap_pair_gap 1.2
 set strap_clearance 3.2
