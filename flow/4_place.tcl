@@ -9,7 +9,10 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the cells for timing and wire length
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Place the cells for timing, wire length and routing demand. Without the
+# routing estimate the placer packs the channel mouths between macros and the
+# logic beside the M9 strap groups, where global routing then ran over the
+# reserve on the horizontal layers.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 write_db $layout_dir/4_gpl.odb
