@@ -17,7 +17,7 @@ define run_stage
 	@start=$$(date +%s); \
 	  $(ROUTER) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/$(1).log; echo "layout: FAIL in $(1)"; exit 1; }; \
-	  grep -E "^(Floorplan|Power grid|Constraints|Supply|Scan swap|Scan|Clock tree|Slack|Routing|Antennas|Finish|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
+	  grep -E "^(Floorplan|Power grid|Constraints|Supply|Scan swap|Scan|Clock tree|Slack|Routing|Antennas|ECO|Finish|worst slack|tns|Design area):?" $(LAYOUT_LOGS)/$(1).log || true; \
 	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -38,7 +38,7 @@ $(2) &: $(LAYOUT_INPUTS)/$(1).inputs
 endef
 
 .PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-fails check-stages-fail \
-  check-floorplan-bad picture cts route finish gds routed-picture check-chains-fails
+  check-floorplan-bad picture cts route eco finish gds routed-picture check-chains-fails
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -55,13 +55,15 @@ $(eval $(call layout_stage,5_scan_stitch,$(LAYOUT_PLACED),$(LAYOUT_DIR)/4_gpl.od
 
 cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_DIR)/tsf_final.odb
 gds: $(LAYOUT_DIR)/tsf_final.gds
 
 # clock tree, routing and finish
 $(eval $(call layout_stage,6_cts,$(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_DIR)/5_place.odb $(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stage,7_route,$(LAYOUT_DIR)/7_route.odb,$(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC_FILES),ROUTE_SETUP_LIMIT))
-$(eval $(call layout_stage,8_finish,$(LAYOUT_FINAL),$(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/scan_chains.txt))
+$(eval $(call layout_stage,7_route,$(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/7_route.spef,$(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC_FILES),ROUTE_SETUP_LIMIT))
+$(eval $(call layout_stage,9_eco,$(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/9_eco.spef,$(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/7_route.spef $(LAYOUT_SDC_FILES)))
+$(eval $(call layout_stage,8_finish,$(LAYOUT_FINAL),$(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/scan_chains.txt))
 
 # Merge the cell layouts into the routed DEF
 $(eval $(call input_stamp,$(LAYOUT_INPUTS)/merge_gds.inputs,$(LAYOUT_DIR)/tsf_final.def flow/merge_gds.py,FLOW_HOME))
