@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
-read_db $layout_dir/7_route.odb
+read_db $layout_dir/9_eco.odb
 set block [ord::get_db_block]
 
 # Fill every row around the taps and cells

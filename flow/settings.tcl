@@ -269,6 +269,13 @@ set route_time_limit 3600
 # Detailed routing starts only if setup misses by less than this on the global routes
 set route_setup_limit [setting_from_env ROUTE_SETUP_LIMIT 50]
 
+# ECO on the routed database. The flow reads hold at the fast corner up to
+# 1 ps better than sign-off does, so hold is repaired below 5 ps.
+set eco_setup_target 0
+set eco_hold_target 5
+set eco_setup_margin 5
+set eco_hold_margin 10
+
 # Finish
 # Each threshold voltage has its own implant, so gaps beside each kind need its filler
 set filler_cells {}
