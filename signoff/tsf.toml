@@ -1,10 +1,14 @@
 include = "signoff/tsf.limits.toml"
 design = "design.json"
 
+# A trial layout is judged in place with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/tsf.v"
-def = "build/layout/tsf_final.def"
-gds = "build/layout/tsf_final.gds"
+def = "$layout/tsf_final.def"
+gds = "$layout/tsf_final.gds"
 
 # Modes, functional first
 [[mode]]
