@@ -1,7 +1,9 @@
 # Top-level testbench on the RTL
 
 BENCH_DIR     := build/bench
-BENCH_RTL     := rtl/tsf_pkg.sv $(filter-out rtl/tsf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL_DIR := rtl
+BENCH_RTL     := $(BENCH_RTL_DIR)/tsf_pkg.sv \
+                 $(filter-out $(BENCH_RTL_DIR)/tsf_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 BENCH_SOURCES := $(BENCH_RTL) $(sort $(wildcard tests/models/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_RUNS    := +test=workload \
                  +test=latency \
@@ -15,7 +17,7 @@ BENCH_RUNS    := +test=workload \
                  "+test=random +seed=1" \
                  "+test=random +seed=2"
 
-.PHONY: bench
+.PHONY: bench bench-mutant
 
 $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -41,3 +43,21 @@ bench: $(BENCH_DIR)/obj/bench
 	  grep '^FIGURE ' $(BENCH_DIR)/$$name.log | sed 's/^/      /'; \
 	done; \
 	exit $$failed
+
+# Run the bench on a patched copy of the RTL, such as tests/cases/mutant_91_inactive_victim.patch.
+# The target passes only when some run fails, and BENCH_RUNS may name the runs to repeat.
+MUTANT     ?=
+MUTANT_DIR := $(BENCH_DIR)/$(basename $(notdir $(MUTANT)))
+
+bench-mutant:
+	@test -f "$(MUTANT)" || (echo "bench-mutant: name a patch with MUTANT="; exit 1)
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/rtl
+	patch -s -d $(MUTANT_DIR) -p1 < $(MUTANT)
+	$(MAKE) --no-print-directory $(MUTANT_DIR)/obj/bench BENCH_DIR=$(MUTANT_DIR) BENCH_RTL_DIR=$(MUTANT_DIR)/rtl
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(MUTANT_DIR) BENCH_RTL_DIR=$(MUTANT_DIR)/rtl; then \
+	  echo "bench-mutant: $(MUTANT) survived, every run passed"; exit 1; \
+	else \
+	  echo "bench-mutant: $(MUTANT) caught"; \
+	fi
