@@ -121,10 +121,12 @@ check messages_lost_cache tsf_messages.m deadlock \
 check messages_inactive_fill_port tsf_messages.m 'fill response for a walk that sent no CACHE' \
     "$active;s/FILL_PORT_DROPS_INACTIVE: true;/FILL_PORT_DROPS_INACTIVE: false;/"
 
-# Bank pipeline, with and without forwarding
+# Bank pipeline, with and without forwarding and the victim retry
 check pipeline tsf_pipeline.m pass ''
 check pipeline_unforwarded tsf_pipeline.m 'filter covers every holder' \
     's/FORWARD: true;/FORWARD: false;/'
+check pipeline_no_victim_retry tsf_pipeline.m 'filter covers every holder' \
+    's/VICTIM_RETRY: true;/VICTIM_RETRY: false;/'
 
 if [ "$failures" -ne 0 ]; then
     echo "models: $failures FAILED"

@@ -15,6 +15,11 @@ const
   -- cycle in cycle 3. The unforwarded run sets this to false.
   FORWARD: true;
 
+  -- Retry a CACHE whose eviction finds every victim entry busy at its commit.
+  -- Set to false, the CACHE evicts without a back-invalidate, which must lose
+  -- a holder.
+  VICTIM_RETRY: true;
+
 type
   core_t: scalarset(CORE_COUNT);
   line_t: scalarset(LINE_COUNT);
@@ -67,13 +72,6 @@ type
     stale: boolean;
   end;
 
-  -- A core counts as invalidated once its invalidate is allocated, so an
-  -- entry keeps only what the credits and the cycle-4 compare need.
-  pending_t: record
-    busy: boolean;
-    line: line_t;
-  end;
-
 var
   macro: set_t;
   queue_count: 0..QUEUE_DEPTH;
@@ -92,8 +90,11 @@ var
   tracker: array [core_t] of tracker_t;
   holds: array [core_t] of array [line_t] of boolean;
 
-  shootdown: array [0..SHOOTDOWN_COUNT-1] of pending_t;
-  victim: array [0..VICTIM_COUNT-1] of pending_t;
+  -- A core counts as invalidated once its invalidate is allocated, so the
+  -- entries keep only what the credits and the cycle-4 compare need: a count
+  -- of busy shootdown entries and of busy victim entries for each line.
+  shootdown_busy: 0..SHOOTDOWN_COUNT;
+  victim_busy: array [line_t] of 0..VICTIM_COUNT;
 
 -- Helpers
 
@@ -110,12 +111,6 @@ begin
   undefine lookup.line;
   undefine lookup.core;
   undefine lookup.merged;
-end;
-
-procedure clear_pending(var entry: pending_t);
-begin
-  entry.busy := false;
-  undefine entry.line;
 end;
 
 procedure invalidate(mask: core_mask_t; l: line_t);
@@ -145,25 +140,17 @@ begin
 end;
 
 function free_shootdowns(): 0..SHOOTDOWN_COUNT;
-var
-  count: 0..SHOOTDOWN_COUNT;
 begin
-  count := 0;
-  for e := 0 to SHOOTDOWN_COUNT - 1 do
-    if !shootdown[e].busy then count := count + 1; endif;
-  endfor;
-  return count;
+  return SHOOTDOWN_COUNT - shootdown_busy;
 end;
 
 function free_victims(): 0..VICTIM_COUNT;
 var
-  count: 0..VICTIM_COUNT;
+  busy: 0..VICTIM_COUNT;
 begin
-  count := 0;
-  for e := 0 to VICTIM_COUNT - 1 do
-    if !victim[e].busy then count := count + 1; endif;
-  endfor;
-  return count;
+  busy := 0;
+  for l: line_t do busy := busy + victim_busy[l]; endfor;
+  return VICTIM_COUNT - busy;
 end;
 
 -- A lookup reserves a queue slot from launch to its cycle 4.
@@ -243,8 +230,8 @@ startstate "after the init sweep"
     tracker[c].stale := false;
     for l: line_t do holds[c][l] := false; endfor;
   endfor;
-  for e := 0 to SHOOTDOWN_COUNT - 1 do clear_pending(shootdown[e]); endfor;
-  for e := 0 to VICTIM_COUNT - 1 do clear_pending(victim[e]); endfor;
+  shootdown_busy := 0;
+  for l: line_t do victim_busy[l] := 0; endfor;
 endstartstate;
 
 -- Ports
@@ -276,21 +263,19 @@ ruleset c: core_t; l: line_t do
 endruleset;
 
 -- Last acknowledge frees an entry
-ruleset e: 0..SHOOTDOWN_COUNT-1 do
-  rule "shootdown acknowledged"
-    shootdown[e].busy
-  ==>
-  begin
-    clear_pending(shootdown[e]);
-  endrule;
-endruleset;
+rule "shootdown acknowledged"
+  shootdown_busy > 0
+==>
+begin
+  shootdown_busy := shootdown_busy - 1;
+endrule;
 
-ruleset e: 0..VICTIM_COUNT-1 do
+ruleset l: line_t do
   rule "back-invalidate acknowledged"
-    victim[e].busy
+    victim_busy[l] > 0
   ==>
   begin
-    clear_pending(victim[e]);
+    victim_busy[l] := victim_busy[l] - 1;
   endrule;
 endruleset;
 
@@ -298,17 +283,18 @@ endruleset;
 
 -- Choice 0 launches nothing, 1 the snoop in cycle 1 and 2 the CACHE of
 -- fill_core. Only a launch that the arbiter would make is enabled, so an idle
--- cycle happens only when nothing can launch.
+-- cycle happens only when nothing can launch. A launch needs a queue credit
+-- alone, and the victim entry is looked for at the commit.
 ruleset fill_core: core_t; choice: 0..2 do
   rule "clock"
     (choice = 0
      & !(snoop_port != PORT_EMPTY & queue_credit())
      & (snoop_port != PORT_EMPTY
         | !exists c: core_t do walk[c].state = WALK_CACHE endexists
-        | !queue_credit() | free_victims() <= in_flight(FILL)))
+        | !queue_credit()))
     | (choice = 1 & snoop_port != PORT_EMPTY & queue_credit())
     | (choice = 2 & snoop_port = PORT_EMPTY & walk[fill_core].state = WALK_CACHE
-       & queue_credit() & free_victims() > in_flight(FILL))
+       & queue_credit())
   ==>
   var
     launch: lookup_t;
@@ -325,7 +311,6 @@ ruleset fill_core: core_t; choice: 0..2 do
     mask: core_mask_t;
     drain_valid: boolean;
     drain: queue_entry_t;
-    placed: boolean;
     new_drained: drained_t;
   begin
     -- launch in cycle 1
@@ -377,35 +362,19 @@ ruleset fill_core: core_t; choice: 0..2 do
         clear_word(push.word);
         mask := commit.merged[hit_way].sharers;
         if !mask_empty(mask) then
-          placed := false;
-          for e := 0 to SHOOTDOWN_COUNT - 1 do
-            if !placed & !shootdown[e].busy then
-              placed := true;
-              shootdown[e].busy := true;
-              shootdown[e].line := commit.line;
-            endif;
-          endfor;
-          if !placed then error "no shootdown entry for a snoop hit"; endif;
+          if shootdown_busy = SHOOTDOWN_COUNT then
+            error "no shootdown entry for a snoop hit";
+          endif;
+          shootdown_busy := shootdown_busy + 1;
           invalidate(mask, commit.line);
         endif;
       else
         -- a miss depends on a busy victim entry of its line
-        placed := false;
-        for e := 0 to VICTIM_COUNT - 1 do
-          if victim[e].busy then
-            if victim[e].line = commit.line then placed := true; endif;
+        if victim_busy[commit.line] > 0 then
+          if shootdown_busy = SHOOTDOWN_COUNT then
+            error "no shootdown entry for a dependent miss";
           endif;
-        endfor;
-        if placed then
-          found := false;
-          for e := 0 to SHOOTDOWN_COUNT - 1 do
-            if !found & !shootdown[e].busy then
-              shootdown[e].busy := true;
-              shootdown[e].line := commit.line;
-              found := true;
-            endif;
-          endfor;
-          if !found then error "no shootdown entry for a dependent miss"; endif;
+          shootdown_busy := shootdown_busy + 1;
         endif;
       endif;
     elsif commit.kind = FILL then
@@ -417,6 +386,23 @@ ruleset fill_core: core_t; choice: 0..2 do
       if snoop_port = PORT_CYCLE0 & !retry then
         retry := tracker[commit.core].line = snoop_line;
       endif;
+
+      -- an eviction of a held line with every victim entry busy is retried
+      if !retry & VICTIM_RETRY then
+        hit := false;
+        found := false;
+        for w: way_t do
+          if commit.merged[w].valid then
+            if commit.merged[w].line = commit.line then hit := true; endif;
+          else
+            found := true;
+          endif;
+        endfor;
+        if !hit & !found then
+          retry := !mask_empty(commit.merged[replace].sharers) & free_victims() = 0;
+        endif;
+      endif;
+
       if !retry & walk[commit.core].snooped then
         error "stale fill recorded";
       endif;
@@ -450,16 +436,12 @@ ruleset fill_core: core_t; choice: 0..2 do
             way := replace;
             replace := (replace + 1) % WAY_COUNT;
             if !mask_empty(commit.merged[way].sharers) then
-              placed := false;
-              for e := 0 to VICTIM_COUNT - 1 do
-                if !placed & !victim[e].busy then
-                  placed := true;
-                  victim[e].busy := true;
-                  victim[e].line := commit.merged[way].line;
-                  invalidate(commit.merged[way].sharers, commit.merged[way].line);
-                endif;
-              endfor;
-              if !placed then error "no victim entry for an eviction"; endif;
+              if free_victims() > 0 then
+                victim_busy[commit.merged[way].line] := victim_busy[commit.merged[way].line] + 1;
+                invalidate(commit.merged[way].sharers, commit.merged[way].line);
+              elsif VICTIM_RETRY then
+                error "no victim entry for an eviction";
+              endif;
             endif;
           endif;
           push_valid := true;
