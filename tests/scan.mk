@@ -107,9 +107,10 @@ define capture_build
 	  echo "scan-capture: built in $$(( $$(date +%s) - start )) s"
 endef
 
-# Run the capture testbench (directory, mode, seed, expected file, log, more options)
+# Run the capture testbench (directory, mode, seed, expected file, log, more options). A run takes
+# under a minute, so ten minutes ends a hung one as a failure.
 define capture_run
-	@$(1)/obj/capture +chains=$(SCAN_CHAIN_FILE) +load=$(CAPTURE_DIR)/patterns.txt +expected=$(4) +mode=$(2) \
+	@timeout 600 $(1)/obj/capture +chains=$(SCAN_CHAIN_FILE) +load=$(CAPTURE_DIR)/patterns.txt +expected=$(4) +mode=$(2) \
 	  +verilator+rand+reset+2 +verilator+seed+$(3) $(6) > $(1)/$(5) 2>&1; echo "exit $$?" >> $(1)/$(5)
 	@grep -E "^capture: (pattern|PASS|FAIL|predicted)" $(1)/$(5) || true
 endef
