@@ -6,6 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-signoff signoff model help
 
@@ -41,19 +43,21 @@ ci-signoff:
 	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
 	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
-# whole sign-off of the level, then the own checks of the final netlist and layout, each run even
+# whole sign-off of the level, then the own checks of the final netlist and layout and the hand-off
+# views, each run even
 # when sign-off or an earlier check fails
 signoff: gds
 	@status=0; \
-	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  for check in scan-sim xcheck check-targets; do \
+	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  for check in scan-sim scan-capture xcheck check-targets views views-check; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
 	  exit $$status
 
 help:
 	@echo "make bench | model | synth | place | check-floorplan | picture | equivalence | early | ci | signoff"
-	@echo "     scan-sim | xcheck | check-targets, and each with -fails on its faulty input"
+	@echo "     scan-sim | scan-capture | xcheck | check-targets | views | views-check,"
+	@echo "     and each check with -fails on its faulty input"
 
 # protocol models, outside CI
 model:
