@@ -44,8 +44,7 @@ ci-signoff:
 	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
 # whole sign-off of the level, then the own checks of the final netlist and layout and the hand-off
-# views, each run even
-# when sign-off or an earlier check fails
+# views, each run even when sign-off or an earlier check fails
 signoff: gds
 	@status=0; \
 	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
