@@ -151,8 +151,10 @@ are run by ``make model`` and recorded in the runs folder.
      - high
      - In ``test_mode`` the bypass register loads the write data XORed with a fold of the
        address and enables.
-     - ``test=ring_reset`` runs traffic with ``test_mode`` high through the bypass; no fault
-       simulation of the capture has been run
+     - ``make scan-capture`` captures 13 patterns through every chain of the final netlist and
+       compares them with the good netlist's response; ``make scan-capture-fails`` ties one
+       collar's address bit to 0 and sees 32 mismatches. No ATPG or fault simulation is run
+       (``runs/scan_bist.rst``)
    * - C5
      - Snoops launched in cycle 1 and CACHEs in cycle 2, so a quarter of CACHEs met the next
        snoop in their bank.
