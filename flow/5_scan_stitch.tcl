@@ -198,6 +198,31 @@ foreach iterm $loads {
   $iterm connect $scan_en_net
 }
 puts "Scan: scan_en drives $flop_count SE pins through $buffers buffers in $level levels"
+
+# Put the clock gates' test enables behind a buffer of their own. Left on the
+# port, they met it with no buffer between whenever repair took the port's
+# other loads behind new buffers, which sign-off fails.
+set gate_pins {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+  }
+}
+if {[llength $gate_pins] > 0} {
+  set net [odb::dbNet_create $block scan_en_gates]
+  set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_gates]
+  [$buffer findITerm A] connect $scan_en_net
+  [$buffer findITerm Y] connect $net
+  set insts {}
+  foreach iterm $gate_pins {
+    $iterm connect $net
+    lappend insts [$iterm getInst]
+  }
+  lassign [centre_of $insts] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "Scan: [llength $gate_pins] other scan_en loads put behind a buffer"
 global_connect
 
 # Legalize, then repair slew, load and setup at the slow corner
