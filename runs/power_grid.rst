@@ -5,8 +5,8 @@ The block is powered from M8 and M9 only. The cell rows carry VDD and VSS rails 
 which alternate every 0.27 um row. Groups of M9 straps cross the rails, one group over every
 macro column, every macro channel and every row segment that macros, the core edge or the keep-out
 box in, with further groups so that no gap exceeds 10.8 um. In the flow a group is one VDD and
-VSS pair of 1.6 um straps 1.2 um apart. A grid of three pairs of 0.48 um straps a group was tried
-to clear the DRC deck's M7 width rule, and is described below, but it is not in the flow. Each strap
+VSS pair of 0.48 um straps 1.2 um apart. The first GDS had pairs of 1.6 um straps, whose stacks
+broke the DRC deck's M7 width rule, and the choice of the narrower grid is set out below. Each strap
 drops a via stack onto every rail of its net and onto the macros' M4 supply pins. The M9 straps
 are the block's supply pins. M8 straps, 0.32 um wide, lie exactly over rails of their own
 net at a pitch of 2.16 um a net, the second net's strap three rows above the first. Where an M9
@@ -59,25 +59,85 @@ M8 drawn after, 2.16 um pitch   pass        0           0.87 / 1.34 %   4.28 / 4
 ==============================  ==========  ==========  ==============  ===============
 
 The last row was the grid of the first GDS, whose M9 straps were 1.6 um wide in pairs 1.2 um
-apart. The figures below are from the netlist of 45,737 cells (sha256 69517ebf), placed, with the same settings
-(52.9 mW in all). The DRC column counts the markers of the KLayout deck's M5 to M9 and V4 to V8
-rules over the whole die, on a GDS of the grid alone (``2_pdn.odb`` streamed without cell layouts).
-Markers of the rules that stock blocks break too are left out, apart from M5.W.2.
+apart.
 
-====================================  ==========  ==========  ==========  ==============
-Grid                                  Grid check  M7.W.2      Other       IR drop, pins
-                                                              M5.W.2      VDD / VSS
-====================================  ==========  ==========  ==========  ==============
-One 1.6 um pair a group               pass        8,564       8,564       0.83 / 0.92 %
-Three 0.48 um pairs a group, 0.2 um   pass        0           0           0.67 / 0.76 %
-====================================  ==========  ==========  ==========  ==============
+Choosing the strap grid
+-----------------------
 
-The second row is the narrow grid that was tried. No other rule of the deck's upper layers fires on it
-that stock blocks do not break too. The drop falls, because each group now drops three stacks onto
-every rail of each net, and the worst VSS drop is 4.8 mV. The specification allows 3% per rail. The grid DRC is the
-router's checker on ``2_pdn.odb``, which holds the grid, the macros and the taps alone. The worst
-VSS drop (8.5 mV) lies at (93.3, 67.5) um among bank 1's write-queue cells, 4 um from
-the nearest VSS strap on M9.
+The grid was chosen from the five designs in the table below, all on the netlist of 45,737 cells
+(sha256 69517ebf) with the settings above. Each was built by ``flow/2_pdn.tcl`` with its strap
+settings, and every one passes the grid check and lands stacks on the M4 supply pins of every macro (110 vias
+a macro with one pair a group). The track columns come from ``flow/grid_tracks.tcl`` and count the vertical tracks that pass
+within spacing of a supply shape on M3, M5 and M7. A stack sits on every rail under its strap, so
+such a track is blocked over the whole height of the die. The DRC column counts the markers of the
+KLayout deck's M5 to M9 and V4 to V8 rules on a GDS of the grid alone (``2_pdn.odb`` streamed
+without cell layouts), with the rules that stock blocks break too left out. The drop is that of
+the placed netlist with the M9 pins fed (52.9 mW, slow corner, an estimate that rests on the
+abstract SRAM power), measured as described at the end of this record.
+
+=======================================  ======  ======  ======  ======  ==============
+Grid, groups of M9 straps                M3      M5      M7      M7.W.2  IR drop, pins
+                                         tracks blocked (%)              VDD / VSS
+=======================================  ======  ======  ======  ======  ==============
+One 1.6 um pair, 10.8 um group pitch     31.1    31.4    32.2    8,564   0.83 / 0.92 %
+Three 0.48 um pairs 0.2 um apart         25.4    26.2    28.2    0       0.67 / 0.76 %
+Two 0.48 um pairs 0.6 um apart           16.8    17.6    18.5    0       1.09 / 0.97 %
+One 0.48 um pair, 5.4 um group pitch     16.9    17.5    18.6    0       0.62 / 0.56 %
+One 0.48 um pair, 10.8 um group pitch    8.5     8.8     9.3     0       1.48 / 1.34 %
+=======================================  ======  ======  ======  ======  ==============
+
+Every narrow grid clears M7.W.2, and none fires a rule of the upper layers that stock blocks do not
+break too. The stacks under a 0.48 um strap hold four cuts a level, so a grid with one pair a group
+blocks about a quarter of the tracks of the 1.6 um pairs, whose stacks were 1.514 um wide. Three
+pairs 0.2 um apart leave no usable track between their stacks, so that grid blocks almost as much
+as the wide one. The drop rises as stacks are taken away, but it is set mainly by the M1 and M2
+rails between groups, so one pair a group at the 10.8 um pitch still drops less than half of the
+3% that the specification allows for the block. The flow uses that grid, because it gives the
+router the most tracks at a drop well inside the limit. A group pitch of 5.4 um would halve the
+drop again for twice the blocked tracks, if a parent needs more of the rail budget.
+
+The last three routed layouts in the next table went through the same flow with the budget fix
+described below (all six scenes, slow-corner setup, fast-corner hold, after detailed routing and
+extraction in the flow). The first row is the layout of the whole sign-off run ``signoff-a55a7be``,
+before the fix. The overflow is the global router's count of tracks over the 25% reserve at its end.
+
+=======================================  ==========  =======  =======  ============
+Routed layout                            Overflow    Setup    Hold     Cell area
+                                         (tracks)    (ps)     (ps)     (um2)
+=======================================  ==========  =======  =======  ============
+One 1.6 um pair (``signoff-a55a7be``)    573         +13.5    +7.6     9,208
+Three 0.48 um pairs 0.2 um apart         1,818       +40.9    +10.1    not kept
+One 0.48 um pair                         123         +28.5    +9.1     not kept
+One 0.48 um pair, routability placement  18          +24.0    +9.6     see signoff
+=======================================  ==========  =======  =======  ============
+
+Cause of the earlier timing loss
+--------------------------------
+
+The routed run with three 0.48 um pairs, the first narrow grid, lost 109 ps of setup and showed
+-202.5 ps of hold after the repair on the global routes. The grid was not the cause. Its first
+global routes met setup by 20.2 ps, and the same layout timed afresh in a new session read -29.2 ps
+of setup and +26.7 ps of hold, so the loss lay in what the repair had been told. The worst hold path
+after the repair ran from ``fill_line[25]`` into a fill port register with an input external delay
+counted from 0 ps instead of from the clock arrival of about 250 ps::
+
+    0.0    0.0   clock network delay (propagated)
+    0.0    0.0 v input external delay
+    ...
+             -224.8   slack (VIOLATED)
+
+The repair of slew and load frees the test pins from case analysis and read the functional
+constraints again afterwards. By then every mode's scenes were loaded, and the port budgets count
+from a register clock pin chosen at the mean arrival over all scenes. A ring register, which
+``clk_core`` reaches only in the shift mode, could be chosen for ``clk_core``, and in the functional
+mode the clock never reaches it, so each input delay counted from zero. Hold repair then added 3,943
+buffers to the fill, invalidate and acknowledge inputs, and setup was lost to them. With the 1.6 um
+pairs the chosen pin happened to be clocked in every mode. The flow now sets the functional case
+values again itself instead of reading the constraints, adds mbist before shift, and stops when a
+port's budget counts from no clock arrival. That stop fired on the state after the old sequence
+(``Constraints: the budget of fill_line[0] in mode func counts from no clock arrival``) and passes
+on every stage of the current flow. With the fix the same grid met setup by 34.0 ps and hold by
+26.4 ps at global route.
 
 What was tried
 --------------
@@ -127,12 +187,9 @@ resistances in ``flow/settings.tcl`` with ``set_layer_rc``, set each macro to 1.
 ``analyze_power_grid -net VDD -source_type FULL`` (and VSS). For the point-fed case, give the
 points in a file to ``-vsrc``.
 
-A routed run with the narrow grid stopped before detailed routing. Its first global routes met
-setup by 20.2 ps at the slow corner, but after the repair on those routes the worst setup slack
-was -108.6 ps (hold -202.5 ps), beyond the stage's 50 ps limit, while the same stages with the
-1.6 um pairs met setup by 13.5 ps. The cause was not found in the time there was, so the flow
-keeps the 1.6 um pairs and the M7.W.2 markers stay on the pending list. No routed GDS with the
-narrow grid has been through the DRC deck.
-
-Not yet checked: the drop at the typical corner that sign-off uses, the drop with the clock tree
-and the final cells, current density, and the whole sign-off DRC on a routed GDS with this grid.
+Sign-off's own drop check on a routed and filled layout with one 0.48 um pair a group (the trial
+before routability placement, judged with ``-D layout=``) read 0.636% on VDD (4.45 mV) and 0.527%
+on VSS (3.69 mV), with the clock tree and the final cells, against 0.57% for the 1.6 um pairs in
+``signoff-a55a7be``. It feeds each net over its 60 pin shapes on M9. The figure of the closing
+layout is in its sign-off record. Current density is not checked, because the ASAP7 technology
+LEF gives no limit.

@@ -64,18 +64,53 @@ Signals are routed on M2 to M7 and clock trunks on M4 to M7. The keep-out carrie
 routing blockages on M1 to M5, so only M6 and M7 cross it. The global router keeps 25% of every
 layer's tracks in reserve for the detailed router.
 
-Global routing ends with 1,235 tracks over the reduced capacity on 1,183 of its gcell edges (0.05%
-of the tracks), and none over the real capacity (``GRT-9010``: all have free tracks). The router
-stops its extra iterations once no edge is short of real tracks. The report places the excess in
-the centre, where the shootdown engine, the completion buffer and the tracker sit (x 60 to 100 um,
-y 40 to 80 um), and in the west port strip between banks 0 and 2. Five in six of the excess
-tracks are horizontal (M2, M4, M6), which matches the traffic from the centre to the invalidate
-and fill ports on the east and west edges. In trials on the clocked database without timing, a
-reserve of 20% on every layer, or of 15% above M3, still left 326 to 739 tracks over the reduced
-capacity, and 100 extra iterations in place of 50 changed nothing, because the router had stopped
-after seven. The reserve therefore stays at the platform's 25%. Detailed routing then ends with
-no violation after seven iterations, in 17 s. The stage stops before detailed routing when setup misses by more than 50 ps
-on the global routes (``ROUTE_SETUP_LIMIT``), and with a demand of +100 ps it stopped there.
+The first routed layouts ended global routing with 573 to 1,235 tracks over the reduced capacity
+(``GRT-9038``), none over the real capacity, in the centre, where the shootdown engine, the
+completion buffer and the tracker sit, and in the west port strip between banks 0 and 2. Five in
+six of them were horizontal. The router stops its extra iterations once no edge is short of real
+tracks, and a smaller reserve or more iterations did not lower the count. Two changes, each made
+at a cause that the congestion map showed, brought it to 14:
+
+- The 1.6 um M9 straps dropped via stacks 1.514 um wide onto every rail under them. On the
+  vertical layers they blocked 31% of the tracks, and their M4 and M6 pads took horizontal tracks
+  beside every group. One 0.48 um pair a group (``runs/power_grid.rst``) blocks 8.5% of the M3
+  tracks, and the global router's capacity on M2 to M7 rose from 2.62 to 3.10 million, so the
+  centre and the west strip cleared (123 tracks left).
+- The placer packed the logic at the mouths of the macro channels and beside the strap groups,
+  where the remaining horizontal excess lay. Placement now also follows the routing estimate
+  (``-routability_driven``), which spreads those cells (18 tracks left, and 14 in the closing
+  layout, whose scan enable tree has one buffer more).
+
+The maps below give the tracks over the reserve in bins of 10 um, north at the top, from the
+congestion report of the global router, summed by ``flow/congestion_map.py``. Before is the
+layout of the whole sign-off run ``signoff-a55a7be`` (402 edges in the report), after is the closing layout (10 edges, 14 tracks
+over the reserve by the router's count)::
+
+    before                                                            after
+      130   .  .  .  .  .  .  .  .  .  .  .  .  1  .  .  .  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+      120   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+      110   .  .  .  .  1  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+      100   .  .  .  .  .  .  .  .  .  .  .  .  .  .  1  .  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+       90   .  2  4  .  .  .  .  6  .  .  .  .  .  .  .  .  1  1  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+       80   1  9 38 12  .  .  3 18  3  .  .  .  .  .  .  4  .  1  .  .  .     .  .  .  .  .  .  .  1  .  .  .  .  .  .  .  .  .  .  .  .  .
+       70   1  7  7  6  .  4  . 29  8  3  2  2  3  4  2  4  1  1  .  4  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  .  .  .  .  .
+       60   1  4  4  2  . 20  2  8 17  2  1  2  .  .  3 10  .  .  .  3  .     .  .  .  .  .  4  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+       50   1  .  7  .  7 14  .  6  3  1  .  9  .  .  1 15  2  .  1  7  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+       40   2  .  .  1  5 13  .  3  .  .  .  2  1  .  . 22  2  1  .  .  .     .  .  .  .  .  1  .  .  1  .  .  .  .  .  .  2  .  .  .  .  .
+       30   .  .  .  .  1  .  .  .  4  .  .  3  .  .  . 11  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+       20   .  .  .  .  1  .  .  1  1  2  .  .  2  .  .  2  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+       10   .  .  .  .  1  .  .  .  .  4  1  1  2  .  .  .  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+        0   .  .  .  .  .  .  .  .  .  .  .  1  .  .  .  .  .  .  .  .  .     .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+
+Every edge left over the reserve lies under an M9 strap, where the stacks' pads on M2 to M7 take
+tracks on every rail, and each is over by one track. The seven horizontal ones lie under the groups
+at x 56.9, 87.3 and 154.9 um, three of them just north of the south banks (y 46 to 50 um), where
+the groups over the macro columns meet the logic. The three vertical ones lie under the groups at
+x 56.9, 76.8 and 154.9 um, where a strap leaves 5 or 6 of the 19 vertical tracks of a gcell. The
+tightest area, at (54.7, 68.4) um beside the group at 56.9 um, reaches 98% of what detailed
+routing can fill, and detailed routing ends with no violation. The excess is therefore left as it
+is. The stage stops before detailed routing when setup misses by more than 50 ps on the global
+routes (``ROUTE_SETUP_LIMIT``).
 
 No net fails an antenna check, on the global or on the detailed routes. The technology LEF of
 ASAP7 has no antenna rules, so the check cannot find anything there, and no repair is needed.
