@@ -14,8 +14,11 @@ You run them with ``models/run_models.sh`` (or ``make model``). The script uses 
 300 s, and prints one line per model. You can name models on the command line to run only those.
 Work files go to ``build/models/``, or to ``$MODEL_WORK`` if it is set. The script fails on a
 time-out, a missing summary, a constant edit that did not apply, a model that should pass and does
-not, or a model that should fail and does not fail with one of its named errors. The whole script
-takes about 11 minutes.
+not, or a model that should fail and does not fail with one of its named errors.
+
+The figures below come from the run ``models-3e59aac``, the whole script on commit ``3e59aac``
+with ``MODEL_WORK=build/verif/models_all``, which passed every model in 10.5 minutes, unless a
+table names another run.
 
 Results
 -------
@@ -26,20 +29,21 @@ and one invalidate and one acknowledge in flight per core.
 +-----------------------------+------------------------------------+------------+-------+----------+
 | run                         | configuration                      | states     | time  | result   |
 +=============================+====================================+============+=======+==========+
-| messages_reset              | 2 snoops in flight, clk_core reset | 28,641,056 | 158 s | pass     |
+| messages_reset              | 2 snoops in flight, clk_core reset | 28,641,056 | 143 s | pass     |
 +-----------------------------+------------------------------------+------------+-------+----------+
 | messages_reset_retry        | 1 snoop, clk_core reset, victim    | 4,598,404  | 20 s  | pass     |
 |                             | retry                              |            |       |          |
 +-----------------------------+------------------------------------+------------+-------+----------+
-| messages_active             | 1 snoop, core_active, a core that  | 21,154,574 | 110 s | pass     |
+| messages_active             | 1 snoop, core_active, a core that  | 21,154,574 | 106 s | pass     |
 |                             | stops acknowledging, victim retry  |            |       |          |
 +-----------------------------+------------------------------------+------------+-------+----------+
-| messages_parity             | 1 snoop, one parity error          | 20,840,070 | 89 s  | pass     |
+| messages_parity             | 1 snoop, one parity error          | 20,840,070 | 86 s  | pass     |
 +-----------------------------+------------------------------------+------------+-------+----------+
-| messages_reset_parity       | 1 snoop, clk_core reset and one    | 21,525,222 | 103 s | pass     |
+| messages_reset_parity       | 1 snoop, clk_core reset and one    | 21,525,222 | 101 s | pass     |
 |                             | parity error                       |            |       |          |
 +-----------------------------+------------------------------------+------------+-------+----------+
-| pipeline                    | forwarding as specified            | 8,483,666  | 110 s | pass     |
+| pipeline                    | forwarding and victim retry as     | 4,943,294  | 60 s  | pass     |
+|                             | specified                          |            |       |          |
 +-----------------------------+------------------------------------+------------+-------+----------+
 
 The runs that must fail take out one rule each and stop within a few seconds:
@@ -55,17 +59,22 @@ The runs that must fail take out one rule each and stop within a few seconds:
 |                             | messages_reset_parity              |                 | fill response              |
 +-----------------------------+------------------------------------+-----------------+----------------------------+
 | messages_lost_cache         | WALKER_DROPS_LOST_CACHE, on        | 74,513 to       | deadlock                   |
-|                             | messages_reset                     | 148,545         |                            |
+|                             | messages_reset                     | 198,765         |                            |
 +-----------------------------+------------------------------------+-----------------+----------------------------+
-| messages_inactive_fill_port | FILL_PORT_DROPS_INACTIVE, on       | 899 to 1,766    | fill response for a walk   |
+| messages_inactive_fill_port | FILL_PORT_DROPS_INACTIVE, on       | 899 to 2,407    | fill response for a walk   |
 |                             | messages_active                    |                 | that sent no CACHE         |
 +-----------------------------+------------------------------------+-----------------+----------------------------+
 | pipeline_unforwarded        | ``FORWARD``                        | 470 to 1,442    | "filter covers every       |
 |                             |                                    |                 | holder"                    |
 +-----------------------------+------------------------------------+-----------------+----------------------------+
+| pipeline_no_victim_retry    | ``VICTIM_RETRY``                   | 81,775 to       | "filter covers every       |
+|                             |                                    | 99,293          | holder"                    |
++-----------------------------+------------------------------------+-----------------+----------------------------+
 
 The state counts of a failing run change from run to run with the thread timing, and so does which
-of the two errors an early flush-all acknowledge shows first.
+of the two errors an early flush-all acknowledge shows first. In ``models-3e59aac`` the four message
+runs failed after 2,304,699, 6,904, 198,765 and 2,407 states, and the two pipeline runs after 565
+and 99,293.
 
 Compared with the first version of the message model, the runs grew by the split of each
 invalidate into acceptance and action, and by the retry of a CACHE that finds the victim entry
@@ -186,6 +195,60 @@ The other trace has the two CACHEs of A launch in cycles 1 and 2. Core 1 pushes 
 core 0 merges without that push, so core 0 writes {A, sharers 0} over way 0 in cycle 5. With both
 merges the model passes.
 
+Victim retry in the pipeline model
+----------------------------------
+
+The bank launches a CACHE on a write-queue credit alone and looks for a free victim entry at the
+commit in cycle 4. A CACHE that would evict a line held by active cores while every victim entry
+is busy is retried there (Interlaken-TSF specification, section Commit rules). The first pipeline
+model still launched a CACHE only while the free victim entries outnumbered the CACHEs in flight,
+so it never reached that retry and held back launches that the RTL makes.
+
+The model now launches on the queue credit alone. At the commit, a CACHE that misses into a set
+with no invalid way and would evict a line with sharers is retried when no victim entry is free.
+It then pushes nothing, leaves the replacement counter and the holders as they were, and disarms
+its walk, as the bank does. With the rule in, the run grew to more than twice its states and
+came within 24 s of the 300 s limit. The victim and shootdown entries were then kept as counts
+(the busy shootdown entries, and the busy victim entries of each line). The model never read the
+line of a shootdown entry, nor which victim entry holds a line, so the counts change no behaviour
+and only merge states that differed in entry numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline model
+     - Run
+     - States
+     - Time
+   * - Victim entry set aside at launch (commit ``8d2c9bf``)
+     - ``build/verif/models/old``
+     - 8,483,666
+     - 114 s
+   * - Retry at the commit, entries as arrays (not committed)
+     - ``build/verif/models``
+     - 18,898,754
+     - 276 s
+   * - Retry at the commit, entries as counts
+     - ``models-3e59aac``
+     - 4,943,294
+     - 60 s
+
+All three runs passed. Without the retry (``pipeline_no_victim_retry``) the CACHE evicts with no
+back-invalidate when both entries are busy, and the checker finds this trace in the one set of
+two ways:
+
+#. Core 1 caches line 1 and core 0 caches line 0, which fill both ways.
+#. Core 1 caches line 2, which evicts line 1 and takes the first victim entry.
+#. Core 0 caches line 1, which evicts line 0 and takes the second entry.
+#. Core 1 caches line 0, which evicts line 2 with both entries busy. Core 1 still holds line 2,
+   and the filter no longer has it ("filter covers every holder").
+
+With the retry the last CACHE is retried and core 1 keeps a filter entry for line 2. The checker
+found no counterexample with the rule in, so no bench case follows from it. The bench retries
+CACHEs at a full victim pool in the ``inactive`` run (phase "victim entries held by core 1"),
+and that run now also checks that an eviction of a line that only an inactive core holds is not
+retried.
+
 Rules the models assume
 -----------------------
 
@@ -216,25 +279,35 @@ These rules are assumed by the models. The specification must state them, or sta
 What the models leave out
 -------------------------
 
-The message model runs on one set of one way with two lines instead of two ways and three lines,
-with one invalidate and one acknowledge in flight per core. It is run in five configurations
-because all features together ran past the time limit. Only ``messages_reset`` has two snoops in
-flight, so the completion order across two slots is checked with block resets alone. Core resets
-are never combined with block resets or parity errors. The retry of a CACHE that finds the victim
-entry busy (``VICTIM_FULL_RETRY``) is checked with block resets and with core_active only. In the
-other runs the CACHE waits for the victim entry instead, because with the retry
-``messages_reset``, ``messages_parity`` and ``messages_reset_parity`` each ran past 300 s
-(``messages_reset`` had reached 55 million states). A core that stops acknowledging neither accepts nor acts on invalidates. Only
-writes to line 0 are watched and snooped, and line 1 is walked to evict it. The parity error is
-limited to one per run, so a flush-all that must run again is not reached. Memory BIST is not
-modelled. Its flush-all is the same kind 3 as after a reset. The completion delay is free, so the
-fixed delay D and its buffer are not checked. The completion order is checked only as a FIFO of
-the buffer.
+Message model
+~~~~~~~~~~~~~
 
-The pipeline model has one bank with one set. A core counts as invalidated when its invalidate
-is allocated, so the acknowledge delay appears only as busy entries that hold credits. A CACHE
-follows its READ at once and then waits only for the arbiter, which still takes a victim credit
-before it chooses a CACHE. The retry of a CACHE that finds every victim entry busy is therefore not
-in this model. Parity errors, the flush-all and resets are left out, and so is the same-cycle
-victim allocation of another bank, which cannot occur in one bank. Completions and invalidate ports
-are not modelled.
+The five passing runs of ``tsf_messages.m`` explored 4.6 to 28.6 million states in 20 to 143 s each
+(``models-3e59aac``), 456 s together. The message model runs on one set of one way with two lines
+instead of two ways and three lines, with one invalidate and one acknowledge in flight per core. It
+is run in five configurations because all features together ran past the time limit. Only
+``messages_reset`` has two snoops in flight, so the completion order across two slots is checked
+with block resets alone. Core resets are never combined with block resets or parity errors. The
+retry of a CACHE that finds the victim entry busy (``VICTIM_FULL_RETRY``) is checked with block
+resets and with core_active only. In the other runs the CACHE waits for the victim entry instead,
+because with the retry ``messages_reset``, ``messages_parity`` and ``messages_reset_parity`` each
+ran past 300 s (``messages_reset`` had reached 55 million states). A core that stops acknowledging
+neither accepts nor acts on invalidates. Only writes to line 0 are watched and snooped, and line 1
+is walked to evict it. The parity error is limited to one per run, so a flush-all that must run
+again is not reached. Memory BIST is not modelled. Its flush-all is the same kind 3 as after a
+reset. The completion delay is free, so the fixed delay D and its buffer are not checked. The
+completion order is checked only as a FIFO of the buffer.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The passing run of ``tsf_pipeline.m`` explored 4,943,294 states in 60 s (``models-3e59aac``). It
+has one bank with one set of two ways, two cores, three lines, a write queue of two entries, two
+victim entries and two shootdown entries. A core counts as invalidated when its invalidate is
+allocated, so the acknowledge delay appears only as busy entries that hold credits and victim
+entries. A CACHE follows its READ at once and then waits only for the arbiter, and a retried walk
+starts again with a READ. The free victim entries are read at the start of the commit's cycle.
+Every sharer counts as active, so an eviction of a line that only inactive cores hold, which
+needs no victim entry, is not in this model. Parity errors, the flush-all and resets are left
+out, and so are the victim allocations of the other banks, which share the 15 entries in the RTL
+and can only make a full pool more frequent. Completions and invalidate ports are not modelled.
