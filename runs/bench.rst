@@ -66,3 +66,85 @@ What was not run
 
 The bench has not yet been run on the synthesized or the routed netlist, and it does not
 exercise ``test_mode`` or ``scan_en``.
+
+Checks for the surviving mutants
+--------------------------------
+
+Four checks were added so that the bench catches the mutants that survived the last sign-off.
+The coverage run record lists each check with its mutant and the runs that showed it. Every
+register check now reads each counter twice, the ring run passes a read that another node has
+served and reads SNOOPS while it counts every cycle, and the inactive run evicts a line of an
+inactive core while every victim entry is busy. The second reads add 700 cycles to each register
+check, and the SNOOPS reads add about 23,000 cycles to ``ring_reset``.
+
+Both columns come from ``make bench`` on the same machine within a few minutes of each other:
+the bench of commit ``8d2c9bf`` in ``build/verif/bench_before`` and the bench of commit
+``5b3ef52`` in ``build/verif/bench``. Every run passed in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Time before
+     - Time after
+   * - ``workload``
+     - 68,693
+     - 69,393
+     - 5,554 ms
+     - 6,751 ms
+   * - ``latency``
+     - 2,763
+     - 3,463
+     - 94 ms
+     - 248 ms
+   * - ``mbist``
+     - 11,183
+     - 11,883
+     - 307 ms
+     - 446 ms
+   * - ``mbist_stuck``
+     - 13,193
+     - 13,893
+     - 511 ms
+     - 517 ms
+   * - ``core_reset``
+     - 8,183
+     - 8,883
+     - 426 ms
+     - 387 ms
+   * - ``ring_reset``
+     - 5,443
+     - 29,583
+     - 233 ms
+     - 1,331 ms
+   * - ``inactive``
+     - 5,133
+     - 5,893
+     - 235 ms
+     - 276 ms
+   * - ``directed``
+     - 10,073
+     - 11,463
+     - 476 ms
+     - 385 ms
+   * - ``backpressure``
+     - 6,513
+     - 7,213
+     - 313 ms
+     - 285 ms
+   * - ``random +seed=1``
+     - 7,183
+     - 7,883
+     - 404 ms
+     - 269 ms
+   * - ``random +seed=2``
+     - 7,303
+     - 8,003
+     - 396 ms
+     - 278 ms
+
+The eleven runs took 8.9 s before and 11.2 s after. Only ``ring_reset`` grew by more than the
+noise of the shared machine, on which the same workload run took between 5.5 and 8.0 s during
+the day. The sign-off allows 40 s for all runs together.
