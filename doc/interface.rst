@@ -347,8 +347,11 @@ Registers
      - Flush-all rounds started, the one after each reset and every repeated round included
 
 Counters are 16 bits wide and wrap, and count one cycle after the event. A write of any value
-clears a counter, and wins over an event in the same cycle. Other addresses read
-as 0 and ignore writes.
+clears a counter, and wins over an event in the same cycle. Reading a counter does not change
+it. A read returns the register's value in one ``clk_core`` cycle between the header's arrival
+at the node and the data flit's departure, all 16 bits from that same cycle, so a counter read
+while it counts lies between its values at those two times. Other addresses read as 0 and
+ignore writes.
 
 Resets and modes
 ----------------
