@@ -9,3 +9,12 @@ route-first,7_route,0.051,0.000,0.010,1149,0,14406,extracted; overflow in tracks
 route-signoff-fixes,7_route,0.027,0.000,0.007,1292,0,14445,port buffers; slew repair with the test pins free; mbist repaired; sign-off slack and electrical pass (setup +0.041 and hold +0.006)
 signoff-a55a7be,signoff,0.022,0.000,0.007,,2188,15208,whole sign-off from a clean checkout with make signoff; 45721 synthesized cells and 14 chains; SIGNOFF FAIL on stale pending rows, a stale crossing entry and 2188 M7.W.2 markers of the grid; scan-sim xcheck check-targets pass
 signoff-02129d0-record,signoff,0.022,0.000,0.007,,2188,15208,whole sign-off with --record on the same layout; 27 checks pass; drc open on the grid M7 landings; record failed only on its own pending row, removed after the run
+grid-narrow-repeat,7_route,-0.067,-0.568,-0.180,2078,,,three pairs of 0.48 um M9 straps with the old repair sequence; fill input budgets counted from zero after the repair; 3943 hold buffers
+grid-narrow-fixed,7_route,0.041,0.000,0.010,1818,,15356,three pairs of 0.48 um straps; repair restores the case values itself; mbist before shift; budget stop passes
+grid-one-pair,7_route,0.029,0.000,0.009,123,,15323,one 0.48 um pair a group; 8.5% of M3 tracks blocked; sign-off slack and electrical pass (setup +0.036 hold +0.008) and ir 0.64% VDD 0.53% VSS
+eco-trial,9_eco,0.026,0.000,0.020,,0,15624,ECO stage on grid-one-pair with a 15 ps hold target: 3996 hold buffers and 579 nets rerouted to no router violation
+place-routability,7_route,0.024,0.000,0.010,18,0,15478,routability placement; sign-off drc finds no M7.W.2 in 59 windows; slack passes (setup +0.032 hold +0.009); electrical fails on scan_en meeting five clock gates
+scan-enable-gates,7_route,0.023,0.000,0.010,14,,15425,clock gates' test enables behind a buffer; sign-off slack and electrical pass (setup +0.028 hold +0.009)
+views-first,views,,,,,,,hand-off views of the signoff-02129d0-record layout built and read back; SS model within -6.3 to +1.4 ps of flat port setup
+capture-good,scan-capture,,,,,,,13 capture patterns on the final netlist of signoff-a55a7be; 0 mismatches
+capture-stuck-addr,scan-capture,,,,,,,address bit 5 of macro 6 tied to 0 in a copy of that netlist; 32 mismatches
