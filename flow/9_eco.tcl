@@ -40,7 +40,9 @@ if {$worst_setup eq "" || $worst_hold eq ""} {
 if {$worst_setup >= $eco_setup_target && $worst_hold >= $eco_hold_target} {
   puts "ECO: setup $worst_setup ps and hold $worst_hold ps meet the targets, nothing to repair"
   write_db $layout_dir/9_eco.odb
+  # Date the copy now, since the copy keeps the route's date and make would take it for stale
   file copy -force $layout_dir/7_route.spef $layout_dir/9_eco.spef
+  file mtime $layout_dir/9_eco.spef [clock seconds]
   exit 0
 }
 puts "ECO: setup $worst_setup ps, hold $worst_hold ps, repairing"
