@@ -206,13 +206,15 @@ Memory BIST on the final netlist
 
 The sign-off's gate-level check ran the bench runs ``mbist`` and ``mbist_stuck``
 (``+sram_stuck=6,77,13,1``) on the synthesized and the final netlist, each from three random start
-states (seeds 1 to 3) and from all ones. The logs read here are those of the whole sign-off
-``signoff-a55a7be`` (``make signoff`` on a clean checkout). Its report fails gate-level only on the
-stale pending row that the clean-checkout record describes, and every run passed:
+states (seeds 1 to 3) and from all ones. The logs read here are those of the release sign-off
+``signoff-b02e878`` (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``b02e878``), whose gate-level check passed 22 of 22 items. Its testbench prints every
+MBIST_FAIL value that it checks against the expected mask (0 for ``mbist``, bit 6 alone for
+``mbist_stuck``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 18 18 14 16
+   :widths: 18 14 14 14 10 12 18
 
    * - Run, final netlist
      - Start state
@@ -220,50 +222,65 @@ stale pending row that the clean-checkout record describes, and every run passed
      - BIST done
      - STATUS
      - MBIST_CYCLES
+     - MBIST_FAIL
    * - ``mbist``
      - seed 1
      - cycle 925
      - cycle 6343
      - 0031
      - 5,124
+     - 0000
    * - ``mbist``
      - seeds 2, 3, ones
      - cycle 915
      - cycle 6333
      - 0031
      - 5,124
+     - 0000
    * - ``mbist_stuck``
      - seed 1
      - cycle 343
      - cycle 5763
      - 0011
      - 5,124
+     - 0040
    * - ``mbist_stuck``
      - seeds 2, 3, ones
      - cycle 331
      - cycle 5753
      - 0011
      - 5,124
+     - 0040
 
-STATUS 0031 is ready, BIST done and BIST passed, and 0011 the same without passed. The stuck run
-planted its bit in macro 6 (bank 1, way 2) and then ran BIST a second time::
+STATUS 0031 is ready, BIST done and BIST passed, and 0011 the same without passed. MBIST_FAIL is
+given here in hexadecimal, and the logs print it in binary. The ``mbist`` run on the final
+netlist from seed 1 reads::
 
-    tsf_tb.dut.u_gen_bank[1].u_bank.gen_way[2].u_collar.u_sram.u_macro.plant: macro 6 word 77 bit 13 stuck at 1
-    cycle 5753: BIST done, STATUS 0011
+    cycle 6343: BIST done, STATUS 0031
+    cycle 6443: MBIST_FAIL 0000000000000000
     FIGURE mbist_cycles 5124
-    cycle 6453: MBIST_FAIL 0000000000000000 and MBIST_CYCLES 0 while BIST runs, STATUS 0009
+    cycle 11783: MBIST_FAIL 0000000000000000 after the workload
     BENCH PASS
 
-The synthesized netlist gave the same cycle counts and STATUS values.
+The stuck run planted its bit in macro 6 (bank 1, way 2), ran BIST a second time and then the
+workload. Bit 6 alone is set after each run, and the register reads 0 while the second run is
+busy (seed 1)::
 
-The logs do not show the per-macro result. The bench reads MBIST_FAIL over the ring after each
-run and fails the run unless it equals the expected mask (0 for ``mbist``, bit 6 alone for
-``mbist_stuck``), but it prints the register only while the second run is busy, when it must read
-0. The passing runs therefore imply MBIST_FAIL 0000 and 0040, but no log line shows either value.
+    tsf_tb.dut.u_gen_bank[1].u_bank.gen_way[2].u_collar.u_sram.u_macro.plant: macro 6 word 77 bit 13 stuck at 1
+    cycle 5763: BIST done, STATUS 0011
+    cycle 5863: MBIST_FAIL 0000000001000000
+    FIGURE mbist_cycles 5124
+    cycle 6463: MBIST_FAIL 0000000000000000 and MBIST_CYCLES 0 while BIST runs, STATUS 0009
+    cycle 11493: MBIST_FAIL 0000000001000000 after the second run
+    cycle 13793: MBIST_FAIL 0000000001000000 after the workload
+    BENCH PASS
+
+The synthesized netlist printed the same cycle counts, STATUS and MBIST_FAIL values. The earlier
+whole sign-off ``signoff-a55a7be`` gave the same cycle counts and STATUS values, but its bench
+did not yet print MBIST_FAIL.
 
 Open
 ----
 
-- The per-macro BIST result needs a printed MBIST_FAIL value in the bench before it can be quoted.
 - The functional legs of the collar multiplexers into the macros are observed by no test.
 - No fault coverage figure exists for scan.
