@@ -6,10 +6,11 @@ one flat, hardened block in ASAP7, and the SoC places two instances of it, one f
 cluster. These notes tell you, the team that places them, what the block's views contain and
 what the parent must provide at its edges.
 
-The figures below come from two runs, which are listed in the table of runs and in the run
-records. The layout itself is that of the whole sign-off run ``signoff-02129d0-record``. The
-views were built from it and read back by the run ``views-first``. Figures that rest on the
-abstract SRAM model are marked as estimates.
+The figures below come from two runs. The layout is the release layout of the whole sign-off
+run ``signoff-b02e878``, made from a clean checkout of commit ``b02e878``. Its views were built
+and read back by the run ``views-release``, which is listed in the table of runs and described
+in the hand-off views record (section Release build). Figures that rest on the abstract SRAM
+model are marked as estimates.
 
 Views
 -----
@@ -137,33 +138,32 @@ of the die in VDD and VSS pairs. The parent's grid must land on every strap of b
 above, with bumps or with a top strap across them. No supply strap lies on M3 to M7, and M8
 straps join the M9 straps to the cell rails inside the block.
 
-The power grid is being redesigned with narrower M9 straps. The figures below are those of
-``flow/2_pdn.tcl`` and the layout of ``signoff-02129d0-record``, and will be replaced with the
-closing run's.
+The figures below are those of ``flow/2_pdn.tcl`` and the layout of the release sign-off run
+``signoff-b02e878``.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - Grid figure (``signoff-02129d0-record``)
+   * - Grid figure (``signoff-b02e878``)
      - Value
    * - M9 strap width, VDD to VSS gap in a pair
-     - 1.6 um, 1.2 um
+     - 0.48 um, 1.2 um
    * - Greatest pitch between pairs
      - 10.8 um, with extra pairs over every macro, channel and boxed row segment
    * - Pairs, VDD strap centres
-     - 20 pairs, VDD at x = 4.145, 14.611, 25.075, 34.545, 45.013, 55.475, 64.945, 75.415,
-       85.875, 95.345, 105.817, 116.275, 125.196, 134.116, 143.037, 153.499, 163.967, 173.437,
-       183.901, 194.367 um, each VSS strap 2.8 um east of its VDD strap
+     - 20 pairs, VDD at x = 4.705, 15.171, 25.635, 35.105, 45.573, 56.035, 65.505, 75.975,
+       86.435, 95.905, 106.377, 116.835, 125.756, 134.676, 143.597, 154.059, 164.527, 173.997,
+       184.461, 194.927 um, each VSS strap 1.68 um east of its VDD strap
    * - M8 straps over the rails
      - 0.32 um, 2.16 um apart for each net
    * - Static IR drop of the block, fed at its M9 pins (estimate)
-     - 0.57% (3.99 mV) at 85.3 mW
+     - VDD 0.65% (4.52 mV), VSS 0.53% (3.72 mV), at 85.5 mW
 
 The specification allows 3% of static drop on each rail from the bumps to the cells. The drop
-above counts from the block's M9 pins, so the parent's grid may take the remaining 2.4%. Power
-and drop rest on the SRAMs' abstract power model (69.4 mW of the 85.3 mW), so both are
-estimates.
+above counts from the block's M9 pins, so the parent's grid may take the remaining 2.35% on
+VDD and 2.47% on VSS. Power and drop rest on the SRAMs' abstract power model (69.4 mW of the
+85.5 mW), so both are estimates.
 
 Keep-out
 --------
@@ -196,8 +196,8 @@ Clocks and port budgets
      - 10 ns, setup 300 ps, hold 8 ps, asynchronous to ``clk_core``
      - The ring node and its half of the register crossing
 
-The block contains its own clock trees. At SS the mean arrival at its registers is 233 ps
-after the clock pin, with 39 ps of skew (``signoff-02129d0-record``).
+The block contains its own clock trees. At SS the mean arrival at its registers is 247 ps
+after the clock pin, with 22 ps of skew (``signoff-b02e878``).
 
 A port's budget is the time that the parent may take outside the block. It counts from the mean
 clock arrival at the block's registers, not from the clock pin. In the sign-off constraints this is a reference
@@ -215,24 +215,27 @@ registers are hidden.
      - Output, from the clock pin
    * - ``snp_*``, ``cpl_*``
      - 450 ps
-     - 701.9 ps (SS), 122.8 ps (FF, min)
-     - 236.7 ps (SS), -143.3 ps (FF, min)
+     - 713.9 ps (SS), 128.3 ps (FF, min)
+     - 224.8 ps (SS), -150.1 ps (FF, min)
    * - ``fill_*``, ``fill_rsp_*``, ``inv_*``, ``ack_*``
      - 550 ps
-     - 801.9 ps (SS), 122.8 ps (FF, min)
-     - 336.7 ps (SS), -143.3 ps (FF, min)
+     - 813.9 ps (SS), 128.3 ps (FF, min)
+     - 324.8 ps (SS), -150.1 ps (FF, min)
    * - ``ring_*``
      - 4.0 ns
-     - 4118.1 ps (SS), 56.4 ps (FF, min)
-     - 3901.6 ps (SS), -66.6 ps (FF, min)
+     - 4116.7 ps (SS), 58.3 ps (FF, min)
+     - 3902.4 ps (SS), -68.5 ps (FF, min)
 
 The maximum delays add the reference register's late arrival at SS on inputs and take off its
-early arrival on outputs. The minimum delays do the same with its arrivals at FF (``views-first``).
-Time setup at SS and hold at FF with these files. At the other corners the fixed numbers are
-off by the difference in tree delay, about 90 ps, which at SS makes input hold read up to
-58 ps negative where sign-off passed. With fixed numbers the output paths lose the credit for
-the tree they share with the reference register, so they read up to 9 ps worse than at
-sign-off.
+early arrival on outputs. The minimum delays do the same with its arrivals at FF
+(``views-release``). Time setup at SS and hold at FF with these files. At the other corners the
+fixed numbers are off by the difference in tree delay, about 97 ps, which at SS makes input hold
+read up to 73 ps negative where sign-off passed. With fixed numbers the output paths lose the
+credit for the tree they share with the reference register. On the views, ``snp_ready`` reads
+8.2 ps less setup slack than with the sign-off constraints, and 404 of the 408 timed outputs
+read 4 to 22 ps less. The other four, ``fill_rsp_valid[4]`` to ``[7]``, read 16 to 30 ps more,
+with at least 187 ps of slack either way. These figures come from a session outside the check
+(``views-release``), described in the hand-off views record.
 
 ``core_active``, ``rst_core_n`` and ``rst_ring_n`` are asynchronous and synchronized inside the
 block, which bounds its paths from them to one period of their clock (1 ns, or 10 ns for
@@ -243,14 +246,15 @@ of 4 ns, and so has every output.
 The timing models hold the functional mode only, with the test pins at 0. Their arcs carry no
 on-chip variation, so time them with the block's 5% derates, late and early. The SRAM paths
 inside the block get 10% in sign-off, which the models do not show. With those derates the SS
-model came within -6.3 to +1.4 ps of flat timing in setup, and within 5 ps in hold, at all 838
-ports that were compared (``views-first``). The bound on ``core_active`` ignores the clock
-latency, which no model arc can show, so for those eight inputs the model reads about 195 ps
+model came within -4.5 to +1.5 ps of flat timing in setup, and within 4 ps in hold, at all 838
+ports that were compared (``views-release``). The bound on ``core_active`` ignores the clock
+latency, which no model arc can show, so for those eight inputs the model reads 202 to 213 ps
 more slack than flat timing. Hold them to the bound from the crossing constraints instead.
 
-The views' parasitics come from the router's extraction, which gives 10% more wire
-capacitance than sign-off's (90.6 against 82.5 pF). Flat timing on the views reads +13.5 ps of
-setup slack at SS, against sign-off's +21.5 ps, so the models err on the slow side.
+The views' parasitics come from the router's extraction, which gives about 9% more wire
+capacitance than sign-off's (86.9 against 79.4 pF). Flat timing on the views reads +26.0 ps of
+setup slack at SS, against sign-off's +27.9 ps, so the models err slightly on the slow side
+(``views-release`` and ``signoff-b02e878``).
 
 Resets
 ------
@@ -300,7 +304,7 @@ the test mode pin and the clock edge. Each chain starts with a line ``chain N SC
 LENGTH INVERTED`` and continues with one line for each flop, ``POSITION INSTANCE INVERTED``,
 from ``scan_in`` to ``scan_out``. ``INVERTED`` is 1 where the bit is the complement of the bit
 that entered at ``scan_in``, because the scan flops have an inverting output. The chains hold
-971 or 972 flops (``signoff-02129d0-record``).
+971 or 972 flops, seven of each (``views-release``).
 
 A memory BIST session is run over the ring:
 
@@ -308,7 +312,7 @@ A memory BIST session is run over the ring:
 #. Write 1 to bit 1 (MBIST_START) of CONTROL (address 0x01).
 #. Read STATUS (0x02) until bit 4 (done) is 1. Bit 5 tells whether every macro passed.
 #. Read MBIST_FAIL (0x03) and, if you need the duration, MBIST_CYCLES (0x04). The testbench's
-   run took 5,124 core cycles (``signoff-02129d0-record``).
+   run took 5,124 core cycles on the final netlist (``signoff-b02e878``).
 #. Set ``mbist_mode`` to 0. The block clears the filter and sends the flush-all of kind 3, as
    after a reset. The results stay readable until the next start.
 
@@ -320,6 +324,19 @@ A memory BIST session is run over the ring:
      - Macro
    * - ``m`` (0 to 15)
      - Way ``m % 4`` of bank ``m / 4``: bits 0 to 3 are bank 0, bits 12 to 15 bank 3
+
+The testbench prints every MBIST_FAIL value that it checks. In the gate-level run ``mbist`` of
+the final netlist (``signoff-b02e878``, seed 1) every macro passed::
+
+    cycle 6343: BIST done, STATUS 0031
+    cycle 6443: MBIST_FAIL 0000000000000000
+    FIGURE mbist_cycles 5124
+
+In the run ``mbist_stuck``, a stuck-at 1 planted in macro 6 (bank 1, way 2) sets bit 6 alone::
+
+    cycle 5763: BIST done, STATUS 0011
+    cycle 5863: MBIST_FAIL 0000000001000000
+    FIGURE mbist_cycles 5124
 
 Configuration ring
 ------------------
@@ -333,9 +350,11 @@ so the two add sixteen. Send at most one packet to a node every eight ring cycle
 count 63, so that no later node takes it, and it must be sent again.
 
 With the two models abutted and one ideal ``clk_ring``, the path from the first node to the
-second had 9,366 ps of setup slack at SS and 83.6 ps of hold slack at FF (``views-first``). The
-parent may therefore let the second instance's ``clk_ring`` arrive up to about 80 ps after the
-first's. The delay of the ring wires between them adds to that margin.
+second had 9,341 ps of setup slack at SS and 98.1 ps of hold slack at FF (``views-release``).
+These come from a session on the release models outside the check, repeated as it was run on
+the first views and described in the hand-off views record. The parent may therefore let the
+second instance's ``clk_ring`` arrive up to about 95 ps after the first's. The delay of the
+ring wires between them adds to that margin.
 
 Estimates
 ---------
@@ -343,4 +362,5 @@ Estimates
 The SRAM macros have only an abstract, typical timing and power view, used at every corner
 with 10% of derate. The following rest on it and are estimates: timing of every path into and
 out of the macros, including the arcs of the timing models that pass through them, the block's
-power (85.3 mW in the workload, 69.4 mW of it in the macros) and the static IR drop.
+power (85.5 mW in the workload, 69.4 mW of it in the macros, ``signoff-b02e878``) and the
+static IR drop.
