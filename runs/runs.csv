@@ -18,3 +18,4 @@ scan-enable-gates,7_route,0.023,0.000,0.010,14,,15425,clock gates' test enables 
 views-first,views,,,,,,,hand-off views of the signoff-02129d0-record layout built and read back; SS model within -6.3 to +1.4 ps of flat port setup
 capture-good,scan-capture,,,,,,,13 capture patterns on the final netlist of signoff-a55a7be; 0 mismatches
 capture-stuck-addr,scan-capture,,,,,,,address bit 5 of macro 6 tied to 0 in a copy of that netlist; 32 mismatches
+views-release,views,,,,,,,hand-off views of the signoff-b02e878 layout built and read back; SS model within -4.5 to +1.5 ps of flat port setup; both faulty cases fail the check

@@ -1,6 +1,195 @@
 Hand-off views
 ==============
 
+The hand-off views are built from the final layout and read back by ``make views`` and
+``make views-check``. Two builds are recorded here. ``views-release`` holds the views of the
+release layout and is the build that the integration notes quote. ``views-first`` holds the
+first build, of an older layout, and is kept as history.
+
+Release build
+-------------
+
+The run ``views-release`` built the views of the layout of ``signoff-b02e878`` (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``b02e878``) with the scripts of that
+commit, and read them back::
+
+    make views views-check VIEWS_DIR=build/views_release \
+      VIEWS_ODB=build/layout2/tsf_final.odb VIEWS_DEF=build/layout2/tsf_final.def \
+      VIEWS_NETLIST=build/layout2/tsf_final.v VIEWS_GDS=build/layout2/tsf_final.gds \
+      VIEWS_CHAINS=build/layout2/scan_chains.txt
+    make views-check-fails VIEWS_DIR=build/views_release
+
+The layout in ``build/layout2`` is a copy of the release layout. Its DEF, final netlist and chain
+file equal those of the release build byte for byte, and its GDS differs only in the time stamps
+of the library and structure records. ``make views`` and ``make views-check`` took 64 s
+together on four threads.
+
+The release sign-off also ran ``make views views-check`` itself, on its own layout, once
+sign-off had ended ``SIGNOFF PASS`` with 28 checks. Every view it wrote equals the one above
+byte for byte except the GDS copy, and its check printed the same lines. The whole release run
+ended ``rc=0 after 2811 s``.
+
+What was built
+~~~~~~~~~~~~~~
+
+=======================  ===========  ==============================================================
+View                     Size (MB)    Notes
+=======================  ===========  ==============================================================
+``tsf.gds``              109.1        copy of the merged GDS
+``tsf.lef``              1.8          887 signal pins, 20 M9 straps a net, obstructions on M1 to M9
+``tsf_SS/TT/FF.lib``     2.5/2.4/2.5  functional mode, one session a corner
+``tsf.v``                7.7          equal to the layout's netlist, byte for byte
+``tsf_physical.v``       20.5         with 320,760 fill and tap cells
+``tsf.spef``             79.9         the kit's one extraction corner
+``tsf_*.sdc``            0.006        func and mbist 55 commands, shift 20
+``tsf_scan.txt``         0.7          14 chains, 13,601 flops
+=======================  ===========  ==============================================================
+
+The views script cut 70 obstructions below M6 back to the keep-out's edge, against 61 in the
+first build. The abstract carries more obstructions on M3 to M7 than the first build's (M5 4,008
+against 2,442), and the keep-out's cover on M6 and M7 grew to 38 and 29 boxes.
+
+The arrivals behind the stand-alone constraints, from ``make views``:
+
+======  ======  ========  ==========  =========
+Mode    Corner  Clock     Early (ps)  Late (ps)
+======  ======  ========  ==========  =========
+func    SS      clk_core  225.201     263.920
+func    SS      clk_ring  97.590      116.729
+func    FF      clk_core  128.301     150.071
+func    FF      clk_ring  58.263      68.527
+shift   SS      clk_core  225.519     263.755
+shift   FF      clk_core  128.580     149.956
+======  ======  ========  ==========  =========
+
+The mbist mode read the same registers and arrivals as func. In shift, ``clk_ring`` reaches no
+register.
+
+The check
+~~~~~~~~~
+
+::
+
+    PASS lef_read: tsf.lef gives the block tsf
+    PASS lef_size: 201.312 x 134.460 um against a die of 201.312 x 134.460 um
+    PASS lef_signal_pins: 887 pins against 887 ports, layers M4 440, M6 312, M5 135
+    PASS lef_supply_VDD: 20 M9 straps from the south to the north edge, 0 boxes on other layers
+    PASS lef_supply_VSS: 20 M9 straps from the south to the north edge, 0 boxes on other layers
+    PASS lef_keepout: (161.028, 100.710) to the corner, 0 obstructions below M6 inside, above it M6 38, M7 29, M8 12, M9 4
+    PASS lef_obstructions: M1 12, M2 80, M3 2693, M4 1445, M5 4008, M6 1793, M7 2476, M8 77, M9 20, none on
+    PASS liberty_corners: mean clock to output 359.3, 254.5 and 195.2 ps at SS, TT and FF
+    Ports: 838 compared, setup differs by -4.5 to +1.5 ps, hold by -1.9 to +3.7 ps (limit 10)
+    PASS ports: the SS model agrees with flat timing within 10.0 ps
+    PASS sdc_read: tsf_func.sdc reads without a warning
+    worst slack max 26.0
+    worst slack min -73.3
+    PASS sdc_read: tsf_shift.sdc reads without a warning
+    worst slack max 1371.8
+    worst slack min -73.0
+    PASS sdc_read: tsf_mbist.sdc reads without a warning
+    PASS chains: 14 chains of 13601 flops, every hop and inversion as the file says, all 13601 scan flops
+    views-check: PASS
+
+Each constraint file also passed ``sdc_alone`` (it sources nothing and sets no variable), and
+each corner's model passed ``liberty_SS``, ``liberty_TT`` or ``liberty_FF`` with 887 pins and 842
+clock-to-output arcs. The chains hold 971 or 972 flops, seven of each.
+
+Port timing at SS
+~~~~~~~~~~~~~~~~~
+
+The comparison is made as in the first build. The worst ports in setup, and the worst output:
+
+=====================  ==========  ==========  ========  ==========  ==========  ========
+Port                   Setup flat  Model       Diff      Hold flat   Model       Diff
+=====================  ==========  ==========  ========  ==========  ==========  ========
+``inv_ready[1]``       26.0        27.4        +1.4      -1.0        -2.9        -1.8
+``inv_ready[3]``       32.0        33.4        +1.4      -30.4       -32.2       -1.8
+``inv_ready[2]``       39.5        41.0        +1.4      -35.0       -36.8       -1.8
+``inv_ready[0]``       54.0        55.4        +1.4      -24.1       -26.0       -1.8
+``fill_valid[4]``      66.0        67.4        +1.4      -24.1       -25.9       -1.8
+``fill_op[6]``         74.3        75.7        +1.4      -35.5       -37.3       -1.8
+``fill_valid[6]``      76.1        77.5        +1.4      -33.5       -35.4       -1.8
+``fill_op[0]``         80.0        81.3        +1.3      -21.9       -23.8       -1.8
+``fill_rsp_valid[1]``  91.1        89.0        -2.1      297.7       299.1       +1.4
+=====================  ==========  ==========  ========  ==========  ==========  ========
+
+All figures are in ps. As before, the model reads about 1.4 ps more setup slack on inputs, and
+2.1 to 2.5 ps less on outputs, which is on the safe side. For ``rst_core_n`` and ``rst_ring_n``
+the model agrees (-0.3 and -0.1 ps). For the eight ``core_active`` inputs it reads 201.6 to
+212.7 ps more slack, for the reason given in the first build, and they are listed and not
+judged.
+
+The negative hold slacks are those of the stand-alone file at SS, whose minimum delays carry the
+FF arrivals (96.9 ps less at the reference register). Sign-off's hold at SS was +25.2 ps.
+
+Reference register against fixed numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session outside the check timed the release layout with the views' parasitics at SS twice,
+once with the sign-off constraints, whose budgets count from the reference register, and once
+with ``tsf_func.sdc``. At ``snp_ready`` the reference register's side credits 8.23 ps of clock
+path shared with the launching register, which the fixed numbers lose:
+
+=========================  ====================  =============  ==========
+Constraints at snp_ready   Pessimism credit      Required time  Slack
+=========================  ====================  =============  ==========
+sign-off, reference        8.23                  753.43         288.96
+``tsf_func.sdc``           0.00                  745.20         280.73
+=========================  ====================  =============  ==========
+
+All figures are in ps. Of the 408 timed outputs, 404 read 4.4 to 21.7 ps less slack with the
+fixed numbers (8.2 ps on 205 of them, 12.1 ps on the 18 ring outputs), and
+``fill_rsp_valid[4]`` to ``[7]`` read 16.2 to 30.4 ps more, with at least 187 ps of slack on
+either side. Those four were not traced further. The same session on the first build's layout
+and views gave 277.46 against 268.18 ps at ``snp_ready``, its record's figures, and a spread of
+-19.7 to +38.8 ps over the outputs.
+
+Two instances on the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring figures of the integration notes come from a session outside the check, repeated on
+the release views as it was run on the first ones. Two instances of the abstract and the model
+of one corner were joined ring output to ring input in a wrapper, with one ideal ``clk_ring``
+of 10 ns, the ring's uncertainty (300 ps setup, 8 ps hold) and the block's 5% derates. The
+path from the first node to the second read:
+
+======  ================  =====================  ===============  =====================
+Corner  Setup slack (ps)  Worst setup pin        Hold slack (ps)  Worst hold pin
+======  ================  =====================  ===============  =====================
+SS      9,340.9           ``ring_in_data[5]``    228.9            ``ring_in_first``
+FF      9,529.9           ``ring_in_data[5]``    98.1             ``ring_in_data[4]``
+======  ================  =====================  ===============  =====================
+
+The first build read 9,366.2 ps at SS and 83.6 ps of hold at FF.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make views-check-fails`` ran once again on the release views. Both cases failed as they
+must::
+
+    swap_chain_flops: swapped u_shootdown.victim_pend[81]$_SDFF_PP0_ and u_shootdown.victim_pend[83]$_SDFF_PP0_ at 100 and 101 of chain 5
+    FAIL chains: 3 faults in tsf_scan_swapped.txt: u_shootdown.victim_pend[83]$_SDFF_PP0_ at 5/100 is not fed from the flop before it; ...
+    views-check-fails: PASS (the chain check failed on the swapped flops)
+    FAIL sdc_read: Constraints: 1 faults in views_unknown_port.sdc: [WARNING STA-0366] port 'snp_vaild' not found. Near it: snp_valid.
+    views-check-fails: PASS (the constraint check failed on the unknown port)
+    views-check-fails: PASS
+
+Open points
+~~~~~~~~~~~
+
+The views' parasitics come from the router's extraction. Summed over the SPEF's nets they give
+86.9 pF of wire capacitance, where sign-off's extraction reads 79.4 pF, and flat timing on
+the views gives +26.0 ps of setup slack at SS against sign-off's +27.9 ps. The models are
+therefore slightly slow.
+
+Not checked, as in the first build: the models of TT and FF against flat timing, models of the
+shift and mbist modes, the abstract in another tool than the router, and the GDS beyond its
+copy.
+
+First build
+-----------
+
 The run ``views-first`` built the views of the layout of ``signoff-02129d0-record`` (the frozen
 RTL's clean-checkout layout) with the scripts of commit ``14caae4``, and read them back::
 
@@ -11,7 +200,7 @@ RTL's clean-checkout layout) with the scripts of commit ``14caae4``, and read th
 The three targets took 75 s together, on four threads.
 
 What was built
---------------
+~~~~~~~~~~~~~~
 
 =======================  ===========  ==============================================================
 View                     Size (MB)    Notes
@@ -50,7 +239,7 @@ the arrivals at FF. The fixed numbers lose that credit, so ``snp_ready`` read 26
 setup slack against 277.5 ps with the reference register.
 
 The check
----------
+~~~~~~~~~
 
 ::
 
@@ -73,7 +262,7 @@ The pins and their boxes equal the layout DEF's ports. The corners' mean clock-t
 falling from SS to FF shows that each model was written with its own corner alone.
 
 Port timing at SS
------------------
+~~~~~~~~~~~~~~~~~
 
 The flat side is the netlist view with its parasitics and ``tsf_func.sdc``. The model side is
 ``tsf_SS.lib`` in a wrapper with the same ports and the same file, less the SRAM derate, whose
@@ -109,7 +298,7 @@ The negative hold slacks are those of the stand-alone file at SS, whose minimum 
 the FF arrivals (about 90 ps less). Sign-off's hold at SS was +27.1 ps.
 
 Failing cases
--------------
+~~~~~~~~~~~~~
 
 ``make views-check-fails`` swapped flops 100 and 101 of chain 5 in a copy of the chain file
 (``tests/cases/swap_chain_flops.py``) and read ``tests/cases/views_unknown_port.sdc``, which
@@ -124,7 +313,7 @@ names ``snp_vaild``. Both failed as they must::
 missing views.
 
 Open points
------------
+~~~~~~~~~~~
 
 The views' parasitics come from the router's extraction, with the same rules and via
 resistances as the route stage. It reads 90.6 pF of wire capacitance where sign-off's
