@@ -100,6 +100,8 @@ The last three routed layouts in the next table went through the same flow with 
 described below (all six scenes, slow-corner setup, fast-corner hold, after detailed routing and
 extraction in the flow). The first row is the layout of the whole sign-off run ``signoff-a55a7be``,
 before the fix. The overflow is the global router's count of tracks over the 25% reserve at its end.
+The last row's cell area is that of the release layout ``signoff-b02e878``, whose scan enable tree
+has one buffer more and which leaves 14 tracks over the reserve.
 
 =======================================  ==========  =======  =======  ============
 Routed layout                            Overflow    Setup    Hold     Cell area
@@ -108,7 +110,7 @@ Routed layout                            Overflow    Setup    Hold     Cell area
 One 1.6 um pair (``signoff-a55a7be``)    573         +13.5    +7.6     9,208
 Three 0.48 um pairs 0.2 um apart         1,818       +40.9    +10.1    not kept
 One 0.48 um pair                         123         +28.5    +9.1     not kept
-One 0.48 um pair, routability placement  18          +24.0    +9.6     see signoff
+One 0.48 um pair, routability placement  18          +24.0    +9.6     9,293
 =======================================  ==========  =======  =======  ============
 
 Cause of the earlier timing loss
@@ -190,6 +192,6 @@ points in a file to ``-vsrc``.
 Sign-off's own drop check on a routed and filled layout with one 0.48 um pair a group (the trial
 before routability placement, judged with ``-D layout=``) read 0.636% on VDD (4.45 mV) and 0.527%
 on VSS (3.69 mV), with the clock tree and the final cells, against 0.57% for the 1.6 um pairs in
-``signoff-a55a7be``. It feeds each net over its 60 pin shapes on M9. The figure of the closing
-layout is in its sign-off record. Current density is not checked, because the ASAP7 technology
-LEF gives no limit.
+``signoff-a55a7be``. It feeds each net over its 60 pin shapes on M9. The release layout
+``signoff-b02e878`` reads 0.646% on VDD (4.52 mV) and 0.532% on VSS (3.72 mV). Current density
+is not checked, because the ASAP7 technology LEF gives no limit.

@@ -3,16 +3,16 @@ tsf,bench_fills_per_cycle,1
 tsf,bench_mbist_cycles,5124
 tsf,bench_snoop_to_invalidate_cycles,7
 tsf,bench_snoops_per_cycle,1
-tsf,cell_area_um2,9207.46
+tsf,cell_area_um2,9293.31
 tsf,core_area_um2,26347.8
 tsf,die_area_um2,27068.4
-tsf,excepted_endpoints,488
+tsf,excepted_endpoints,484
 tsf,exceptions,20
-tsf,hold_slack_ns,0.006902
+tsf,hold_slack_ns,0.00893
 tsf,max_delays_ns,11
 tsf,period_ns,1
-tsf,power_mw,85.2894
-tsf,setup_slack_ns,0.02151
+tsf,power_mw,85.521
+tsf,setup_slack_ns,0.027866
 tsf,synth_cells,45721
-tsf,timed_endpoints,97317
-tsf,wire_length_um,487532
+tsf,timed_endpoints,97275
+tsf,wire_length_um,490762

@@ -1,0 +1,145 @@
+Release sign-off
+================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit ``b02e878`` with an empty
+build folder. It synthesized the frozen RTL (45,721 cells, the netlist of sha256 ``69517ebf``),
+laid the block out through the ECO stage and GDS in about seven minutes, ran
+``signoff run signoff/tsf.toml -j 8 --record`` and then the project's own checks. The run is
+``signoff-b02e878`` in ``runs/runs.csv``. The sign-off took 2,068 s and ended::
+
+    SIGNOFF PASS tsf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` (``note: 17 figures were written to runs/signoff.csv, not
+compared``), which is committed unchanged. The final DEF (sha256 ``e7dbc3e8``) equals that of the
+trial layout ``scan-enable-gates``, so the flow repeats exactly at eight threads. The ECO stage
+found the routed database within its targets and passed it through::
+
+    ECO: setup 23.2 ps and hold 9.8 ps meet the targets, nothing to repair
+
+Slack
+-----
+
+Worst slack of each mode and corner, in ps, from the slack check (``pass setup/MODE/CORNER``,
+``pass hold/MODE/CORNER``). Paths that touch the SRAMs rest on their typical-only timing views and
+are estimates.
+
+======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode    SS setup    SS hold     TT setup    TT hold     FF setup    FF hold
+======  ==========  ==========  ==========  ==========  ==========  ==========
+func    +27.9       +25.2       +159.0      +16.6       +225.1      +8.9
+mbist   +27.9       +25.2       +159.0      +16.6       +225.1      +8.9
+shift   +4,879.1    +25.5       +5,136.4    +16.6       +5,278.3    +8.9
+======  ==========  ==========  ==========  ==========  ==========  ==========
+
+Output paths keep at least +130.4 ps of setup and +45.3 ps of hold, and the clocks check finds
+7.3 ps of skew across the 1,514 port registers of ``clk_core`` at SS against 50 ps.
+
+The ten worst endpoints of func and mbist at their corners, from ``flow/worst_paths.py`` on the
+run's timing tables. Both modes give the same lists, because mbist adds only the BIST paths,
+which keep more slack. The setup paths at SS:
+
+=========  =========================================  ===============================================
+Slack      Path                                       What limits it
+=========  =========================================  ===============================================
++27.9 ps   ``inv_ready[1]`` to ``store_fill[1]``      the 550 ps input budget, a port buffer and two
++32.3 ps   ``inv_ready[3]`` to ``store_fill[1]``      hold buffers for the 0 ps minimum budget, then
++39.7 ps   ``inv_ready[2]`` to ``store_fill[1]``      the full-adder count of the invalidate port's
++54.4 ps   ``inv_ready[0]`` to ``store_fill[1]``      store (six levels)
++55.4 ps   bank 2 ``read_data[2][18]`` to             the entry parity over the merged word, an XOR
+           ``push_word[0]``                           tree of about 16 levels into the write queue
++55.5 ps   bank 3 ``s2_line[3]`` to                   the tag compare of stage 2 into the read merge
+           ``read_data[0][17]``
++61.3 ps   bank 2 ``read_data[2][18]`` to             the same parity tree into the write mask
+           ``push_mask[0]``, ``push_mask[1]``
++61.5 ps   ``inv_ready[3]`` to ``store_fill[0]``      as the first four
++62.0 ps   bank 2 ``read_data[2][18]`` to             the parity tree, as above
+           ``push_mask[3]``
+=========  =========================================  ===============================================
+
+The hold paths at FF are all scan hops, from a flop's QN to the SI pin of the next flop of its
+chain, which the functional mode times too because SI keeps its arc with ``scan_en`` low:
+
+=========  ==============================================================================
+Slack      Hop
+=========  ==============================================================================
++8.9 ps    bank 3 way 1 collar ``bist_addr[4]`` to bank 3 ``gen_slot[5].slot_word[15]``
++9.3 ps    port 0 ``skid[12]`` to port 2 ``read_entry[7]``
++9.4 ps    port 5 ``skid[31]`` to port 6 ``skid[7]``
++9.9 ps    bank 2 ``s4_fill`` to bank 2 ``s4_line[17]``
++10.2 ps   invalidate port 5 ``gen_store[1].data[6]`` to ``gen_store[2].data[6]``
++10.4 ps   invalidate port 5 ``gen_store[1].data[28]`` to ``gen_store[2].data[27]``
++10.4 ps   bank 2 ``s3_fill`` to bank 2 ``s4_line[16]``
++10.5 ps   shootdown ``gen_entry[13].line[25]`` to ``gen_entry[15].line[25]``
++10.6 ps   invalidate port 4 ``gen_store[1].data[15]`` to ``gen_store[2].data[15]``
++10.6 ps   port 0 ``skid[10]`` to port 2 ``read_entry[5]``
+=========  ==============================================================================
+
+Each hop joins two flops a few microns apart with one wire, and the flow repairs hold to 10 ps
+with the tree's skew, so these endpoints sit at the repair margin less the 1 ps by which the
+flow's reading of the fast corner is kinder than sign-off's. A larger margin would buy hold at the
+cost of buffers: the ECO trial that raised the fast-corner hold from +9.1 to +19.7 ps took 3,996
+hold buffers (``eco-trial``).
+
+Layout checks
+-------------
+
+=============================  ===============================================================
+Check                          Result
+=============================  ===============================================================
+DRC                            258 rules on 59 of the die's 294 windows, no marker in a judged
+                               rule; 50,146 markers in 16 rules that stock blocks break too
+LVS and routing                0 opens and 0 shorts of 55,465 nets, 0 router violations, no
+                               signal above M7
+Static IR drop (estimate)      VDD 0.646% (4.52 mV), VSS 0.532% (3.72 mV), fed over the 60 pin
+                               shapes of each net on M9
+Power (estimate)               85.52 mW on the workload run at TT
+Equivalence                    13,601 registers, 408 outputs and 720 macro inputs of the final
+                               netlist proved equal to the synthesized netlist
+Gate-level simulation          all 11 bench runs pass on the synthesized and the final netlist
+                               from four start states each
+Coverage and mutants           100% of 943 lines and 303 branches; 30 of 30 and 20 of 20
+                               mutants caught
+Goals                          1.0 snoop and 1.0 fill a cycle, 7 cycles to invalidate, 5,124
+                               cycles of BIST, die 27,068 um2 (at most 27,070)
+=============================  ===============================================================
+
+The DRC check reads the SRAMs as black boxes with their LEF pins, and its deck samples 59
+windows, so a marker in a window that it did not draw is not excluded. Power and drop rest on the
+SRAMs' abstract power (1.5 mW a macro) and are estimates.
+
+Own checks
+----------
+
+The project's own checks ran after the sign-off on the same layout, and each passed:
+
+=================  =================================================================
+Check              Result
+=================  =================================================================
+scan-sim           14 chains of 971 to 972 flops; a walking one (2,144 cycles) and a
+                   pseudo-random pattern (1,172 cycles) shift through with 0 mismatches
+scan-capture       13 patterns loaded, captured and unloaded, 0 mismatches in 13,601
+                   bits each
+xcheck             every control output known 654 cycles after reset, from X
+check-targets      floorplan, keep-out, macro and scan rules pass; SLVT 4.1% of 54,194
+                   cells; 0 of 1,367,606 routed shapes below M6 in the keep-out
+views              GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC a mode
+                   and the chain file written into ``build/views``
+views-check        abstract, models, constraints and chains read back; the SS model's
+                   port setup within -4.5 to +1.5 ps and hold within -1.9 to +3.7 ps of
+                   flat timing over 838 ports
+=================  =================================================================
+
+Pictures
+--------
+
+``doc/images/tsf_placed.png`` and ``doc/images/tsf_routed.png`` were drawn again from this run's
+``tsf_placed.def`` and ``tsf_final.def`` with ``flow/picture.tcl`` and
+``flow/routed_picture.tcl``.
+
+Not run here
+------------
+
+The protocol models (``make model``) are outside the sign-off and ran last on commit ``3e59aac``
+(``runs/model_checks.rst``). The checks' own failing cases (``make check-floorplan-bad``,
+``scan-sim-fails``, ``scan-capture-fails``, ``views-check-fails`` and the rest) are not part of
+``make signoff``, and their last runs are in the records of each check.
