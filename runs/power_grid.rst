@@ -130,16 +130,18 @@ counted from 0 ps instead of from the clock arrival of about 250 ps::
 
 The repair of slew and load frees the test pins from case analysis and read the functional
 constraints again afterwards. By then every mode's scenes were loaded, and the port budgets count
-from a register clock pin chosen at the mean arrival over all scenes. A ring register, which
-``clk_core`` reaches only in the shift mode, could be chosen for ``clk_core``, and in the functional
-mode the clock never reaches it, so each input delay counted from zero. Hold repair then added 3,943
-buffers to the fill, invalidate and acknowledge inputs, and setup was lost to them. With the 1.6 um
-pairs the chosen pin happened to be clocked in every mode. The flow now sets the functional case
-values again itself instead of reading the constraints, adds mbist before shift, and stops when a
-port's budget counts from no clock arrival. That stop fired on the state after the old sequence
-(``Constraints: the budget of fill_line[0] in mode func counts from no clock arrival``) and passes
-on every stage of the current flow. With the fix the same grid met setup by 34.0 ps and hold by
-26.4 ps at global route.
+from a register clock pin chosen at the mean arrival over all scenes. The pin of that read was not
+printed. One that fits what was seen is a ring register, which ``clk_core`` reaches only in the
+shift mode: chosen for ``clk_core``, it leaves every functional input delay counting from zero. Hold
+repair then found 1,447 endpoints failing and added 3,943 hold buffers, and setup was lost to them.
+The runs with the 1.6 um pairs met hold after the same repair, so the pin chosen there was clocked
+in the functional mode.
+
+The flow now sets the functional case values again itself instead of reading the constraints, adds
+mbist before shift, and stops when a port's budget counts from no clock arrival. That stop fired on
+the state after the old sequence (``Constraints: the budget of fill_line[0] in mode func counts from
+no clock arrival``) and passes on every stage of the current flow. With the fix the same grid met
+setup by 34.0 ps and hold by 26.4 ps at global route.
 
 What was tried
 --------------
