@@ -20,3 +20,4 @@ capture-good,scan-capture,,,,,,,13 capture patterns on the final netlist of sign
 capture-stuck-addr,scan-capture,,,,,,,address bit 5 of macro 6 tied to 0 in a copy of that netlist; 32 mismatches
 views-release,views,,,,,,,hand-off views of the signoff-b02e878 layout built and read back; SS model within -4.5 to +1.5 ps of flat port setup; both faulty cases fail the check
 signoff-b02e878,signoff,0.028,0.000,0.009,14,0,15425,make signoff SIGNOFF_FLAGS=--record on a clean checkout of b02e878; SIGNOFF PASS with 28 checks; ir 0.65% VDD 0.53% VSS; scan-sim scan-capture xcheck check-targets views views-check pass
+signoff-b02e878-release,signoff,0.028,0.000,0.009,,0,15425,signoff run --release on the layout of signoff-b02e878; SIGNOFF PASS with 29 checks; record within its bars

@@ -16,6 +16,16 @@ found the routed database within its targets and passed it through::
 
     ECO: setup 23.2 ps and hold 9.8 ps meet the targets, nothing to repair
 
+Release bars
+------------
+
+On the same checkout and layout, ``signoff run signoff/tsf.toml --release -j 8`` applied the
+release bars, under which nothing may be open, and compared the figures with the record just
+written. It took 2,168 s and ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tsf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Slack
 -----
 

@@ -12,7 +12,9 @@ scan and a configuration ring.
 **Release 1.0, signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 `b02e878` (the run `signoff-b02e878`, recorded in `runs/signoff.csv` and `runs/signoff_release.rst`)
 ended `SIGNOFF PASS tsf: 28 passed`, at the specification's locked limits, the frozen outline
-included. Every figure below comes from that run. The RTL is frozen at commit `cc254c7`, and the
+included. A second run on the same layout with the release bars (`--release`), under which
+nothing may be open, passed 29 checks, the record of that first run included. Every figure below
+comes from the first run. The RTL is frozen at commit `cc254c7`, and the
 die is 201.312 x 134.460 um (27,068 um2). The commits after `b02e878` add the records, the
 documents and one fix that keeps make from redoing a clean ECO stage; none of them changes the
 layout. Nothing stands on the pending list. The open items and
