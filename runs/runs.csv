@@ -21,3 +21,4 @@ capture-stuck-addr,scan-capture,,,,,,,address bit 5 of macro 6 tied to 0 in a co
 views-release,views,,,,,,,hand-off views of the signoff-b02e878 layout built and read back; SS model within -4.5 to +1.5 ps of flat port setup; both faulty cases fail the check
 signoff-b02e878,signoff,0.028,0.000,0.009,14,0,15425,make signoff SIGNOFF_FLAGS=--record on a clean checkout of b02e878; SIGNOFF PASS with 28 checks; ir 0.65% VDD 0.53% VSS; scan-sim scan-capture xcheck check-targets views views-check pass
 signoff-b02e878-release,signoff,0.028,0.000,0.009,,0,15425,signoff run --release on the layout of signoff-b02e878; SIGNOFF PASS with 29 checks; record within its bars
+drc-seeds-b02e878,drc,,,,,0,,sign-off drc with --seed 2 to 5 on the layout of signoff-b02e878; each 59 windows; no judged marker

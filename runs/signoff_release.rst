@@ -114,7 +114,10 @@ Goals                          1.0 snoop and 1.0 fill a cycle, 7 cycles to inval
 =============================  ===============================================================
 
 The DRC check reads the SRAMs as black boxes with their LEF pins, and its deck samples 59
-windows, so a marker in a window that it did not draw is not excluded. Power and drop rest on the
+windows, so a marker in a window that it did not draw is not excluded. Four more draws on the
+same layout (``signoff run signoff/tsf.toml --only drc --seed N`` for N from 2 to 5) passed too,
+each on 59 windows, with 48,057 to 50,376 markers in the rules that stock blocks break too. How
+many of the 294 windows the five draws cover together was not counted. Power and drop rest on the
 SRAMs' abstract power (1.5 mW a macro) and are estimates.
 
 Own checks

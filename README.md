@@ -52,7 +52,8 @@ drop) are estimates.
 ## Open items, skipped checks and known weaknesses
 
 - The DRC deck runs on 59 of the die's 294 windows, and the SRAMs are black boxes there, taken as
-  their LEF pins. A marker in a window that the run did not draw is not excluded. 50,146 markers
+  their LEF pins. Four more draws (seeds 2 to 5) passed too, but a marker in a window that no draw
+  reached is not excluded. 50,146 markers
   lie in 16 rules that stock blocks break too, and are not judged.
 - ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device
   was extracted. The kit has no antenna rules, so the antenna check does not apply.
