@@ -34,6 +34,8 @@ include tests/scan.mk
 include tools/simulation.mk
 include tools/final_checks.mk
 include tools/views.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # checks of every landing
 ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early xcheck xcheck-fails

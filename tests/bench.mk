@@ -2,9 +2,10 @@
 
 BENCH_DIR     := build/bench
 BENCH_RTL_DIR := rtl
+BENCH_TB_DIR  := tb
 BENCH_RTL     := $(BENCH_RTL_DIR)/tsf_pkg.sv \
                  $(filter-out $(BENCH_RTL_DIR)/tsf_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
-BENCH_SOURCES := $(BENCH_RTL) $(sort $(wildcard tests/models/*.sv)) $(sort $(wildcard tb/*.sv))
+BENCH_SOURCES := $(BENCH_RTL) $(sort $(wildcard tests/models/*.sv)) $(sort $(wildcard $(BENCH_TB_DIR)/*.sv))
 BENCH_RUNS    := +test=workload \
                  +test=latency \
                  +test=mbist \
