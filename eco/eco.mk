@@ -41,3 +41,8 @@ eco-bench: eco-sources
 # Synthesis of the patched RTL as for release 1.0; its netlist is the ECO's synthesized netlist
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH)
+
+# The netlist patch's self-check must fail on a reuse of an unequal net and on a swapped gate
+.PHONY: eco-patch-fails
+eco-patch-fails: flow/eco/patch_netlist.py tests/cases/eco_bad_patch.sh
+	@bash tests/cases/eco_bad_patch.sh $(ECO_DIR)/patch_case

@@ -1,0 +1,105 @@
+#!/bin/bash
+# Self-check of the ECO patch on bad inputs
+
+set -uo pipefail
+root_dir=$(cd "$(dirname "$0")/../.." && pwd)
+script=$root_dir/flow/eco/patch_netlist.py
+work_dir=${1:-$root_dir/build/eco_patch_dev/bad_test}
+
+fail() {
+  echo "eco_bad_patch: FAIL: $*"
+  exit 1
+}
+
+for tool in python3 z3; do
+  command -v $tool > /dev/null || fail "$tool is not installed"
+done
+[ -f "$script" ] || fail "$script is missing"
+rm -rf "$work_dir"
+mkdir -p "$work_dir" || fail "cannot create $work_dir"
+
+# write a small 1.0 netlist with scan flops and a buffered copy
+cat > "$work_dir/small_10.v" << 'EOF'
+module small (clk_core, scan_en, scan_in, a, b, c, y, scan_out);
+  input clk_core;
+  input scan_en;
+  input scan_in;
+  input a;
+  input b;
+  input c;
+  output y;
+  output scan_out;
+  wire n1, n1_copy, n3, n4, q0, q1;
+  AND2x2_ASAP7_75t_R _101_ (.A(a), .B(b), .Y(n1));
+  BUFx2_ASAP7_75t_R net7 (.A(n1), .Y(n1_copy));
+  XOR2x2_ASAP7_75t_R _102_ (.A(q0), .B(c), .Y(n3));
+  AND2x2_ASAP7_75t_R _103_ (.A(n3), .B(a), .Y(n4));
+  SDFHx1_ASAP7_75t_R \r0$_DFF_P_  (.CLK(clk_core), .D(n1_copy), .SE(scan_en), .SI(scan_in), .QN(q0));
+  SDFHx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk_core), .D(n4), .SE(scan_en), .SI(q0), .QN(q1));
+  INVx1_ASAP7_75t_R _104_ (.A(q1), .Y(y));
+  BUFx2_ASAP7_75t_R _105_ (.A(q1), .Y(scan_out));
+endmodule
+EOF
+
+# write the 1.1 netlist: one new register and one changed register
+cat > "$work_dir/small_11.v" << 'EOF'
+module small (clk_core, scan_en, scan_in, a, b, c, y, scan_out);
+  input clk_core;
+  input scan_en;
+  input scan_in;
+  input a;
+  input b;
+  input c;
+  output y;
+  output scan_out;
+  wire _1_, _2_, _3_, _4_, _5_, _6_, _7_, q0, q1, q2;
+  AND2x2_ASAP7_75t_R _201_ (.A(b), .B(a), .Y(_1_));
+  DFFHQNx1_ASAP7_75t_R \r0$_DFF_P_  (.CLK(clk_core), .D(_1_), .QN(q0));
+  XNOR2x2_ASAP7_75t_R _202_ (.A(q0), .B(c), .Y(_2_));
+  INVx1_ASAP7_75t_R _203_ (.A(_2_), .Y(_3_));
+  INVx1_ASAP7_75t_R _204_ (.A(q2), .Y(_5_));
+  OR2x2_ASAP7_75t_R _205_ (.A(_3_), .B(_5_), .Y(_4_));
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk_core), .D(_4_), .QN(q1));
+  NAND2x1_ASAP7_75t_R _206_ (.A(a), .B(b), .Y(_6_));
+  DFFHQNx1_ASAP7_75t_R \r2$_DFF_P_  (.CLK(clk_core), .D(_6_), .QN(q2));
+  INVx1_ASAP7_75t_R _207_ (.A(q1), .Y(y));
+  TIELOx1_ASAP7_75t_R _208_ (.L(_7_));
+  BUFx2_ASAP7_75t_R _209_ (.A(_7_), .Y(scan_out));
+endmodule
+EOF
+
+# make the good patch and check it again from its file
+echo "eco_bad_patch: computing the patch of the small design"
+python3 "$script" "$work_dir/small_10.v" "$work_dir/small_11.v" "$work_dir/good" > "$work_dir/good.log" 2>&1 \
+  || { cat "$work_dir/good.log"; fail "the good small design does not pass"; }
+grep -q "^eco_reuse {_3_} {{n3}}" "$work_dir/good/patch.tcl" || fail "the good patch does not reuse n3"
+grep -q "^eco_remove {_103_}" "$work_dir/good/patch.tcl" || fail "the good patch does not remove _103_"
+python3 "$script" --check-patch "$work_dir/good/patch.tcl" "$work_dir/small_10.v" "$work_dir/small_11.v" \
+  > "$work_dir/good_check.log" 2>&1 \
+  || { cat "$work_dir/good_check.log"; fail "the good patch does not pass its check"; }
+echo "eco_bad_patch: the good patch passes"
+
+# name an unequal 1.0 net in the reuse table and in the cell that uses it
+sed 's/{n3}/{n1_copy}/g' "$work_dir/good/patch.tcl" > "$work_dir/bad_reuse.tcl"
+cmp -s "$work_dir/good/patch.tcl" "$work_dir/bad_reuse.tcl" && fail "the reuse of n3 was not edited"
+echo "eco_bad_patch: checking a patch that reuses n1_copy for n3"
+python3 "$script" --check-patch "$work_dir/bad_reuse.tcl" "$work_dir/small_10.v" "$work_dir/small_11.v" \
+  > "$work_dir/bad_reuse.log" 2>&1
+status=$?
+[ $status -eq 1 ] || { cat "$work_dir/bad_reuse.log"; fail "exit status $status on the bad reuse, not 1"; }
+grep -q "self-check failed" "$work_dir/bad_reuse.log" || fail "the bad reuse did not fail in the self-check"
+grep -q "reuse of _3_ names n1_copy, which is not equal" "$work_dir/bad_reuse.log" \
+  || fail "the bad reuse entry was not reported"
+echo "eco_bad_patch: the bad reuse fails the self-check as expected"
+
+# swap the gate that drives an output port, which the patch does not cover
+sed 's/INVx1_ASAP7_75t_R _207_/BUFx2_ASAP7_75t_R _207_/' "$work_dir/small_11.v" > "$work_dir/bad_11.v"
+cmp -s "$work_dir/small_11.v" "$work_dir/bad_11.v" && fail "gate _207_ was not swapped"
+echo "eco_bad_patch: computing a patch against a 1.1 netlist with a swapped output gate"
+python3 "$script" "$work_dir/small_10.v" "$work_dir/bad_11.v" "$work_dir/bad" > "$work_dir/bad_gate.log" 2>&1
+status=$?
+[ $status -eq 1 ] || { cat "$work_dir/bad_gate.log"; fail "exit status $status on the swapped gate, not 1"; }
+grep -q "output port y differs" "$work_dir/bad_gate.log" || fail "the swapped gate did not fail in the self-check"
+[ -e "$work_dir/bad/patch.tcl" ] && fail "a patch was written although the self-check failed"
+echo "eco_bad_patch: the swapped gate fails the self-check as expected"
+echo "eco_bad_patch: PASS"
