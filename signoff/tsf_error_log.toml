@@ -100,3 +100,37 @@ reason = "the filter tracks 64-byte lines, so the byte offset of a snooped write
 [frozen]
 start = "$layout/start.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the netlist patch removes these gates of the old read multiplexer cones, which its reconnections leave without loads; no other start cell is removed or moved"
+# Written by flow/eco/frozen_except.py from the netlist patch: 113 removed cells
+except = [
+  "_068454_", "_068463_", "_068467_", "_068472_", "_068474_", "_068476_", "_068477_", "_068478_",
+  "_068479_", "_068480_", "_068481_", "_068482_", "_068483_", "_068484_", "_068485_", "_068486_",
+  "_068487_", "_068488_", "_068489_", "_068490_", "_068491_", "_068492_", "_068493_", "_068494_",
+  "_068496_", "_068497_", "_068498_", "_068499_", "_068500_", "_068501_", "_068502_", "_068503_",
+  "_068504_", "_068509_", "_068510_", "_068511_", "_068512_", "_068513_", "_068514_", "_068515_",
+  "_068516_", "_068517_", "_068518_", "_068519_", "_068520_", "_068521_", "_068522_", "_068523_",
+  "_068524_", "_068529_", "_068530_", "_068534_", "_068538_", "_068540_", "_068542_", "_068543_",
+  "_068546_", "_068547_", "_068551_", "_068552_", "_068553_", "_068554_", "_068555_", "_068556_",
+  "_068557_", "_068559_", "_068560_", "_068561_", "_068562_", "_068563_", "_068564_", "_068565_",
+  "_068566_", "_068567_", "_068568_", "_068570_", "_068571_", "_068572_", "_068573_", "_068577_",
+  "_068578_", "_068579_", "_068580_", "_068581_", "_068582_", "_068583_", "_068584_", "_068585_",
+  "_068586_", "_068587_", "_068588_", "_068589_", "_068590_", "_068591_", "_068597_", "_068598_",
+  "_068599_", "_068600_", "_068601_", "_068602_", "_068603_", "_068604_", "rebuffer3684", "rebuffer3685",
+  "rebuffer7134", "rebuffer7135", "rebuffer963", "rebuffer964", "rebuffer967", "rebuffer968", "rebuffer969", "rebuffer978",
+  "rebuffer980",
+]
+
+# Bounds of the ECO, derived from the netlist patch before the layout stages
+# ran (runs/eco_error_log.rst): 346 patch cells, at most one repair buffer per
+# new net (346), and twice the 650 nets on the patch's own pins
+[[goal]]
+figure = "cells_added"
+max = 692
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1300

@@ -510,6 +510,23 @@ dict for {name net} $touched {
   incr rerouted
 }
 puts "ECO: $added cells added, [llength $removed] removed, $moved start cells moved, $rerouted nets to route"
+
+# List the added cells and the nets to route, for the record and the picture
+set file [open $layout_dir/eco_changes.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    puts $file "added [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+foreach name $removed {
+  puts $file "removed $name"
+}
+dict for {name net} $touched {
+  if {[$block findNet $name] ne "NULL" && ![$net isSpecial]} {
+    puts $file "net $name"
+  }
+}
+close $file
 if {$moved > 0} {
   error "ECO: $moved start cells moved"
 }
