@@ -38,21 +38,44 @@ include eco/eco.mk
 include tools/eco.mk
 
 # checks of every landing
-ci: ci-signoff place check-floorplan check-floorplan-bad equivalence early xcheck xcheck-fails
+ci: ci-signoff ci-signoff-error-log eco-patch-fails place check-floorplan check-floorplan-bad equivalence early xcheck xcheck-fails
 	@echo "ci: every step passed"
 
 ci-signoff:
 	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
 	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
-# whole sign-off of the level, then the own checks of the final netlist and layout and the hand-off
-# views, each run even when sign-off or an earlier check fails
+ci-signoff-error-log: eco-sources
+	@echo "ci: sign-off of lock, design and bench of release 1.1"
+	signoff run signoff/tsf_error_log.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_error_log
+
+# Own checks of a final netlist and layout, and its hand-off views
+OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
+
+# The same checks on the release 1.1 ECO layout, each in a folder of its own
+ECO_OWN_CHECKS := SCAN_NETLIST=$(ECO_LAYOUT)/tsf_final.v SCAN_CHAIN_FILE=$(ECO_LAYOUT)/scan_chains.txt \
+  SCAN_DIR=$(ECO_DIR)/own_checks/scan CAPTURE_DIR=$(ECO_DIR)/own_checks/capture \
+  XCHECK_DIR=$(ECO_DIR)/own_checks/xcheck RTL_DIR=$(ECO_RTL) \
+  CHECK_DATABASE_FINAL=$(ECO_LAYOUT)/tsf_final.odb CHECK_DIR=$(ECO_DIR)/own_checks/targets \
+  VIEWS_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views
+
+# Whole sign-off of release 1.0, then of the release 1.1 ECO built on it, each followed by the own
+# checks of its final netlist and layout and by its hand-off views. Every step runs even when an
+# earlier one fails.
 signoff: gds
 	@status=0; \
 	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  for check in scan-sim scan-capture xcheck check-targets views views-check; do \
+	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
+	  if $(MAKE) --no-print-directory eco-gds; then \
+	    signoff run signoff/tsf_error_log.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	    for check in $(OWN_CHECKS); do \
+	      $(MAKE) --no-print-directory $$check $(ECO_OWN_CHECKS) || status=1; \
+	    done; \
+	  else \
+	    echo "signoff: FAIL, the release 1.1 ECO layout was not built"; status=1; \
+	  fi; \
 	  exit $$status
 
 help:
