@@ -1,13 +1,16 @@
 # Hand-off views of the final layout and their check
 
 VIEWS_DIR ?= build/views
-VIEWS_ODB ?= build/layout/tsf_final.odb
-VIEWS_DEF ?= build/layout/tsf_final.def
-VIEWS_NETLIST ?= build/layout/tsf_final.v
-VIEWS_GDS ?= build/layout/tsf_final.gds
-VIEWS_CHAINS ?= build/layout/scan_chains.txt
+VIEWS_LAYOUT ?= build/layout
+VIEWS_ODB ?= $(VIEWS_LAYOUT)/tsf_final.odb
+VIEWS_DEF ?= $(VIEWS_LAYOUT)/tsf_final.def
+VIEWS_NETLIST ?= $(VIEWS_LAYOUT)/tsf_final.v
+VIEWS_GDS ?= $(VIEWS_LAYOUT)/tsf_final.gds
+VIEWS_CHAINS ?= $(VIEWS_LAYOUT)/scan_chains.txt
 VIEWS_MODES := func shift mbist
 VIEWS_CORNERS := SS TT FF
+VIEWS_SHIFT_CORNERS := SS FF
+VIEWS_COMPARED := func_SS shift_SS shift_FF
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CASE_DIR = $(VIEWS_DIR)/check_cases
@@ -52,27 +55,42 @@ views:
 	  grep -E "^Views:" $(VIEWS_LOGS)/constraints.log; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    step model_$$corner flow/views/timing_model.tcl VIEWS_DATABASE=$(VIEWS_ODB) VIEWS_CORNER=$$corner; \
+	  done; \
+	  for corner in $(VIEWS_SHIFT_CORNERS); do \
+	    step model_shift_$$corner flow/views/timing_model.tcl VIEWS_DATABASE=$(VIEWS_ODB) \
+	      VIEWS_MODE=shift VIEWS_CORNER=$$corner; \
 	  done
 	@ls -l $(VIEWS_DIR) | grep -E "tsf" | awk '{print "views:", $$5, $$9}'
 	@echo "views: PASS"
 
+# Shell function that times the ports of one mode and corner flat and
+# through its model, then compares the two (log folder, mode, corner,
+# settings). The func SS files keep the names they had before the shift
+# models.
+VIEWS_PORTS = ports() { folder=$$1; mode=$$2; corner=$$3; shift 3; \
+  tag=_$${mode}_$$corner; [ $$tag = _func_SS ] && tag=; status=0; \
+  for side in flat model; do \
+    env $(VIEWS_ENV) VIEWS_CHECK_DIR=$$folder VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SIDE=$$side "$$@" \
+      laypnr -threads 4 -no_splash -exit flow/views/check_ports.tcl > $$folder/ports$${tag}_$$side.log 2>&1 \
+      || { tail -3 $$folder/ports$${tag}_$$side.log; echo "ports$${tag}_$$side: FAIL"; status=1; }; \
+    grep -E "^Ports:" $$folder/ports$${tag}_$$side.log; \
+  done; \
+  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$$folder VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+    tclsh flow/views/compare_ports.tcl > $$folder/ports$$tag.log 2>&1 || status=1; \
+  cat $$folder/ports$$tag.log; return $$status; }
+
 # Read every view back in a session of its own: abstract and models, port
-# timing of the SS model against flat timing, each mode's constraints on the
-# netlist, and the scan chains against the netlist
+# timing of the func SS and the shift SS and FF models against flat timing,
+# each mode's constraints on the netlist, and the scan chains against the
+# netlist
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@echo "views-check: the views in $(VIEWS_DIR)"
-	@start=$$(date +%s); failed=0; $(VIEWS_CHECK); \
+	@start=$$(date +%s); failed=0; $(VIEWS_CHECK); $(VIEWS_PORTS); \
 	  check $(VIEWS_CHECK_DIR) abstract flow/views/check_abstract.tcl VIEWS_DEF=$(VIEWS_DEF) || failed=1; \
-	  for side in flat model; do \
-	    env $(VIEWS_ENV) VIEWS_SIDE=$$side laypnr -threads 4 -no_splash -exit flow/views/check_ports.tcl \
-	      > $(VIEWS_CHECK_DIR)/ports_$$side.log 2>&1 \
-	      || { tail -3 $(VIEWS_CHECK_DIR)/ports_$$side.log; echo "ports_$$side: FAIL"; failed=1; }; \
-	    grep -E "^Ports:" $(VIEWS_CHECK_DIR)/ports_$$side.log; \
+	  for compared in $(VIEWS_COMPARED); do \
+	    ports $(VIEWS_CHECK_DIR) $${compared%_*} $${compared#*_} || failed=1; \
 	  done; \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) tclsh flow/views/compare_ports.tcl \
-	    > $(VIEWS_CHECK_DIR)/ports.log 2>&1 || failed=1; \
-	  cat $(VIEWS_CHECK_DIR)/ports.log; \
 	  for mode in $(VIEWS_MODES); do \
 	    check $(VIEWS_CHECK_DIR) sdc_$$mode flow/views/check_constraints.tcl \
 	      VIEWS_SDC=$(VIEWS_DIR)/tsf_$$mode.sdc || failed=1; \
@@ -82,13 +100,15 @@ views-check:
 	  if [ $$failed -ne 0 ]; then echo "views-check: FAIL"; exit 1; fi
 	@echo "views-check: PASS"
 
-# The check must fail on a chain file with two neighbouring flops swapped and
-# on constraints that name a port the block does not have
+# The check must fail on a chain file with two neighbouring flops swapped, on
+# constraints that name a port the block does not have, and on the shift FF
+# model timed in place of the shift SS model
 views-check-fails: tests/cases/swap_chain_flops.py tests/cases/views_unknown_port.sdc
 	@mkdir -p $(VIEWS_CASE_DIR)
-	@test -s $(VIEWS_DIR)/tsf_scan.txt || { echo "views-check-fails: FAIL, there is no $(VIEWS_DIR)/tsf_scan.txt"; exit 1; }
+	@for view in tsf_scan.txt tsf_shift_FF.lib; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views-check-fails: FAIL, there is no $(VIEWS_DIR)/$$view"; exit 1; }; done
 	@echo "views-check-fails: faulty views must fail the check"
-	@failed=0; $(VIEWS_CHECK); \
+	@failed=0; $(VIEWS_CHECK); $(VIEWS_PORTS); \
 	  python3 tests/cases/swap_chain_flops.py $(VIEWS_DIR)/tsf_scan.txt $(VIEWS_CASE_DIR)/tsf_scan_swapped.txt \
 	    || failed=1; \
 	  if check $(VIEWS_CASE_DIR) chains_swapped flow/views/check_chains.tcl \
@@ -103,5 +123,10 @@ views-check-fails: tests/cases/swap_chain_flops.py tests/cases/views_unknown_por
 	  elif grep -q "^FAIL sdc_read: .*snp_vaild" $(VIEWS_CASE_DIR)/sdc_unknown_port.log; then \
 	    echo "views-check-fails: PASS (the constraint check failed on the unknown port)"; \
 	  else echo "views-check-fails: FAIL, the constraint check failed for another reason"; failed=1; fi; \
+	  if ports $(VIEWS_CASE_DIR) shift SS VIEWS_MODEL=$(VIEWS_DIR)/tsf_shift_FF.lib; then \
+	    echo "views-check-fails: FAIL, the shift FF model passed as the SS model"; failed=1; \
+	  elif grep -q "^FAIL ports: .* differs by" $(VIEWS_CASE_DIR)/ports_shift_SS.log; then \
+	    echo "views-check-fails: PASS (the port comparison failed on the model of the wrong corner)"; \
+	  else echo "views-check-fails: FAIL, the port comparison failed for another reason"; failed=1; fi; \
 	  if [ $$failed -ne 0 ]; then echo "views-check-fails: FAIL"; exit 1; fi
 	@echo "views-check-fails: PASS"
