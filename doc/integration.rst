@@ -6,18 +6,21 @@ one flat, hardened block in ASAP7, and the SoC places two instances of it, one f
 cluster. These notes tell you, the team that places them, what the block's views contain and
 what the parent must provide at its edges.
 
-The figures below come from two runs. The layout is the release layout of the whole sign-off
+The figures below come from three runs. The layout is the release layout of the whole sign-off
 run ``signoff-b02e878``, made from a clean checkout of commit ``b02e878``. Its views were built
 and read back by the run ``views-release``, which is listed in the table of runs and described
-in the hand-off views record (section Release build). Figures that rest on the abstract SRAM
-model are marked as estimates.
+in the hand-off views record (section Release build). The shift-mode models and their check come
+from the build ``views-shift`` of the same layout (hand-off views record, section Shift models).
+Figures that rest on the abstract SRAM model are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views of the final layout into ``build/views`` (set ``VIEWS_DIR`` for
-another folder, and ``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_NETLIST``, ``VIEWS_GDS`` and
-``VIEWS_CHAINS`` for another layout). ``make views-check`` reads each of them back.
+``make views`` writes the views of the final layout in ``build/layout`` into ``build/views``.
+Set ``VIEWS_LAYOUT`` for another layout folder and ``VIEWS_DIR`` for another views folder.
+``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_NETLIST``, ``VIEWS_GDS`` and ``VIEWS_CHAINS`` still override
+a single file of the layout. ``make views-check`` reads each view back, and
+``make views-check-fails`` shows that the check fails on faulty views.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +35,8 @@ another folder, and ``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_NETLIST``, ``VIEWS_GDS
        below M6
    * - ``tsf_SS.lib``, ``tsf_TT.lib``, ``tsf_FF.lib``
      - Timing models of the functional mode, one corner each, from the extracted parasitics
+   * - ``tsf_shift_SS.lib``, ``tsf_shift_FF.lib``
+     - Timing models of scan shift and capture at SS and FF (section Scan shift timing)
    * - ``tsf.v``, ``tsf_physical.v``
      - The final netlist without and with the fill and tap cells (the block has no decap cells)
    * - ``tsf.spef``
@@ -41,6 +46,14 @@ another folder, and ``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_NETLIST``, ``VIEWS_GDS
      - Constraints of each mode, stand-alone, as sign-off used them
    * - ``tsf_scan.txt``
      - The scan chains in shift order
+
+Release 1.1 is a functional ECO of this layout that adds the register ERROR_LOG (section Error
+log) and changes no port. Its layout stands in ``build/error_log/layout`` with the same file
+names, and its views are built and read back with::
+
+    make views VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/error_log/views
+    make views-check VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/error_log/views
+    make views-check-fails VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/error_log/views
 
 Outline and pins
 ----------------
@@ -243,13 +256,16 @@ block, which bounds its paths from them to one period of their clock (1 ns, or 1
 In shift mode every input but the clocks, ``test_mode`` and ``mbist_mode`` has a tester budget
 of 4 ns, and so has every output.
 
-The timing models hold the functional mode only, with the test pins at 0. Their arcs carry no
-on-chip variation, so time them with the block's 5% derates, late and early. The SRAM paths
-inside the block get 10% in sign-off, which the models do not show. With those derates the SS
-model came within -4.5 to +1.5 ps of flat timing in setup, and within 4 ps in hold, at all 838
-ports that were compared (``views-release``). The bound on ``core_active`` ignores the clock
-latency, which no model arc can show, so for those eight inputs the model reads 202 to 213 ps
-more slack than flat timing. Hold them to the bound from the crossing constraints instead.
+The functional models ``tsf_SS.lib``, ``tsf_TT.lib`` and ``tsf_FF.lib`` hold the functional
+mode, with the test pins at 0. Their arcs carry no on-chip variation, so time them with the
+block's 5% derates, late and early. The SRAM paths inside the block get 10% in sign-off, which
+the models do not show. With those derates the SS model came within -4.5 to +1.5 ps of flat
+timing in setup, and within 4 ps in hold, at all 838 ports that were compared
+(``views-release``). The bound on ``core_active`` ignores the clock latency, which no model arc
+can show, so for those eight inputs the model reads 202 to 213 ps more slack than flat timing.
+Hold them to the bound from the crossing constraints instead. Of the functional models only the
+SS model is compared with flat timing. The TT and FF models are read back and checked for their
+pins and for a clock-to-output that falls from SS to FF, but their port timing is not compared.
 
 The views' parasitics come from the router's extraction, which gives about 9% more wire
 capacitance than sign-off's (86.9 against 79.4 pF). Flat timing on the views reads +26.0 ps of
@@ -338,6 +354,98 @@ In the run ``mbist_stuck``, a stuck-at 1 planted in macro 6 (bank 1, way 2) sets
     cycle 5863: MBIST_FAIL 0000000001000000
     FIGURE mbist_cycles 5124
 
+Scan shift timing
+-----------------
+
+``tsf_shift_SS.lib`` and ``tsf_shift_FF.lib`` model the block in scan shift and capture, so that
+you can time the parent's scan paths against the block. Each was written in a session of its own
+corner, from ``tsf_shift.sdc`` without its port drivers. ``test_mode`` is held at 1 and
+``mbist_mode`` at 0, and ``scan_en`` is left free, so one model covers the shift cycles and the
+capture cycles alike, on ``clk_core`` at 10 ns with 300 ps of setup uncertainty. The models hold
+no arc on ``test_mode``, ``mbist_mode`` or ``clk_ring``, which clocks no register in test mode.
+Hold ``test_mode`` at 1 and ``mbist_mode`` at 0 with case analysis in the parent's shift
+constraints, and use the shift models in place of the functional ones in that mode only, since
+both name the cell ``tsf``. Time setup with ``tsf_shift_SS.lib`` and hold with
+``tsf_shift_FF.lib``, with the block's 5% derates, as for the functional models.
+
+In ``tsf_shift.sdc`` the tester budget of 4 ns on every port but the clocks, ``test_mode`` and
+``mbist_mode`` is turned into delays from the clock pin, as in the functional files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input, from the clock pin
+     - Output, from the clock pin
+   * - Every input but the clocks, ``test_mode`` and ``mbist_mode``
+     - 4263.8 ps (SS), 128.6 ps (FF, min)
+     -
+   * - Every output
+     -
+     - 3774.5 ps (SS), -150.0 ps (FF, min)
+
+With these budgets the scan ports keep the slack below, flat and through the model
+(``views-shift``). Setup is timed at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - Worst setup slack at SS, flat and model
+     - Worst hold slack at FF, flat and model
+   * - ``scan_in``
+     - 5,383.1 and 5,382.3 ps (``scan_in[2]``)
+     - 11.9 and 9.8 ps (``scan_in[10]``)
+   * - ``scan_en``
+     - 4,977.7 and 4,975.0 ps
+     - 44.3 and 46.0 ps
+   * - ``scan_out``
+     - 5,241.3 and 5,238.8 ps (``scan_out[2]``)
+     - 61.4 and 62.9 ps (``scan_out[11]``)
+
+Setup has about 5 ns to spare at 100 MHz, so hold is what the parent must watch.
+``scan_in[10]`` keeps 11.9 ps of hold with its data changing 128.6 ps after the clock edge at
+the pin, so at FF the parent's data at ``scan_in`` must not change earlier than about 117 ps
+after the ``clk_core`` edge at the block's pin. That figure includes the block's hold
+uncertainty of 8 ps.
+
+``make views-check`` holds each shift model to flat timing as it holds the SS functional model.
+It times every port of the netlist view with its parasitics and ``tsf_shift.sdc`` at the model's
+corner, then the model in a wrapper with the same ports and the same file, and compares the
+setup and the hold slack of each port. A port fails if the two differ by more than 10 ps. The
+clock ports are left out, and nine ports are timed on neither side: ``clk_ring``, ``test_mode``,
+``mbist_mode`` and ``snp_data[5:0]``, which are connected to nothing. No shift port is bound
+without clock latency, so every other port is judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Figure
+     - Release 1.0 (``views-shift``)
+     - Release 1.1
+   * - ``tsf_SS.lib`` against flat at SS
+     - 838 ports, setup -4.5 to +1.5 ps, hold -1.9 to +3.7 ps
+     -
+   * - ``tsf_shift_SS.lib`` against flat at SS
+     - 877 ports, setup -5.6 to +1.5 ps, hold -1.9 to +3.9 ps
+     -
+   * - ``tsf_shift_FF.lib`` against flat at FF
+     - 877 ports, setup -3.8 to +1.6 ps, hold -2.1 to +2.8 ps
+     -
+   * - Worst ``scan_in`` hold at FF, flat and model
+     - 11.9 and 9.8 ps (``scan_in[10]``)
+     -
+   * - Mean clock to output of the shift models
+     - 364.6 ps at SS, 198.5 ps at FF
+     -
+
+Differences are the model's slack less the flat slack, all within the check's band of 10 ps.
+``tsf_TT.lib`` and ``tsf_FF.lib`` are not compared, and no model of the mbist mode or of shift
+at TT is written.
+
 Configuration ring
 ------------------
 
@@ -355,6 +463,87 @@ These come from a session on the release models outside the check, repeated as i
 the first views and described in the hand-off views record. The parent may therefore let the
 second instance's ``clk_ring`` arrive up to about 95 ps after the first's. The delay of the
 ring wires between them adds to that margin.
+
+Error log
+---------
+
+Release 1.1 adds the register ERROR_LOG at ring address 0x05. It keeps the first parity error
+that a lookup found since it was last cleared, with its bank, set and ways, so that software can
+tell where entries were lost. It has 16 bits in the ``clk_core`` domain, and it is read and
+cleared over the ring like the counters. Its full rules are given in the Interlaken-TSF
+interface document (section First-error log).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - VALID
+     - A lookup found a parity error since the last clear
+   * - 14
+     - OVERFLOW
+     - A further error was found while VALID was 1, or two banks found one in the same cycle
+   * - 13:12
+     - BANK
+     - Bank of the logged lookup
+   * - 11:4
+     - SET
+     - Set index of the logged lookup
+   * - 3:0
+     - WAYS
+     - Ways of that set whose entry failed its parity check
+
+A bank's lookup, for a snoop or a CACHE, reports its parity result in its stage 4. While VALID
+is 0, the first error sets VALID and writes BANK, SET and WAYS. If several banks find an error in
+one cycle, the lowest-numbered bank is logged and OVERFLOW is set. While VALID is 1, any error
+sets OVERFLOW and changes no other field. ``rst_core_n`` clears the register, and a reset of
+``clk_ring`` alone leaves it as it is. The log adds no cycle to the lookup, the flush-all or the
+completion, and it changes no port.
+
+A ring write clears ERROR_LOG only when its data equal the register's value in that cycle, so
+you clear it by writing back the value that you read. A log that changed after your read,
+because a later error set OVERFLOW, ignores the write, and so does a resent write after a clear
+that took effect. An error in the same cycle as a clear that takes effect is logged as the first
+error after it, so no error goes unlogged. This differs from the counters, where any write
+clears the counter and wins over an event in the same cycle.
+
+To read and clear the log:
+
+#. Read ERROR_LOG (0x05). If VALID is 0, no error was found since the last clear, and you are
+   done.
+#. Record BANK, SET, WAYS and OVERFLOW. If OVERFLOW is 1, read PARITY_ERRORS (0x15) for the
+   number of errors.
+#. Write the value that you read back to ERROR_LOG. If the write leaves the ring with ``done``
+   low, send it again, as for any access.
+#. Read ERROR_LOG again. If it reads 0, the log is clear. Otherwise it holds an error found after
+   the clear, or the entry that you read with OVERFLOW now set, in which case your write was
+   ignored. Continue at step 2 with the new value.
+
+A resent write-back has one known limit. If it arrives after the clear took effect and after a
+new first error with exactly the same content (the same bank, set and ways, with OVERFLOW at 0),
+it clears that new error too, because the values are equal. The error lost in this way repeats
+the entry that you just recorded, and PARITY_ERRORS still counts it, so a count that rose by
+more than the errors that you logged shows it.
+
+After a parity error the block clears the bad way and runs the flush-all, and later fills
+rebuild the entry. A soft error therefore does not return, while a stuck or weak cell fails
+again in the same place once the way is written again. Keep the BANK, SET and WAYS of the errors
+that you log. An error logged again in the same bank and set, with a way in common with an
+earlier one, points at a faulty macro. Run memory BIST (section Test) at a time when the block
+may stop, because ``mbist_mode`` takes ``snp_ready`` low. The log keeps its value through BIST, and the failing macro
+shows in MBIST_FAIL at bit 4 x BANK + way. Errors that are logged once each in different sets
+or banks are scattered soft errors, and the block's own recovery is all that they need.
+
+To test the log, write 1 to bit 0 (INJECT_PARITY) of CONTROL. The next write into the filter is
+stored with wrong parity, and the first later lookup that reads the entry logs the error like
+any other.
+
+The ID register reads 0x75F1 in release 1.1 too, so software cannot tell the releases apart by
+the ID. On release 1.0, address 0x05 reads 0, so a driver that reads ERROR_LOG there always
+finds VALID at 0.
 
 Estimates
 ---------

@@ -116,9 +116,74 @@ Goals                          1.0 snoop and 1.0 fill a cycle, 7 cycles to inval
 The DRC check reads the SRAMs as black boxes with their LEF pins, and its deck samples 59
 windows, so a marker in a window that it did not draw is not excluded. Four more draws on the
 same layout (``signoff run signoff/tsf.toml --only drc --seed N`` for N from 2 to 5) passed too,
-each on 59 windows, with 48,057 to 50,376 markers in the rules that stock blocks break too. How
-many of the 294 windows the five draws cover together was not counted. Power and drop rest on the
-SRAMs' abstract power (1.5 mW a macro) and are estimates.
+each on 59 windows, with 48,057 to 50,376 markers in the rules that stock blocks break too.
+Together the five draws cover 155 of the 294 windows (section DRC window coverage). Power and
+drop rest on the SRAMs' abstract power (1.5 mW a macro) and are estimates.
+
+DRC window coverage
+-------------------
+
+The sign-off DRC cuts the die into 21 columns and 14 lines of equal windows, 9.586 x 9.604 um
+each, and a draw runs the deck on 59 of the 294. ``flow/drc_windows.py`` counts the windows that
+several draws cover together, from their report folders::
+
+    python3 flow/drc_windows.py /var/cache/tsf-release/signoff/tsf/drc \
+      /var/cache/tsf-release/signoff_releasebars/drc \
+      /var/cache/tsf-release/signoff_drc_seed{2,3,4,5}/drc
+
+A window's log, command line and report do not give its box. The log holds ``DECK FINISHED``
+alone, and the command line names only the window's GDS. The box is therefore read from that
+GDS, in which sign-off writes every shape within 0.6 um of the window. Each via of V2 to V8 in
+it touches that margin, so the box of the vias fits the margin of exactly one window of the
+grid. V1 is left out because the flops carry V1 of their own. The script fails on a missing
+folder, a window without its GDS, log, report or vias, a log without ``DECK FINISHED``, and vias
+that fit no window or more than one. It then holds the windows to each folder's
+``violations.txt``: every marker there must touch one of the windows found for that folder, as
+sign-off counts a marker only inside its windows.
+
+=====================================  ====  =======  ===========  ==============  =========
+Run                                    Seed  Windows  New windows  Covered so far  Markers
+=====================================  ====  =======  ===========  ==============  =========
+``signoff-b02e878``                    1     59       59           59              50,146
+``signoff-b02e878-release``            1     59       0            59              50,146
+``drc-seeds-b02e878``, seed 2          2     59       39           98              48,057
+``drc-seeds-b02e878``, seed 3          3     59       30           128             50,376
+``drc-seeds-b02e878``, seed 4          4     59       13           141             49,903
+``drc-seeds-b02e878``, seed 5          5     59       14           155             48,249
+=====================================  ====  =======  ===========  ==============  =========
+
+The release-bar run drew the same windows as the release run, because it used the same seed.
+The five draws together cover 155 of the 294 windows (52.7%), and 139 windows were never
+checked. Every marker of each folder lay in one of its windows, and the marker counts equal the
+runs' ``drc_stock_markers``. A draw favours the windows that hold more signal wires, so the later
+seeds add fewer new windows, and the windows left out are mostly the sparse ones along the die's
+edges and in the keep-out. The script's map, north at the top and ``#`` for a covered window::
+
+    ..##.#.#.....#.......
+    ....#...#....##......
+    ....#..##.##.#.#.....
+    .....#.#..#..####.#..
+    .#####.######.#####.#
+    ####...###.#.#.###..#
+    ##################.##
+    ..#.#########.####.##
+    ########.###########.
+    ###.##...####.#####..
+    .#..##..######.##.#..
+    ....##.####.##.##....
+    ....##..##.#.#......#
+    .........#.##........
+
+The script failed as it must on the case folder ``tests/cases/drc_window_without_gds``, which
+holds a window's log, command line, report and an empty ``violations.txt`` but no GDS, and on
+a folder that does not exist::
+
+    FAIL drc_windows: tests/cases/drc_window_without_gds/window0.gds is missing, so the box of window0 cannot be read
+    FAIL drc_windows: there is no folder /var/cache/tsf-release/signoff_drc_seed6/drc
+
+In a scratch folder it also failed on a window GDS of random bytes, on one that held no via,
+and on a copy of one window of seed 2 whose ``violations.txt`` held a marker at the die's
+south-west corner, outside that window. The count is one of coverage only. It judges no marker, which sign-off does.
 
 Own checks
 ----------

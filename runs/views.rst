@@ -2,9 +2,94 @@ Hand-off views
 ==============
 
 The hand-off views are built from the final layout and read back by ``make views`` and
-``make views-check``. Two builds are recorded here. ``views-release`` holds the views of the
-release layout and is the build that the integration notes quote. ``views-first`` holds the
-first build, of an older layout, and is kept as history.
+``make views-check``. Three builds are recorded here. ``views-release`` holds the views of the
+release layout and is the build that the integration notes quote. ``views-shift`` adds the
+models of the shift mode to the same layout. ``views-first`` holds the first build, of an older
+layout, and is kept as history.
+
+Shift models
+------------
+
+The functional models left the SoC without a model for timing scan shift. The views now include
+``tsf_shift_SS.lib`` and ``tsf_shift_FF.lib``, written by the same model script with the mode as
+a setting, each corner in a session of its own and from ``tsf_shift.sdc`` without its
+``set_driving_cell`` line. ``make views-check`` compares each of them with flat timing at its
+corner, as it does the SS functional model. The layout folder is now a setting as well
+(``VIEWS_LAYOUT``, default ``build/layout``), so that the views of release 1.1 are built from
+``build/error_log/layout``.
+
+The run ``views-shift`` built the views of the release layout in ``build/layout`` (that of
+``signoff-b02e878``) with these scripts, on top of commit ``3b73bca``, and read them back::
+
+    make views views-check views-check-fails VIEWS_DIR=build/views_dev
+
+The three targets took 81 s together, on four threads. Every view that release 1.0 had equals
+the one of ``views-release`` byte for byte, the GDS included, which is a copy of the layout's
+own. The check of the functional views printed the lines of ``views-release``, and the
+functional SS comparison keeps its file names.
+
+A second build took the layout from a folder of links to the same five files through
+``VIEWS_LAYOUT``, into a scratch folder, and gave the same views byte for byte, shift models
+included. With ``VIEWS_LAYOUT=build/error_log/layout``, where no layout stands yet, ``make
+views`` stopped before writing anything::
+
+    views: FAIL, there is no build/error_log/layout/tsf_final.odb
+
+The new lines of the check::
+
+    PASS liberty_shift_SS: cell tsf, 887 pins, 844 clock-to-output arcs, mean 364.6 ps
+    PASS liberty_shift_FF: cell tsf, 887 pins, 844 clock-to-output arcs, mean 198.5 ps
+    PASS liberty_shift_corners: mean clock to output in shift 364.6 and 198.5 ps at SS and FF
+    Ports: shift SS, 877 compared, setup differs by -5.6 to +1.5 ps, hold by -1.9 to +3.9 ps (limit 10)
+    PASS ports: the shift SS model agrees with flat timing within 10.0 ps
+    Ports: shift FF, 877 compared, setup differs by -3.8 to +1.6 ps, hold by -2.1 to +2.8 ps (limit 10)
+    PASS ports: the shift FF model agrees with flat timing within 10.0 ps
+
+=======================  ======  ===============  ===============  ================
+Model                    Ports   Setup diff (ps)  Hold diff (ps)   Compared at
+=======================  ======  ===============  ===============  ================
+``tsf_SS.lib``           838     -4.5 to +1.5     -1.9 to +3.7     SS, func
+``tsf_shift_SS.lib``     877     -5.6 to +1.5     -1.9 to +3.9     SS, shift
+``tsf_shift_FF.lib``     877     -3.8 to +1.6     -2.1 to +2.8     FF, shift
+``tsf_TT.lib``           -       not compared     not compared     -
+``tsf_FF.lib``           -       not compared     not compared     -
+=======================  ======  ===============  ===============  ================
+
+A difference is the model's slack less the flat slack, and the band is 10 ps either way. In
+shift, 878 of the 887 ports are timed on both sides. ``clk_ring`` clocks no register in test
+mode, ``test_mode`` and ``mbist_mode`` are held by case analysis, and ``snp_data[5:0]`` are
+connected to nothing. Of the 878, ``clk_core`` is left out as in the functional comparison, and
+no shift port has a bound without clock latency, so all 877 others are judged. The worst setup
+difference is at ``scan_in[4]`` at SS (-5.6 ps, with 5,396.0 ps of flat slack), and it is on the
+safe side. The worst hold at FF is that of ``scan_in[10]``, 11.9 ps flat and 9.8 ps through the
+model. The scan ports at the two corners:
+
+==========  ==========================  ==========================
+Ports       Setup at SS, flat / model   Hold at FF, flat / model
+==========  ==========================  ==========================
+scan_in     5,383.1 / 5,382.3           11.9 / 9.8
+scan_en     4,977.7 / 4,975.0           44.3 / 46.0
+scan_out    5,241.3 / 5,238.8           61.4 / 62.9
+==========  ==========================  ==========================
+
+All figures are in ps, the worst of each group. As with the functional model, the model reads
+about 1.4 ps more setup slack on most inputs and 2.1 to 2.6 ps less on outputs.
+
+``make views-check-fails`` has a third case. It times the shift FF model in place of the shift
+SS model against flat timing at SS, the mistake that the one-corner-a-session rule guards
+against, and the comparison failed on every port::
+
+    Ports: shift SS, 877 compared, setup differs by -27.0 to +323.2 ps, hold by -270.1 to +86.9 ps (limit 10)
+    FAIL ports: 877 faults: cpl_ready differs by +70.2 ps in setup and +35.3 ps in hold; ...
+    views-check-fails: PASS (the port comparison failed on the model of the wrong corner)
+
+The two earlier cases failed as before. ``make views-check`` on a folder of links to the views
+without the two shift models failed in ``liberty_shift_SS``, ``liberty_shift_FF`` and
+``liberty_shift_corners``, and in the model side of both shift comparisons, which could not read
+their model.
+
+Not checked: the TT and FF functional models against flat timing, a model of the mbist mode or
+of shift at TT, and two instances chained ``scan_out`` to ``scan_in`` through their models.
 
 Release build
 -------------

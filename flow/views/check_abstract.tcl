@@ -138,10 +138,10 @@ set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7 M8} {expr {[dict exists $blocked $
 result lef_obstructions [expr {[llength $missing] == 0}] \
   "[join [lmap {layer count} $blocked {format "%s %d" $layer $count}] {, }], none on [join $missing {, }]"
 
-# Timing models: each corner reads, and clock to output falls from SS to FF
+# Timing models: each reads, and clock to output falls from SS to FF
 set means {}
-foreach corner {SS TT FF} {
-  set file $views_dir/tsf_$corner.lib
+foreach model {SS TT FF shift_SS shift_FF} {
+  set file $views_dir/tsf_$model.lib
   set loaded [expr {[file exists $file] && ![catch {read_liberty $file} message]}]
   set pins 0
   set arcs {}
@@ -153,16 +153,18 @@ foreach corner {SS TT FF} {
     foreach {match value} [regexp -all -inline {timing_type : rising_edge;[^\}]*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text] {
       lappend arcs $value
     }
-    set loaded [expr {[llength [get_lib_cells tsf_$corner/tsf]] == 1}]
+    set loaded [expr {[llength [get_lib_cells tsf_$model/tsf]] == 1}]
   }
   set mean [expr {[llength $arcs] ? [tcl::mathop::+ {*}$arcs] / [llength $arcs] : 0}]
   lappend means $mean
-  result liberty_$corner [expr {$loaded && $pins == $ports && [llength $arcs] > 0}] \
+  result liberty_$model [expr {$loaded && $pins == $ports && [llength $arcs] > 0}] \
     [format "cell tsf, %d pins, %d clock-to-output arcs, mean %.1f ps" $pins [llength $arcs] $mean]
 }
-lassign $means slow typical fast
+lassign $means slow typical fast shift_slow shift_fast
 result liberty_corners [expr {$slow > $typical && $typical > $fast && $fast > 0}] \
   [format "mean clock to output %.1f, %.1f and %.1f ps at SS, TT and FF" $slow $typical $fast]
+result liberty_shift_corners [expr {$shift_slow > $shift_fast && $shift_fast > 0}] \
+  [format "mean clock to output in shift %.1f and %.1f ps at SS and FF" $shift_slow $shift_fast]
 
 if {$failures > 0} {
   puts "Abstract check: $failures checks failed"

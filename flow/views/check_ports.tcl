@@ -1,17 +1,23 @@
-# Port slack at SS, flat or through the timing model
+# Port slack of one mode and corner, flat or through the timing model
 
 source [file join [file dirname [info script]] .. settings.tcl]
 
 set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
 set check_dir [setting_from_env VIEWS_CHECK_DIR $views_dir/check]
 set side [setting_from_env VIEWS_SIDE flat]
+set mode [setting_from_env VIEWS_MODE func]
+set corner [setting_from_env VIEWS_CORNER SS]
+set model_name [expr {$mode eq "func" ? "tsf_$corner" : "tsf_${mode}_$corner"}]
+set model_file [setting_from_env VIEWS_MODEL $views_dir/$model_name.lib]
+set tag [expr {$mode eq "func" && $corner eq "SS" ? "" : "_${mode}_$corner"}]
+set label [expr {$tag eq "" ? $side : "$mode $corner $side"}]
 file mkdir $check_dir
 
 foreach lef $lef_files {
   read_lef $lef
 }
 foreach lib $lib_files {
-  read_liberty $lib
+  read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
 
 # Read the module header of the netlist view
@@ -26,7 +32,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-set file [open $views_dir/tsf_func.sdc]
+set file [open $views_dir/tsf_$mode.sdc]
 set constraints [split [read $file] \n]
 close $file
 
@@ -35,13 +41,13 @@ if {$side eq "flat"} {
   read_verilog $views_dir/tsf.v
   link_design tsf
   read_spef $views_dir/tsf.spef
-  read_constraints $views_dir/tsf_func.sdc
+  read_constraints $views_dir/tsf_$mode.sdc
 } else {
   # Time the model in a wrapper with the same ports. The model's arcs carry
   # no derate, so the block's own derates stay on, and only the macros' line
   # is left out, which names cells that the model hides.
   read_lef $views_dir/tsf.lef
-  read_liberty $views_dir/tsf_SS.lib
+  read_liberty $model_file
   set wrapper [open $check_dir/tsf_wrapper.v w]
   puts $wrapper "module tsf_wrapper ([join [lmap port $header {lindex $port 2}] {, }]);"
   foreach port $header {
@@ -53,14 +59,14 @@ if {$side eq "flat"} {
   close $wrapper
   read_verilog $check_dir/tsf_wrapper.v
   link_design tsf_wrapper
-  set file [open $check_dir/tsf_func_model.sdc w]
+  set file [open $check_dir/tsf_${mode}_model.sdc w]
   puts $file [join [lsearch -all -inline -not -regexp $constraints {^current_design |get_lib_cells}] \n]
   close $file
-  read_constraints $check_dir/tsf_func_model.sdc
+  read_constraints $check_dir/tsf_${mode}_model.sdc
 }
 
 # Write the setup and hold slack of every port
-set out [open $check_dir/ports_$side.txt w]
+set out [open $check_dir/ports${tag}_$side.txt w]
 set timed 0
 foreach port [get_ports *] {
   set setup [get_property $port slack_max]
@@ -71,4 +77,4 @@ foreach port [get_ports *] {
   puts $out [list [get_full_name $port] $setup $hold]
 }
 close $out
-puts "Ports: $side, $timed of [llength [get_ports *]] ports timed for setup"
+puts "Ports: $label, $timed of [llength [get_ports *]] ports timed for setup"

@@ -2,6 +2,11 @@
 
 set views_dir [expr {[info exists env(VIEWS_DIR)] ? $env(VIEWS_DIR) : "build/views"}]
 set check_dir [expr {[info exists env(VIEWS_CHECK_DIR)] ? $env(VIEWS_CHECK_DIR) : "$views_dir/check"}]
+set mode [expr {[info exists env(VIEWS_MODE)] ? $env(VIEWS_MODE) : "func"}]
+set corner [expr {[info exists env(VIEWS_CORNER)] ? $env(VIEWS_CORNER) : "SS"}]
+set tag [expr {$mode eq "func" && $corner eq "SS" ? "" : "_${mode}_$corner"}]
+set label [expr {$tag eq "" ? $corner : "$mode $corner"}]
+set prefix [expr {$tag eq "" ? "" : "$mode $corner, "}]
 set tolerance 10.0
 set rows 12
 
@@ -19,12 +24,12 @@ proc timed {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
 
-set flat [read_slacks $check_dir/ports_flat.txt]
-set model [read_slacks $check_dir/ports_model.txt]
+set flat [read_slacks $check_dir/ports${tag}_flat.txt]
+set model [read_slacks $check_dir/ports${tag}_model.txt]
 
 # Find the ports whose bound ignores the clock latency, which a model arc
 # from the clock pin cannot show
-set handle [open $views_dir/tsf_func.sdc]
+set handle [open $views_dir/tsf_$mode.sdc]
 set unlatched {}
 foreach line [split [read $handle] \n] {
   if {[regexp {^set_max_delay .*-ignore_clock_latency -from \[get_ports (\S+)\]} $line -> pattern]} {
@@ -86,14 +91,14 @@ foreach row [lrange [lsort -real -index 1 $compared] 0 [expr {$rows - 1}]] {
 }
 set setup_differences [lmap row $compared {lindex $row 3}]
 set hold_differences [lmap row $compared {lindex $row 6}]
-puts [format "Ports: %d compared, setup differs by %+.1f to %+.1f ps, hold by %+.1f to %+.1f ps (limit %.0f)" \
-  [llength $compared] [tcl::mathfunc::min {*}$setup_differences] [tcl::mathfunc::max {*}$setup_differences] \
+puts [format "Ports: %s%d compared, setup differs by %+.1f to %+.1f ps, hold by %+.1f to %+.1f ps (limit %.0f)" \
+  $prefix [llength $compared] [tcl::mathfunc::min {*}$setup_differences] [tcl::mathfunc::max {*}$setup_differences] \
   [tcl::mathfunc::min {*}$hold_differences] [tcl::mathfunc::max {*}$hold_differences] $tolerance]
 if {[llength $unlatched_ports]} {
-  puts "Ports: bound without clock latency, model setup against flat: [join $unlatched_ports {, }]"
+  puts "Ports: ${prefix}bound without clock latency, model setup against flat: [join $unlatched_ports {, }]"
 }
 if {[llength $faults]} {
   puts "FAIL ports: [llength $faults] faults: [join [lrange $faults 0 4] {; }]"
   exit 1
 }
-puts "PASS ports: the SS model agrees with flat timing within $tolerance ps"
+puts "PASS ports: the $label model agrees with flat timing within $tolerance ps"

@@ -1,11 +1,13 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
 source [file join [file dirname [info script]] .. settings.tcl]
 
 set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
 set database [setting_from_env VIEWS_DATABASE $layout_dir/tsf_final.odb]
+set mode [setting_from_env VIEWS_MODE func]
 set corner [setting_from_env VIEWS_CORNER SS]
 set work_dir $views_dir/work
+set model [expr {$mode eq "func" ? "tsf_$corner" : "tsf_${mode}_$corner"}]
 
 # Read the layout at this corner alone. With several corners loaded, the
 # fast model takes the slow clock-to-output.
@@ -18,17 +20,17 @@ foreach lib $lib_files {
 read_db $database
 read_spef $views_dir/tsf.spef
 
-# Read the func constraints without the port drivers, which the model would
+# Read the mode's constraints without the port drivers, which the model would
 # count into every arc through the clock port's driver
-set file [open $views_dir/tsf_func.sdc]
+set file [open $views_dir/tsf_$mode.sdc]
 set lines [split [read $file] \n]
 close $file
-set file [open $work_dir/tsf_func_model.sdc w]
+set file [open $work_dir/tsf_${mode}_model.sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] \n]
 close $file
-read_constraints $work_dir/tsf_func_model.sdc
+read_constraints $work_dir/tsf_${mode}_model.sdc
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name tsf_$corner -cell_name tsf $views_dir/tsf_$corner.lib
-puts "Views: timing model tsf_$corner.lib"
+write_timing_model -library_name $model -cell_name tsf $views_dir/$model.lib
+puts "Views: timing model $model.lib"
