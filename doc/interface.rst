@@ -7,6 +7,10 @@ against the walks in flight, and invalidates the sharers before it returns a com
 document describes what you see at its ports and registers. The internal pipeline is described
 in the Interlaken-TSF specification.
 
+This document describes release 1.1. It differs from release 1.0 only in the register ERROR_LOG
+at address 0x05, which holds the first parity error that a lookup found (section First-error
+log). The ports, the protocols and every cycle count given here are the same in both releases.
+
 All ports of the ``clk_core`` domain are sampled and driven on the rising edge of ``clk_core``.
 A transfer on a valid/ready port happens on the edge at which both are high. Cycle numbers in
 this document count from that edge: the cycle that follows the accepting edge is cycle 0.
@@ -240,7 +244,8 @@ Outcomes where requests meet
      - The snoop waits for the flush-all's acknowledges.
    * - Snoop or CACHE of a line whose way has a parity error
      - The way never hits and is cleared, so the lookup is a miss (count 0). The flush-all that
-       the error starts stands in for the lost sharers, and the snoop waits for it.
+       the error starts stands in for the lost sharers, and the snoop waits for it. The error is
+       counted in PARITY_ERRORS and, in release 1.1, logged in ERROR_LOG.
    * - Acknowledges around a reset
      - After a reset of ``clk_core``, a core's acknowledges before its flush-all acknowledge are
        ignored.
@@ -317,6 +322,12 @@ Registers
      - RO
      - Core cycles of the last BIST run, from start to done. MBIST_FAIL and MBIST_CYCLES read
        0 while a run is in progress.
+   * - 0x05
+     - ERROR_LOG
+     - RW
+     - Bit 15 VALID, bit 14 OVERFLOW, bits 13:12 BANK, bits 11:4 SET and bits 3:0 WAYS of the
+       first parity error since the last clear. A write clears it only if its data equal the
+       register's value. Release 1.1 only, see section First-error log.
    * - 0x10
      - SNOOPS
      - RW
@@ -353,6 +364,107 @@ at the node and the data flit's departure, all 16 bits from that same cycle, so 
 while it counts lies between its values at those two times. Other addresses read as 0 and
 ignore writes.
 
+First-error log
+~~~~~~~~~~~~~~~
+
+ERROR_LOG keeps the first parity error that a lookup found since the log was last cleared, with
+the bank, the set and the ways that failed, so that you can tell which entries were lost and not
+only how many lookups found an error. It is a 16-bit register of the ``clk_core`` domain, read
+over the ring like any other register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - VALID
+     - A lookup found a parity error since the last clear
+   * - 14
+     - OVERFLOW
+     - A further error was found while VALID was 1, or two banks found one in the same cycle
+   * - 13:12
+     - BANK
+     - Bank of the logged lookup (``line[1:0]``)
+   * - 11:4
+     - SET
+     - Set of the logged lookup (``line[9:2]``)
+   * - 3:0
+     - WAYS
+     - Bit ``w`` is set if way ``w`` of that set failed its parity check
+
+Every snoop and every CACHE looks up the four ways of its set and reports its parity result in
+the last cycle of the lookup, which is cycle 4 for a snoop or CACHE that was not held before its
+lookup. The log is written at the end of that cycle, so a read served in the next cycle or later
+sees it. PARITY_ERRORS counts the same lookup one cycle later, as every counter does. While VALID
+is 0, the first lookup that finds an error sets VALID and writes BANK, SET and WAYS. A lookup that
+finds several bad ways is one error, and WAYS shows all of them. While VALID is 1, any further
+error sets OVERFLOW and changes no other field. With VALID at 0, every other bit reads 0 too.
+
+A snoop and a CACHE in different banks can both find an error in the same cycle. The log then
+holds the lowest-numbered of the two banks, with its set and ways, and OVERFLOW is set. OVERFLOW
+only tells you that more than one error was found. PARITY_ERRORS gives their number.
+
+The log has no effect on the filter. The bad way is cleared, the flush-all runs and a CACHE is
+retried exactly as in release 1.0, and the log adds no cycle to the lookup, the flush-all or the
+completion.
+
+To clear the log, read it and write back the value that you read:
+
+#. Read ERROR_LOG. If VALID is 0, no error was found since the last clear.
+#. Write the value that you read to ERROR_LOG. If the write is not reported done, send it again.
+#. Read ERROR_LOG again. It reads 0, or an error found after the clear. If it reads the value
+   that you read with OVERFLOW now set, an error arrived before your write and the write was
+   ignored. Write back the new value.
+
+A write clears ERROR_LOG only if its 16 data bits equal the register's value in the cycle in
+which the write is served, and any other write is ignored. A log that changed after your read,
+because a later error set OVERFLOW, therefore keeps its value, and a resent write-back that
+arrives after the first one took effect finds a different value and is ignored too. A lookup
+that finds an error in the same cycle as a clear that takes effect is logged as the first error
+after the clear, so no error goes unlogged.
+
+ERROR_LOG differs from the counters in these ways:
+
+* A write of any value clears a counter, while ERROR_LOG is cleared only by its own value.
+* A counter's clear wins over an event in the same cycle, while the log keeps the error that
+  arrives with its clear.
+* The log is written in the cycle of the error, one cycle ahead of PARITY_ERRORS.
+* The log never wraps. It holds the first error until it is cleared.
+
+``rst_core_n`` clears the log, together with the counters. A reset of ``clk_ring`` alone
+(``rst_ring_n``) leaves it as it is. A write-back in progress when the ring reset arrives either
+takes effect or is lost, like any access, so read the log again after a ring reset.
+
+Memory BIST runs no lookup, so it logs nothing, and the log keeps its value through a BIST
+session. A failing macro shows in MBIST_FAIL, not in ERROR_LOG. The sweep that follows the fall
+of ``mbist_mode`` writes the empty word, which has even parity, into every set of every way. It is
+no lookup either, so it reports no parity error, and it leaves no March data behind that a later
+lookup could find with wrong parity.
+
+An error planted with INJECT_PARITY is logged like any other, so you can test the log with it.
+The planted entry is found by the first later lookup that reads it from its macro, and the log
+shows that lookup's bank, set and ways. A lookup of the set while the entry still waits in the
+write queue does not check it, and an update of the way that comes first replaces it, in which
+case no error is found.
+
+Two cases clear an error that the log should have kept:
+
+* A resent write-back that arrives after the first one took effect, and after a new first error
+  with exactly the same content (the same bank, set and ways, OVERFLOW 0), clears that new error
+  too, because the values are equal.
+* While OVERFLOW is 1, further errors do not change the value, so writing back a value with
+  OVERFLOW set also clears the errors found between your read and your write.
+
+In both cases PARITY_ERRORS has counted the errors, so a count that rose by more than the log
+shows tells you that errors were found that the log no longer holds.
+
+The ID register reads 0x75F1 in both releases, so software can't tell release 1.1 from release
+1.0 by the ID. On release 1.0, address 0x05 reads 0 and ignores writes, like every unused
+address, so a driver that reads ERROR_LOG on a release 1.0 block always finds VALID at 0.
+
 Resets and modes
 ----------------
 
@@ -364,17 +476,19 @@ Resets and modes
      - What the block does
    * - ``rst_core_n`` low
      - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
-       because the raw pin gates them. The filter, the walks and every transfer in flight are
-       lost. Transfers accepted before the reset get no response and no completion. The
-       interconnect must treat every snoop accepted before the reset as complete once
-       ``snp_ready`` rises again, because the flush-all after the reset covers them.
+       because the raw pin gates them. The filter, the walks and every transfer in flight are lost,
+       and the counters and ERROR_LOG are cleared. Transfers accepted before the reset get no
+       response and no completion. The interconnect must treat every snoop accepted before the reset
+       as complete once ``snp_ready`` rises again, because the flush-all after the reset covers
+       them.
    * - ``rst_core_n`` rises
      - Every walk is disarmed, so a CACHE of a walk whose READ came before the reset is retried.
        The block clears all 256 sets of every way (256 cycles), then sends the flush-all to
        every active core. ``snp_ready`` and ``fill_ready`` rise when every active core has
        acknowledged it. STATUS bit 0 then reads 1.
    * - ``rst_ring_n`` low
-     - The packet in the node is dropped and nothing leaves the node. The filter keeps running.
+     - The packet in the node is dropped and nothing leaves the node. The filter keeps running,
+       and the registers keep their values.
        A register access in progress either completes or is lost, and is never repeated.
    * - ``rst_ring_n`` rises
      - The node ignores flits until the next flit with ``ring_in_first`` high that arrives on

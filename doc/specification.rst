@@ -12,6 +12,10 @@ instances of the block.
 What you see at the ports and registers is in the Interlaken-TSF interface document. This
 document describes how the block produces it, and derives the main sizes and margins.
 
+Release 1.1 adds the first-error log (register ERROR_LOG) to the signed-off release 1.0. It is
+made as a functional ECO on the 1.0 layout, described in sections First-error log and Release 1.1
+ECO. The rest of this document holds for both releases.
+
 Normal operation
 ----------------
 
@@ -243,6 +247,81 @@ opens the ports. The flush-all after a reset or BIST has its own invalidate kind
 the walkers drop the CACHEs whose responses the reset lost. A core whose
 ``core_active`` is low is removed from every mask, its queued invalidates are dropped, and its
 acknowledges count as given.
+
+First-error log
+---------------
+
+Release 1.1 logs the first parity error in ERROR_LOG, whose fields and clear rule are given in
+the Interlaken-TSF interface document (section First-error log). The log is built from the parity
+check that each bank already makes in cycle 3 of a lookup, and the bank outputs reach
+``tsf_regs`` in the top level without a pipeline register. The log therefore adds no cycle to a
+lookup, a flush-all or a completion, and it changes no port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - Unit
+     - Signal
+     - Cycle
+     - Content
+   * - ``tsf_bank``
+     - ``error_ways``
+     - End of 3
+     - The ways whose macro word failed its parity check (``error``). It is cleared when no
+       lookup is in cycle 3, and it is clocked by the bank's ungated ``clk_core``.
+   * - ``tsf_bank``
+     - ``parity_error``
+     - 4
+     - ``s4_valid && error_any``, unchanged from release 1.0
+   * - ``tsf_bank``
+     - ``parity_set``, ``parity_ways``
+     - 4
+     - The set of the cycle-4 line and ``error_ways``
+   * - ``tsf_ring_node``
+     - ``req_wdata[15:2]``
+     - Ring clock
+     - Upper write data bits. Release 1.0 synthesis removed them because no logic read them.
+   * - ``tsf_regs``
+     - ``command_data_high``
+     - With the command
+     - ``req_wdata[15:2]``, taken on the edge that takes the rest of the command
+   * - ``tsf_regs``
+     - ``error_log``
+     - End of 4
+     - The 16-bit register
+
+In cycle 4 ``tsf_regs`` picks the lowest-numbered bank whose ``parity_error`` is high
+(``log_bank``) and takes that bank's set and ways. OVERFLOW of a new entry is set when
+``parity_count``, the number of reporting banks that PARITY_ERRORS also adds, is above 1. At most
+two banks can report in one cycle, because at most one snoop and one CACHE launch in a cycle.
+``error_log`` is written on the edge that ends cycle 4, in this order of priority:
+
+#. An error while VALID is 0, or an error together with a clear that takes effect, writes a new
+   first entry.
+#. A clear without an error writes 0.
+#. An error while VALID is 1 sets bit 14 alone.
+
+PARITY_ERRORS registers the same ``parity_count`` on that edge (``parity_step``) and adds it on
+the next one, so the counter shows an error one cycle after the log does.
+
+A clear (``log_clear``) is a write served to address 0x05 whose 16 data bits,
+``{command_data_high, command_control}``, equal ``error_log`` in the serving cycle. This is why
+the register unit keeps the whole data word of a command, where release 1.0 kept bits 1:0 for
+CONTROL alone. The 14 extra bits cross from ``clk_ring`` to ``clk_core`` with the rest of the
+command, held stable under the four-phase handshake, so the existing bound between the two clocks
+covers them and no constraint changes.
+
+The inputs of the log leave the cycle-4 registers of the banks (``s4_valid``, ``error_any``,
+``s4_line`` and ``error_ways``) and pass the bank select before they reach ``error_log``, all
+within one ``clk_core`` cycle. The four banks stand apart on the die (section Floorplan), and no
+1.0 cell may move to shorten these paths, so they must be closed by the setup repair of the new
+nets.
+
+Neither memory BIST nor the sweep after a reset or after the fall of ``mbist_mode`` starts a
+lookup. The sweep writes the all-zero word, which has even parity, and ``s2_valid`` follows the
+launch alone, so neither can raise ``parity_error``. The log keeps its value through BIST and is
+cleared only by the core reset and by a clear.
 
 Resets
 ------
@@ -509,4 +588,42 @@ The RTL is frozen at commit ``cc254c7``. Its synthesis gives 45,721 cells, and t
 sets the outline from that area: a die of 201.312 x 134.460 um (27,068 um\ :sup:`2`) with a core
 of 199.152 x 132.300 um, 53.9% utilized over the core less the keep-out. Any later change of the
 RTL needs a reason from a sign-off report, a review finding or a failing test, and the run
-records name it.
+records name it. Release 1.1 leaves the frozen RTL as it is and keeps its change as a patch
+(section Release 1.1 ECO).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a functional ECO on the signed-off layout of release 1.0, so that the 1.0
+placement, clock trees and route stay as they were signed off. The 1.0 RTL, testbench, layout
+scripts and database stay as they are. The change is kept as two patches under ``eco/error_log``,
+one for the RTL and one for the testbench, and make applies them to copies of ``rtl/`` and ``tb/``
+under ``build/error_log``. Every bench run of release 1.0 runs again on the patched copies.
+Synthesis runs on the patched RTL exactly as for release 1.0, and its netlist is the source of the
+new logic.
+
+The layout stage starts from the 1.0 database as it leaves its timing ECO stage and makes these
+changes:
+
+#. It copies the fan-in cones of the new and changed registers from the synthesized netlist into
+   the database. Where the equivalence checker shows a net of a cone equal to a net of release
+   1.0, the 1.0 net is reused and the gates behind it are not copied. Gates that the change
+   leaves without a load are removed.
+#. It places the new cells in free sites next to the logic that they connect to, with every 1.0
+   cell locked.
+#. It clocks each new flop from an ungated leaf of its clock's tree (``clk_core``), or from the
+   1.0 clock gate that the synthesized netlist gives it. The new write-data flops of the ring node
+   hang on the ring clock's tree like their 1.0 neighbours (``req_wdata[1:0]``). No clock tree is
+   built again.
+#. It repairs slew, capacitance, setup and hold on the new and changed nets only.
+#. It puts each new scan flop on the nearest chain that has room, keeping every chain within the
+   limit of 1,000 flops and within 5% of the others, and writes the chain file again. The block
+   keeps its 14 chains and scan ports.
+#. It routes the changed nets and keeps the rest of the route.
+#. It adds fill and writes the merged GDS as for release 1.0.
+
+Release 1.1 is signed off with its own configuration, which keeps the locked limits of release
+1.0 and reads the patched RTL, so the equivalence check compares the final netlist with release
+1.1. Its frozen table holds the pins, the pin order, the outline and the placement of every 1.0
+cell against the 1.0 database, and lists each removed 1.0 cell with the reason for its removal.
+Its goals bound the cells added and the nets rerouted, and allow no 1.0 cell to move.
