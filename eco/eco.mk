@@ -46,3 +46,16 @@ eco-synth: eco-sources
 .PHONY: eco-patch-fails
 eco-patch-fails: flow/eco/patch_netlist.py tests/cases/eco_bad_patch.sh
 	@bash tests/cases/eco_bad_patch.sh $(ECO_DIR)/patch_case
+
+# Picture of the changed region: the added cells, the macros and the rerouted nets
+.PHONY: eco-picture
+eco-picture: doc/images/tsf_error_log_eco.png
+
+doc/images/tsf_error_log_eco.png: $(ECO_LAYOUT)/tsf_final.def $(ECO_LAYOUT)/eco_changes.txt flow/eco/picture.tcl
+	@echo "eco-picture: $@"
+	@mkdir -p $(ECO_LAYOUT)/logs
+	@LAYOUT_DIR=$(ECO_LAYOUT) ECO_PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/eco/picture.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+	@grep "^ECO picture" $(ECO_LAYOUT)/logs/picture.log
+	@test -s $@

@@ -515,15 +515,15 @@ puts "ECO: $added cells added, [llength $removed] removed, $moved start cells mo
 set file [open $layout_dir/eco_changes.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
-    puts $file "added [$inst getName] [[$inst getMaster] getName]"
+    puts $file [list added [$inst getName] [[$inst getMaster] getName]]
   }
 }
 foreach name $removed {
-  puts $file "removed $name"
+  puts $file [list removed $name]
 }
 dict for {name net} $touched {
   if {[$block findNet $name] ne "NULL" && ![$net isSpecial]} {
-    puts $file "net $name"
+    puts $file [list net $name]
   }
 }
 close $file

@@ -35,4 +35,5 @@ report_checks -path_delay max -through [get_cells -quiet eco_*] -group_path_coun
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_route_paths.rpt
 report_checks -path_delay min -through [get_cells -quiet eco_*] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_route_hold_paths.rpt
+
 report_design_area

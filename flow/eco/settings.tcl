@@ -67,3 +67,97 @@ proc clock_leaves {net} {
   }
   return $leaves
 }
+
+# Registers that an input port reaches, or an output port is driven from,
+# through buffers and inverters alone
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set queue [list $net]
+      while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[string match SDFH* $master] && $pin eq "D"} {
+            dict set found [$inst getName] 1
+          } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+            lappend queue [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      continue
+    }
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict set found [$inst getName] 1
+      }
+      if {![regexp {^(BUF|INV)} $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $found
+}
+
+# Report the clock arrival of the new flops against the spread of the port
+# registers of each clock, at the slow corner (latest) and the fast one
+# (earliest). The ring registers, which both clocks reach through the ring
+# clock multiplexer, count under clk_ring alone.
+proc report_insertion {block new_flops file} {
+  set ports [port_registers $block]
+  set report [open $file w]
+  set ring {}
+  foreach pin [all_registers -clock clk_ring -edge_triggered -clock_pins] {
+    dict set ring [get_full_name $pin] 1
+  }
+  foreach clock {clk_core clk_ring} {
+    foreach group {new port} {
+      set slow($group) {}
+      set fast($group) {}
+    }
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || ($clock eq "clk_core" && [dict exists $ring [get_full_name $pin]])} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[dict exists $new_flops $name]} {
+        set group new
+      } elseif {[dict exists $ports $name]} {
+        set group port
+      } else {
+        continue
+      }
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {[string is double -strict $late] && [string is double -strict $early]
+          && abs($late) < 1e6 && abs($early) < 1e6} {
+        lappend slow($group) $late
+        lappend fast($group) $early
+      }
+    }
+    foreach group {new port} {
+      if {[llength $slow($group)] == 0} {
+        set line "ECO: $clock has no $group register timed"
+      } else {
+        set line [format "ECO: %s arrival at %d %s registers, slow %.1f to %.1f ps, fast %.1f to %.1f ps" \
+          $clock [llength $slow($group)] $group [tcl::mathfunc::min {*}$slow($group)] \
+          [tcl::mathfunc::max {*}$slow($group)] [tcl::mathfunc::min {*}$fast($group)] \
+          [tcl::mathfunc::max {*}$fast($group)]]
+      }
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+}
