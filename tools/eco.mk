@@ -48,7 +48,7 @@ $(ECO_LAYOUT)/patch/patch.tcl: $(ECO_INPUTS)/patch.inputs
 # Synthesize the patched RTL before its netlist is read
 $(ECO_INPUTS)/patch.inputs: eco-synth
 
-$(eval $(call eco_stage,1_patch,$(addprefix $(ECO_LAYOUT)/,1_patch.odb start.def scan_chains.txt),\
+$(eval $(call eco_stage,1_patch,$(addprefix $(ECO_LAYOUT)/,1_patch.odb start.def scan_chains.txt eco_changes.txt),\
   $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/patch/patch.tcl $(LAYOUT_SDC_FILES)))
 $(eval $(call eco_stage,2_route,$(addprefix $(ECO_LAYOUT)/,2_route.odb 2_route.spef),\
   $(ECO_LAYOUT)/1_patch.odb $(LAYOUT_SDC_FILES)))
@@ -66,3 +66,10 @@ $(ECO_LAYOUT)/tsf_final.gds: $(ECO_INPUTS)/merge_gds.inputs
 	    || { tail -20 $(ECO_LOGS)/merge_gds.log; echo "eco: FAIL in merge_gds"; exit 1; }; \
 	  grep -E "^GDS:" $(ECO_LOGS)/merge_gds.log || true; \
 	  echo "eco: merge_gds took $$(( $$(date +%s) - start )) s"
+
+# Clock arrival of the new flops against the port registers, at both corners
+.PHONY: eco-insertion
+eco-insertion: $(ECO_LAYOUT)/tsf_final.odb flow/eco/insertion.tcl
+	@env $(ECO_ENV) LAYOUT_THREADS=4 laypnr -threads 4 -no_splash -exit flow/eco/insertion.tcl \
+	  > $(ECO_LOGS)/insertion.log 2>&1 || { tail -5 $(ECO_LOGS)/insertion.log; echo "eco-insertion: FAIL"; exit 1; }
+	@grep "^ECO:" $(ECO_LOGS)/insertion.log
