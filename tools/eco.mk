@@ -67,9 +67,9 @@ $(ECO_LAYOUT)/tsf_final.gds: $(ECO_INPUTS)/merge_gds.inputs
 	  grep -E "^GDS:" $(ECO_LOGS)/merge_gds.log || true; \
 	  echo "eco: merge_gds took $$(( $$(date +%s) - start )) s"
 
-# Clock arrival of the new flops against the port registers, at both corners
-.PHONY: eco-insertion
-eco-insertion: $(ECO_LAYOUT)/tsf_final.odb flow/eco/insertion.tcl
-	@env $(ECO_ENV) LAYOUT_THREADS=4 laypnr -threads 4 -no_splash -exit flow/eco/insertion.tcl \
-	  > $(ECO_LOGS)/insertion.log 2>&1 || { tail -5 $(ECO_LOGS)/insertion.log; echo "eco-insertion: FAIL"; exit 1; }
-	@grep "^ECO:" $(ECO_LOGS)/insertion.log
+# Clock arrival of the new flops against the port registers, and the new logic's worst paths
+.PHONY: eco-report
+eco-report: $(ECO_LAYOUT)/tsf_final.odb flow/eco/report.tcl
+	@env $(ECO_ENV) LAYOUT_THREADS=4 laypnr -threads 4 -no_splash -exit flow/eco/report.tcl \
+	  > $(ECO_LOGS)/report.log 2>&1 || { tail -5 $(ECO_LOGS)/report.log; echo "eco-report: FAIL"; exit 1; }
+	@grep -A14 "^ECO:" $(ECO_LOGS)/report.log

@@ -5,6 +5,9 @@ XCHECK_CASE_DIR := build/own_checks/xcheck_case
 XCHECK_NETLIST_DIR := build/own_checks/xcheck_netlist
 XCHECK_NETLIST ?= build/layout/tsf_final.v
 XCHECK_MODELS := $(sort $(wildcard tests/models/*.sv))
+XCHECK_RTL_DIR ?= $(RTL_DIR)
+XCHECK_RTL = $(XCHECK_RTL_DIR)/tsf_pkg.sv \
+  $(filter-out $(XCHECK_RTL_DIR)/tsf_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
 
 .PHONY: xcheck xcheck-fails xcheck-netlist
 
@@ -29,7 +32,7 @@ define xcheck_verdict
 endef
 
 xcheck: tests/xcheck_tb.sv $(XCHECK_MODELS)
-	$(call xcheck_run,$(XCHECK_DIR),$(RTL_FILES))
+	$(call xcheck_run,$(XCHECK_DIR),$(XCHECK_RTL))
 	$(call xcheck_verdict,$(XCHECK_DIR),xcheck)
 
 # The same on the final netlist, with the cell models of the scan simulation. In functional mode
