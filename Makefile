@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-signoff signoff model help
+.PHONY: all ci ci-signoff ci-signoff-error-log signoff own-checks eco-own-checks model help
 
 all: place check-floorplan picture
 
@@ -55,9 +55,20 @@ OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
 # The same checks on the release 1.1 ECO layout, each in a folder of its own
 ECO_OWN_CHECKS := SCAN_NETLIST=$(ECO_LAYOUT)/tsf_final.v SCAN_CHAIN_FILE=$(ECO_LAYOUT)/scan_chains.txt \
   SCAN_DIR=$(ECO_DIR)/own_checks/scan CAPTURE_DIR=$(ECO_DIR)/own_checks/capture \
-  XCHECK_DIR=$(ECO_DIR)/own_checks/xcheck RTL_DIR=$(ECO_RTL) \
+  XCHECK_DIR=$(ECO_DIR)/own_checks/xcheck XCHECK_RTL_DIR=$(ECO_RTL) \
   CHECK_DATABASE_FINAL=$(ECO_LAYOUT)/tsf_final.odb CHECK_DIR=$(ECO_DIR)/own_checks/targets \
   VIEWS_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views
+
+# Run every own check, even after one fails
+own-checks:
+	@status=0; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
+
+eco-own-checks:
+	@status=0; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_OWN_CHECKS) || status=1; done; \
+	  exit $$status
 
 # Whole sign-off of release 1.0, then of the release 1.1 ECO built on it, each followed by the own
 # checks of its final netlist and layout and by its hand-off views. Every step runs even when an
@@ -65,14 +76,10 @@ ECO_OWN_CHECKS := SCAN_NETLIST=$(ECO_LAYOUT)/tsf_final.v SCAN_CHAIN_FILE=$(ECO_L
 signoff: gds
 	@status=0; \
 	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	  done; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  if $(MAKE) --no-print-directory eco-gds; then \
 	    signoff run signoff/tsf_error_log.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	    for check in $(OWN_CHECKS); do \
-	      $(MAKE) --no-print-directory $$check $(ECO_OWN_CHECKS) || status=1; \
-	    done; \
+	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	  else \
 	    echo "signoff: FAIL, the release 1.1 ECO layout was not built"; status=1; \
 	  fi; \

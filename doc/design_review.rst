@@ -4,9 +4,11 @@ Interlaken-TSF design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 Each row below is a failing case that the review showed, with the fix that the specification
 now contains and the test or run that covers it. Rows R1 to R18 come from the first review of
-the plan, rows C1 to C6 from a second one. No requirement was eased.
+the plan, rows C1 to C6 from a second one, and rows E1 to E5 from the review of the release 1.1
+ECO plan. No requirement was eased.
 
-Bench runs are named as in ``design.json`` (for example ``test=directed``). The protocol models
+Bench runs are named as in ``design.json`` (for example ``test=directed``), and those of release
+1.1 as in ``eco/error_log/design.json``. The protocol models
 are run by ``make model`` and recorded in the runs folder.
 
 .. list-table::
@@ -221,3 +223,54 @@ architecture, so the fixes were worked through the same cases.
      - Four waiting registers behind the 16 entries with an exact free count, and 16-entry
        write queues.
      - ``test=workload``
+   * - E1
+     - Copying whole fan-in cones recopies the 16 entry parity trees (33 XOR2 each, 528 cells)
+       and the whole ring read multiplexer (about 150 cells), so the patch is about 760 cells
+       and any fixed bound of 400 fails.
+     - high
+     - The netlist patch reuses every 1.0 net that simulation pairs and a solver proves equal,
+       and the cells-added bound is derived from the patch's own count and its repair buffers
+       before the layout stages run.
+     - ECO record (patch cell count, cells added, removed, resized), goal ``cells_added``,
+       ``equiv`` of the 1.1 configuration
+   * - E2
+     - A new flop hung on the nearest leaf can land behind a clock gate (the banks' read-data
+       flops are gated by stage 2, so a WAYS register beside them keeps a stale mask when no
+       stage-2 lookup runs) or behind the ring clock multiplexer near the register unit (a
+       ``clk_ring`` flop misses one-cycle error pulses).
+     - high
+     - Each new flop takes its clock from the nearest leaf below the source that the synthesized
+       1.1 netlist gives it, found by tracing the tree through buffers only: ``clk_core`` with
+       no gate or multiplexer above, or the ring clock multiplexer for the ring node's new
+       write-data flops.
+     - ``equiv`` and ``crossings`` of the 1.1 configuration, ``test=error_log`` (idle-bank case)
+       on the final ECO netlist in ``gatesim``, ECO record (clock arrival)
+   * - E3
+     - Copied cells come from a netlist synthesized without wires: the 215 um bank-to-register
+       nets get no repeaters (RC about 320 ps, over the 320 ps transition limit), and new scan
+       hops get no hold repair while 1.0 hops sit at +8.9 ps.
+     - high
+     - Slew, capacitance, setup and hold are repaired on the new and changed nets only, with
+       every 1.0 cell and net held. The paths met without the optional pipeline register.
+     - ``electrical`` and ``slack`` of the 1.1 configuration, ECO record (worst paths of the new
+       logic)
+   * - E4
+     - Read-then-clear over the ring takes at least 80 core cycles: an error in between only sets
+       OVERFLOW and the clear erases it, and a resent write after a clear that took effect
+       erases a new first error.
+     - medium
+     - A write clears the log only when its data equal the register's value, so software writes
+       back what it read. A write-back of a value with OVERFLOW set still clears the errors that
+       followed it, and a resent write clears a new error of exactly the same content; the
+       interface states both.
+     - ``test=error_log`` (error between read and write-back, resent write after a new error,
+       clear and capture in one cycle)
+   * - E5
+     - Chains hold 971 to 972 flops, so each has 28 free places, and flops placed together all
+       pick the same nearest chain end (68 flops with a per-bank pipeline stage: 1,040 flops,
+       7% over the shortest).
+     - medium
+     - Each new flop goes on the nearest chain that stays at or under 1,000 flops and within 5%
+       of the shortest, ahead of its nearest flop there, and the chain file is written again.
+     - ``make check-targets`` and ``make scan-sim`` on the ECO layout, chain file read back by
+       ``make views-check``

@@ -1,4 +1,4 @@
-# Clock arrival of the ECO's new flops
+# Clock arrival and worst paths of the ECO's new logic
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -24,3 +24,17 @@ if {[dict size $new_flops] == 0} {
   error "ECO: no new flop listed in $layout_dir/eco_changes.txt"
 }
 report_insertion [ord::get_db_block] $new_flops $report_dir/eco_insertion.rpt
+
+# Report the worst paths through the new gates and into the new flops, at
+# the slow corner for setup and the fast one for hold, in the functional mode
+set through [get_cells -quiet eco_*]
+report_checks -path_delay max -from [get_clocks clk_core] -through $through -to [get_clocks clk_core] -group_path_count 10 \
+  -endpoint_path_count 1 -scenes slow -format end -digits 1 > $report_dir/eco_paths_setup.rpt
+report_checks -path_delay min -from [get_clocks clk_core] -through $through -to [get_clocks clk_core] -group_path_count 10 \
+  -endpoint_path_count 1 -scenes fast -format end -digits 1 > $report_dir/eco_paths_hold.rpt
+report_checks -path_delay max -from [get_clocks clk_core] -through $through -to [get_clocks clk_core] -scenes slow \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/eco_path_setup_worst.rpt
+foreach file {eco_paths_setup eco_paths_hold} {
+  puts "ECO: [file tail $file]"
+  puts [read [open $report_dir/$file.rpt]]
+}
