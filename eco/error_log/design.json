@@ -67,7 +67,8 @@
       "+test=directed",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=error_log +sram_stuck=9,150,20,1"
     ]
   },
   "spec": "doc/specification.rst",
