@@ -310,7 +310,8 @@ A scan session runs entirely on ``clk_core``, at 100 MHz at most:
 
 #. Set ``test_mode`` to 1 and ``mbist_mode`` to 0. The ring node moves onto ``clk_core``, the
    reset synchronizers pass their pins straight through and the SRAMs are bypassed.
-#. Set ``scan_en`` to 1 and shift 972 cycles, enough for the longest of the 14 chains.
+#. Set ``scan_en`` to 1 and shift as many cycles as the longest of the 14 chains holds flops
+   (972 in release 1.0, 999 in release 1.1).
 #. Set ``scan_en`` to 0 for the capture cycles, then shift out while shifting in the next
    pattern.
 #. Set ``test_mode`` to 0 and reset both domains before normal operation.
@@ -319,8 +320,9 @@ A scan session runs entirely on ``clk_core``, at 100 MHz at most:
 the test mode pin and the clock edge. Each chain starts with a line ``chain N SCAN_IN SCAN_OUT
 LENGTH INVERTED`` and continues with one line for each flop, ``POSITION INSTANCE INVERTED``,
 from ``scan_in`` to ``scan_out``. ``INVERTED`` is 1 where the bit is the complement of the bit
-that entered at ``scan_in``, because the scan flops have an inverting output. The chains hold
-971 or 972 flops, seven of each (``views-release``).
+that entered at ``scan_in``, because the scan flops have an inverting output. In release 1.0 the
+chains hold 971 or 972 flops, seven of each (``views-release``). Release 1.1 adds its 60 new flops
+to chains 9 to 13, which then hold 979, 980, 977, 983 and 999 flops (``views-eco-7a15d0bb``).
 
 A memory BIST session is run over the ring:
 
@@ -425,24 +427,26 @@ without clock latency, so every other port is judged.
 
    * - Figure
      - Release 1.0 (``views-shift``)
-     - Release 1.1
+     - Release 1.1 (``views-eco-7a15d0bb``)
    * - ``tsf_SS.lib`` against flat at SS
      - 838 ports, setup -4.5 to +1.5 ps, hold -1.9 to +3.7 ps
-     -
+     - 838 ports, setup -4.6 to +1.5 ps, hold -1.9 to +3.7 ps
    * - ``tsf_shift_SS.lib`` against flat at SS
      - 877 ports, setup -5.6 to +1.5 ps, hold -1.9 to +3.9 ps
-     -
+     - 877 ports, setup -5.6 to +1.5 ps, hold -1.9 to +3.9 ps
    * - ``tsf_shift_FF.lib`` against flat at FF
      - 877 ports, setup -3.8 to +1.6 ps, hold -2.1 to +2.8 ps
-     -
+     - 877 ports, setup -3.8 to +1.6 ps, hold -2.1 to +2.8 ps
    * - Worst ``scan_in`` hold at FF, flat and model
      - 11.9 and 9.8 ps (``scan_in[10]``)
-     -
+     - 13.8 and 11.7 ps (``scan_in[10]``)
    * - Mean clock to output of the shift models
      - 364.6 ps at SS, 198.5 ps at FF
-     -
+     - 364.8 ps at SS, 198.6 ps at FF
 
 Differences are the model's slack less the flat slack, all within the check's band of 10 ps.
+The release 1.1 figures come from the views of the ECO layout (final DEF sha256 ``7a15d0bb``),
+read back by ``make views-check`` with the settings above.
 ``tsf_TT.lib`` and ``tsf_FF.lib`` are not compared, and no model of the mbist mode or of shift
 at TT is written.
 
