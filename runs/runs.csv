@@ -22,3 +22,9 @@ views-release,views,,,,,,,hand-off views of the signoff-b02e878 layout built and
 signoff-b02e878,signoff,0.028,0.000,0.009,14,0,15425,make signoff SIGNOFF_FLAGS=--record on a clean checkout of b02e878; SIGNOFF PASS with 28 checks; ir 0.65% VDD 0.53% VSS; scan-sim scan-capture xcheck check-targets views views-check pass
 signoff-b02e878-release,signoff,0.028,0.000,0.009,,0,15425,signoff run --release on the layout of signoff-b02e878; SIGNOFF PASS with 29 checks; record within its bars
 drc-seeds-b02e878,drc,,,,,0,,sign-off drc with --seed 2 to 5 on the layout of signoff-b02e878; each 59 windows; no judged marker
+views-shift,views,,,,,,,make views and views-check on the 1.0 layout with the shift models: shift SS -5.6..+1.5 ps setup -1.9..+3.9 ps hold of flat and shift FF -3.8..+1.6 and -2.1..+2.8 ps on 877 ports; 1.0 views unchanged
+bench-error-log,bench,,,,,,,signoff run signoff/tsf_error_log.toml --only lock design bench coverage mutants: 12 runs pass; coverage 963 of 963 lines and 313 of 313 branches; mutants 30 of 30 and 20 of 20; eight hand-made log mutants caught
+eco-7a15d0bb,eco,0.027,0.000,0.008,,0,15467,make eco-gds on the 1.0 layout: netlist patch of 286 gates and 60 flops with 313 reused nets; 391 cells added 113 removed 0 moved; 0 router violations; final DEF 7a15d0bb from two builds
+signoff-eco-trial,signoff,0.028,0.000,0.007,,0,15467,signoff run signoff/tsf_error_log.toml on eco-7a15d0bb with the 1.0 bench; every check passed but record (no row yet); nets rerouted 975
+views-eco-7a15d0bb,views,,,,,,,make views and views-check on the ECO layout: SS model -4.6..+1.5 ps setup and -1.9..+3.7 ps hold of flat; shift SS and FF models within 10 ps; views-check-fails still fails
+ci-b25f179,ci,,,,,,,.ci/run on a clean clone of b25f179: 10 passed 0 failed in 557 s
