@@ -38,9 +38,14 @@ eco-bench: eco-sources
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH) BENCH_RTL_DIR=$(ECO_RTL) BENCH_TB_DIR=$(ECO_TB) \
 	  BENCH_RUNS='$(ECO_BENCH_RUNS)'
 
-# Synthesis of the patched RTL as for release 1.0; its netlist is the ECO's synthesized netlist
-eco-synth: eco-sources
+# Synthesis of the patched RTL as for release 1.0; its netlist is the ECO's synthesized netlist.
+# The rule stays out of the synthesis call itself, which has a rule of its own for the netlist.
+eco-synth: $(ECO_SYNTH)/tsf.v
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
+$(ECO_SYNTH)/tsf.v: eco-sources
 	@$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH)
+endif
 
 # The netlist patch's self-check must fail on a reuse of an unequal net and on a swapped gate
 .PHONY: eco-patch-fails
