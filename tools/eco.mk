@@ -45,8 +45,6 @@ $(ECO_LAYOUT)/patch/patch.tcl: $(ECO_INPUTS)/patch.inputs
 	  tail -5 $(ECO_LOGS)/patch.log; \
 	  echo "eco: netlist patch took $$(( $$(date +%s) - start )) s"
 
-# Synthesize the patched RTL before its netlist is read
-$(ECO_INPUTS)/patch.inputs: eco-synth
 
 $(eval $(call eco_stage,1_patch,$(addprefix $(ECO_LAYOUT)/,1_patch.odb start.def scan_chains.txt eco_changes.txt),\
   $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/patch/patch.tcl $(LAYOUT_SDC_FILES)))
