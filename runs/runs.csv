@@ -28,3 +28,4 @@ eco-7a15d0bb,eco,0.027,0.000,0.008,,0,15467,make eco-gds on the 1.0 layout: netl
 signoff-eco-trial,signoff,0.028,0.000,0.007,,0,15467,signoff run signoff/tsf_error_log.toml on eco-7a15d0bb with the 1.0 bench; every check passed but record (no row yet); nets rerouted 975
 views-eco-7a15d0bb,views,,,,,,,make views and views-check on the ECO layout: SS model -4.6..+1.5 ps setup and -1.9..+3.7 ps hold of flat; shift SS and FF models within 10 ps; views-check-fails still fails
 ci-b25f179,ci,,,,,,,.ci/run on a clean clone of b25f179: 10 passed 0 failed in 557 s
+ci-c90651f,ci,,,,,,,.ci/run on a clean clone of c90651f: 10 passed 0 failed in 561 s
