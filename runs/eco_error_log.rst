@@ -3,15 +3,17 @@ Release 1.1 ECO: first-error log
 
 Release 1.1 is the release 1.0 layout after its timing ECO stage (``build/layout/9_eco.odb``, the
 layout of ``signoff-b02e878``) with the first-error log patched in by ``make eco-gds``. The figures
-below come from the ECO build ``eco-7a15d0bb`` (final DEF sha256 ``7a15d0bb``) and the sign-off run
-``signoff-eco-trial`` on it, both on this checkout with the bench of release 1.0. The same DEF came
-out of two builds from an empty ECO folder, so the stages repeat exactly at eight threads.
+below come from the run ``signoff-c90651f``: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit ``c90651f`` with an empty build folder, which built and signed off release 1.0
+and then built and signed off the ECO on it, in 3,658 s in all. The ECO's final DEF (sha256
+``7a15d0bb``) equals that of the two earlier builds from an empty ECO folder (``eco-7a15d0bb``), so
+the stages repeat exactly at eight threads.
 
 Netlist patch
 -------------
 
 ``flow/eco/patch_netlist.py`` read the 1.0 netlist (54,210 cells) and the synthesized 1.1 netlist
-(46,020 cells) in 23 to 35 s. It found 60 new registers (16 ``error_ways``, 16 ``error_log``, 14
+(46,020 cells) in 22 s. It found 60 new registers (16 ``error_ways``, 16 ``error_log``, 14
 ``command_data_high`` and 14 ``u_ring.req_wdata[15:2]``, which 1.0 synthesis had removed as unread)
 and 16 changed ones, the ``ack_rdata`` bits, whose read multiplexer gains address 0x05.
 
@@ -46,8 +48,8 @@ Layout stages
 ====================  ==========================================================  ======
 Stage                 What it did                                                 Time
 ====================  ==========================================================  ======
-netlist patch         the patch above                                             23 s
-``1_patch``           346 cells in, 113 out, placed next to their logic with      48 s
+netlist patch         the patch above                                             22 s
+``1_patch``           346 cells in, 113 out, placed next to their logic with      51 s
                       every start cell locked, clocks, scan, repair (45
                       buffers), global route of 787 nets
 ``2_route``           detailed route of the new and changed nets, 0 violations    28 s
@@ -81,7 +83,7 @@ Clocks and scan
 Each new flop takes the nearest leaf below the clock source that the 1.1 netlist gives it, traced
 through buffers alone. The 46 new ``clk_core`` flops hang on ungated leaves of the register tree,
 and the 14 ring flops on leaves below the ring clock multiplexer. ``make eco-report`` times the
-final layout in the functional mode and compares their clock arrival with that of the registers
+final layout (of ``eco-7a15d0bb``, the same DEF) in the functional mode and compares their clock arrival with that of the registers
 next to the ports:
 
 ==========  ==============  ===============  ===============
@@ -105,7 +107,7 @@ Timing
 ------
 
 Worst slack of each mode and corner in ps, from the slack check of ``signoff-b02e878`` (1.0) and
-``signoff-eco-trial`` (1.1). Paths into and out of the SRAMs are estimates.
+``signoff-c90651f`` (1.1). Paths into and out of the SRAMs are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +178,28 @@ stage's 5 ps target, so no repair ran.
 Sign-off
 --------
 
-``signoff run signoff/tsf_error_log.toml -j 8`` on this layout passed every check but ``record``,
-which had no row yet. Routing had 0 violations, DRC no judged marker in its 59 windows, the IR
-drop is 0.646% (estimate), equivalence with the synthesized 1.1 netlist and with the patched RTL
-was proved, and power is 85.63 mW at TT (estimate).
+The run ended both configurations with a pass::
+
+    SIGNOFF PASS tsf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_error_log: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.0 came out with its signed-off final DEF (``e7dbc3e8``). In the 1.1 configuration the
+twelve bench runs passed on the patched RTL and, in gate simulation, on the synthesized and the
+final netlists, coverage was 963 of 963 lines and 313 of 313 branches, and 30 of 30 mutants and
+20 of 20 control mutants were caught. Equivalence of the final netlist with the synthesized 1.1
+netlist and with the patched RTL was proved, and the crossings, structure, electrical, clocks and
+routing checks passed with 0 router violations. DRC found no judged marker in its 59 windows
+(50,239 markers in the 16 stock rules). The IR drop is 0.646% on VDD and 0.540% on VSS, and the
+power 85.60 mW at TT (estimates). The record check wrote the configuration's 17 figures to
+``runs/signoff.csv``. The own checks then passed on the ECO layout: the scan shift of all 14
+chains, the 13 capture patterns, the four-state check of the patched RTL, the target checks
+(SLVT 4.1% of 54,472 cells, no cell or wire in the keep-out, chains 971 to 999) and the views
+with their read-back, whose figures are in the integration notes.
+
+An earlier run, ``signoff-eco-trial``, on the same ECO layout with the 1.0 bench, had passed every
+check but ``record``, which had no row yet. The first clean-checkout run, on commit ``b25f179``,
+passed release 1.0 and then stopped before the ECO: no rule made the synthesized 1.1 netlist on
+an empty build folder. Commit ``c3a7067`` added the rule.
 
 Picture
 -------

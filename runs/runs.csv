@@ -29,3 +29,5 @@ signoff-eco-trial,signoff,0.028,0.000,0.007,,0,15467,signoff run signoff/tsf_err
 views-eco-7a15d0bb,views,,,,,,,make views and views-check on the ECO layout: SS model -4.6..+1.5 ps setup and -1.9..+3.7 ps hold of flat; shift SS and FF models within 10 ps; views-check-fails still fails
 ci-b25f179,ci,,,,,,,.ci/run on a clean clone of b25f179: 10 passed 0 failed in 557 s
 ci-c90651f,ci,,,,,,,.ci/run on a clean clone of c90651f: 10 passed 0 failed in 561 s
+signoff-b25f179,signoff,0.028,0.000,0.009,,0,15425,make signoff SIGNOFF_FLAGS=--record on a clean clone of b25f179: SIGNOFF PASS tsf and its own checks; then stopped before the ECO because no rule made the synthesized 1.1 netlist; fixed in c3a7067
+signoff-c90651f,signoff,0.028,0.000,0.007,,0,15467,make signoff SIGNOFF_FLAGS=--record on a clean clone of c90651f in 3658 s: SIGNOFF PASS tsf (28 checks; DEF e7dbc3e8) and SIGNOFF PASS tsf_error_log (29 checks; DEF 7a15d0bb); cells added 391 removed 113 moved 0; nets rerouted 975; own checks of both pass

@@ -16,3 +16,20 @@ tsf,setup_slack_ns,0.027866
 tsf,synth_cells,45721
 tsf,timed_endpoints,97275
 tsf,wire_length_um,490762
+tsf_error_log,bench_fills_per_cycle,1
+tsf_error_log,bench_mbist_cycles,5124
+tsf_error_log,bench_snoop_to_invalidate_cycles,7
+tsf_error_log,bench_snoops_per_cycle,1
+tsf_error_log,cell_area_um2,9335.02
+tsf_error_log,core_area_um2,26347.8
+tsf_error_log,die_area_um2,27068.4
+tsf_error_log,excepted_endpoints,572
+tsf_error_log,exceptions,20
+tsf_error_log,hold_slack_ns,0.00699
+tsf_error_log,max_delays_ns,11
+tsf_error_log,period_ns,1
+tsf_error_log,power_mw,85.6025
+tsf_error_log,setup_slack_ns,0.027593
+tsf_error_log,synth_cells,46004
+tsf_error_log,timed_endpoints,97695
+tsf_error_log,wire_length_um,497305

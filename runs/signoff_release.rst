@@ -221,3 +221,11 @@ The protocol models (``make model``) are outside the sign-off and ran last on co
 (``runs/model_checks.rst``). The checks' own failing cases (``make check-floorplan-bad``,
 ``scan-sim-fails``, ``scan-capture-fails``, ``views-check-fails`` and the rest) are not part of
 ``make signoff``, and their last runs are in the records of each check.
+
+Release 1.1 run
+---------------
+
+``signoff-c90651f``, the ``make signoff SIGNOFF_FLAGS=--record`` of release 1.1 on a clean clone of
+``c90651f``, rebuilt this layout to the same final DEF (``e7dbc3e8``) and signed it off again
+before the ECO (``SIGNOFF PASS tsf: 28 passed``), with the same figures in ``runs/signoff.csv``
+and the own checks passing. The ECO's run is recorded in ``runs/eco_error_log.rst``.
