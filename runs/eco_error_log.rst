@@ -196,6 +196,13 @@ chains, the 13 capture patterns, the four-state check of the patched RTL, the ta
 (SLVT 4.1% of 54,472 cells, no cell or wire in the keep-out, chains 971 to 999) and the views
 with their read-back, whose figures are in the integration notes.
 
+Two more DRC draws on the same layout, ``signoff run signoff/tsf_error_log.toml --only drc --seed 2``
+and ``--seed 3`` (``drc-seeds-c90651f``), passed too. With the run's own draw they cover 129 of the
+294 windows (59, then 39 and 31 new ones), by ``flow/drc_windows.py``, so 165 windows of the ECO
+layout were not checked, while the added cells spread from 42.7 to 178.8 um in x and 27.7 to
+134.3 um in y. One of the draws counted 50,535
+markers in 17 stock rules rather than 16, none of them judged.
+
 An earlier run, ``signoff-eco-trial``, on the same ECO layout with the 1.0 bench, had passed every
 check but ``record``, which had no row yet. The first clean-checkout run, on commit ``b25f179``,
 passed release 1.0 and then stopped before the ECO: no rule made the synthesized 1.1 netlist on

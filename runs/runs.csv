@@ -31,3 +31,5 @@ ci-b25f179,ci,,,,,,,.ci/run on a clean clone of b25f179: 10 passed 0 failed in 5
 ci-c90651f,ci,,,,,,,.ci/run on a clean clone of c90651f: 10 passed 0 failed in 561 s
 signoff-b25f179,signoff,0.028,0.000,0.009,,0,15425,make signoff SIGNOFF_FLAGS=--record on a clean clone of b25f179: SIGNOFF PASS tsf and its own checks; then stopped before the ECO because no rule made the synthesized 1.1 netlist; fixed in c3a7067
 signoff-c90651f,signoff,0.028,0.000,0.007,,0,15467,make signoff SIGNOFF_FLAGS=--record on a clean clone of c90651f in 3658 s: SIGNOFF PASS tsf (28 checks; DEF e7dbc3e8) and SIGNOFF PASS tsf_error_log (29 checks; DEF 7a15d0bb); cells added 391 removed 113 moved 0; nets rerouted 975; own checks of both pass
+drc-seeds-c90651f,drc,,,,,0,,sign-off drc of tsf_error_log with --seed 2 and 3 on the ECO layout of signoff-c90651f; each 59 windows; no judged marker; 129 of 294 windows with the run's own draw
+ci-f878efc,ci,,,,,,,.ci/run on a clean clone of f878efc: 10 passed 0 failed in 580 s

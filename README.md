@@ -60,7 +60,7 @@ drop) are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | coverage |
 | Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | mutants |
 | Equivalence | final netlist equal to the RTL | proved | proved, against the synthesized 1.1 netlist and the patched RTL | equiv, rtl |
-| DRC | no marker beyond a stock block's | none (59 sampled windows; 155 of 294 over five draws) | none (59 sampled windows) | drc |
+| DRC | no marker beyond a stock block's | none (59 sampled windows; 155 of 294 over five draws) | none (59 sampled windows; 129 of 294 over three draws) | drc |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | lvs, routing |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final layout and read back | built from the ECO layout and read back, with shift models at SS and FF | `make views`, `make views-check` |
 
@@ -68,7 +68,8 @@ drop) are estimates.
 
 - The DRC deck runs on 59 of the die's 294 windows, and the SRAMs are black boxes there, taken as
   their LEF pins. On the 1.0 layout, five draws together reached 155 of the 294 windows, all
-  clean (`runs/signoff_release.rst`); on the 1.1 layout one draw of 59 ran. A marker in a window
+  clean (`runs/signoff_release.rst`); on the 1.1 layout three draws reached 129, all clean
+  (`runs/eco_error_log.rst`). A marker in a window
   that no draw reached is not excluded. About 50,000 markers lie in 16 rules that stock blocks
   break too, and are not judged.
 - ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device
