@@ -606,9 +606,9 @@ The layout stage starts from the 1.0 database as it leaves its timing ECO stage 
 changes:
 
 #. It copies the fan-in cones of the new and changed registers from the synthesized netlist into
-   the database. Where the equivalence checker shows a net of a cone equal to a net of release
-   1.0, the 1.0 net is reused and the gates behind it are not copied. Gates that the change
-   leaves without a load are removed.
+   the database. Where random simulation pairs a net of a cone with a net of release 1.0 and a
+   solver proves the two equal, the 1.0 net is reused and the gates behind it are not copied.
+   Gates that the change leaves without a load are removed.
 #. It places the new cells in free sites next to the logic that they connect to, with every 1.0
    cell locked.
 #. It clocks each new flop from an ungated leaf of its clock's tree (``clk_core``), or from the
@@ -627,3 +627,9 @@ Release 1.1 is signed off with its own configuration, which keeps the locked lim
 1.1. Its frozen table holds the pins, the pin order, the outline and the placement of every 1.0
 cell against the 1.0 database, and lists each removed 1.0 cell with the reason for its removal.
 Its goals bound the cells added and the nets rerouted, and allow no 1.0 cell to move.
+
+In the run ``signoff-c90651f`` the cones held 1,119 cells, of which 286 gates and the 60 new flops
+were copied, 313 nets were reused and 113 gates were removed. The layout stages added 391 cells
+(bound 692), moved none and rerouted 975 nets (bound 1,300). Setup at SS stayed at +27.6 ps and
+the worst hold at FF fell from +8.9 to +7.0 ps. The stages, the bounds and the figures are
+recorded in ``runs/eco_error_log.rst``.
