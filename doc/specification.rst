@@ -630,6 +630,6 @@ Its goals bound the cells added and the nets rerouted, and allow no 1.0 cell to 
 
 In the run ``signoff-c90651f`` the cones held 1,119 cells, of which 286 gates and the 60 new flops
 were copied, 313 nets were reused and 113 gates were removed. The layout stages added 391 cells
-(bound 692), moved none and rerouted 975 nets (bound 1,300). Setup at SS went from +27.9 to +27.6 ps, and
-the worst hold at FF fell from +8.9 to +7.0 ps. The stages, the bounds and the figures are
+(bound 692), moved none and rerouted 975 nets (bound 1,300). Setup at SS went from +27.9 to +27.6
+ps, and the worst hold at FF fell from +8.9 to +7.0 ps. The stages, the bounds and the figures are
 recorded in ``runs/eco_error_log.rst``.
