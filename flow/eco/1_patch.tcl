@@ -4,10 +4,20 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Read the routed start layout with every mode at both corners
 read_corner_libraries
-read_db $eco_start_dir/9_eco.odb
+read_db $eco_start_db
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
+# Release the hold on change that an earlier ECO left on the start layout
+set released 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    incr released
+  }
+}
+puts "ECO: $released start nets and cells released from an earlier hold"
 write_def $layout_dir/start.def
 set_mode func
 read_constraints $sdc_file
@@ -468,6 +478,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $held_nets start nets and [dict size $start_cells] start cells held"
+
+# Stop if a net that the repair must reach is held
+set held_touched 0
+dict for {name net} $touched {
+  if {[$block findNet $name] ne "NULL" && [$net isDoNotTouch]} {
+    puts "ECO: net $name is changed but held"
+    incr held_touched
+  }
+}
+if {$held_touched > 0} {
+  error "ECO: $held_touched changed nets are held"
+}
 estimate_parasitics -placement
 report_scene_slacks eco_patch_before
 repair_design_untied
@@ -535,7 +557,7 @@ if {$moved > 0} {
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scene_slacks eco_patch
-report_checks -path_delay max -through [get_cells eco_*] -group_path_count 10 \
+report_checks -path_delay max -through [get_cells ${eco_cell_prefix}*] -group_path_count 10 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/eco_patch_paths.rpt
 report_design_area
 write_db $layout_dir/1_patch.odb

@@ -31,9 +31,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/2_route.spef
 read_spef $layout_dir/2_route.spef
 report_scene_slacks eco_route
-report_checks -path_delay max -through [get_cells -quiet eco_*] -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -through [get_cells -quiet ${eco_cell_prefix}*] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_route_paths.rpt
-report_checks -path_delay min -through [get_cells -quiet eco_*] -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -through [get_cells -quiet ${eco_cell_prefix}*] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_route_hold_paths.rpt
 
 report_design_area

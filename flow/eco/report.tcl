@@ -27,7 +27,7 @@ report_insertion [ord::get_db_block] $new_flops $report_dir/eco_insertion.rpt
 
 # Report the worst paths through the new gates and into the new flops, at
 # the slow corner for setup and the fast one for hold, in the functional mode
-set through [get_cells -quiet eco_*]
+set through [get_cells -quiet ${eco_cell_prefix}*]
 report_checks -path_delay max -from [get_clocks clk_core] -through $through -to [get_clocks clk_core] -group_path_count 10 \
   -endpoint_path_count 1 -scenes slow -format end -digits 1 > $report_dir/eco_paths_setup.rpt
 report_checks -path_delay min -from [get_clocks clk_core] -through $through -to [get_clocks clk_core] -group_path_count 10 \

@@ -2,9 +2,11 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] settings.tcl]
 
-# Start layout and patch
+# Start layout, patch and the prefix of the patch's names
 set eco_start_dir [setting_from_env ECO_START_DIR $root_dir/build/layout]
+set eco_start_db [setting_from_env ECO_START_DB $eco_start_dir/9_eco.odb]
 set eco_patch_dir [setting_from_env ECO_PATCH_DIR $layout_dir/patch]
+set eco_cell_prefix [setting_from_env ECO_CELL_PREFIX eco_]
 
 # Placement of the new cells
 set eco_place_rounds 30
@@ -14,7 +16,7 @@ set eco_setup_margin_patch 20
 set eco_hold_margin_patch 15
 
 # Scan chains
-set eco_chain_file $eco_start_dir/scan_chains.txt
+set eco_chain_file [setting_from_env ECO_CHAIN_FILE $eco_start_dir/scan_chains.txt]
 
 # Centre of an instance in database units
 proc inst_centre {inst} {
