@@ -102,4 +102,46 @@ status=$?
 grep -q "output port y differs" "$work_dir/bad_gate.log" || fail "the swapped gate did not fail in the self-check"
 [ -e "$work_dir/bad/patch.tcl" ] && fail "a patch was written although the self-check failed"
 echo "eco_bad_patch: the swapped gate fails the self-check as expected"
+
+# count a register as changed whose next state differs only on a write of its own value to 0x05
+start_case=$root_dir/tests/cases/eco_rare_write_start.v
+new_case=$root_dir/tests/cases/eco_rare_write_new.v
+[ -f "$start_case" ] && [ -f "$new_case" ] || fail "the rare-write case files are missing"
+echo "eco_bad_patch: computing the patch of the rare-write case"
+python3 "$script" "$start_case" "$new_case" "$work_dir/rare" > "$work_dir/rare.log" 2>&1 \
+  || { cat "$work_dir/rare.log"; fail "the rare-write case does not pass"; }
+grep -qF 'changed: \z_reg$_DFF_P_: the solver finds an input' "$work_dir/rare.log" \
+  || { cat "$work_dir/rare.log"; fail "z_reg is not counted as changed"; }
+grep -q "of 18 others 16 are equal by structure, 1 by proof, 0 by signature alone, 1 changed" "$work_dir/rare.log" \
+  || { cat "$work_dir/rare.log"; fail "the rare-write case is not settled as 16 by structure, 1 by proof, 1 changed"; }
+grep -qF 'eco_reconnect {z_reg$_DFF_P_} D ' "$work_dir/rare/patch.tcl" || fail "the patch does not reconnect z_reg"
+python3 "$script" --check-patch "$work_dir/rare/patch.tcl" "$start_case" "$new_case" \
+  > "$work_dir/rare_check.log" 2>&1 \
+  || { cat "$work_dir/rare_check.log"; fail "the rare-write patch does not pass its check"; }
+echo "eco_bad_patch: z_reg counts as changed, w_reg as equal by proof"
+
+# judge the same pair by signatures alone, which must miss z_reg and fail the self-check
+echo "eco_bad_patch: computing the rare-write patch by signatures alone"
+python3 "$script" --signature-rule "$start_case" "$new_case" "$work_dir/rare_signature" \
+  > "$work_dir/rare_signature.log" 2>&1
+status=$?
+[ $status -eq 1 ] || { cat "$work_dir/rare_signature.log"; fail "exit status $status by signatures alone, not 1"; }
+grep -q "16 are equal by structure, 0 by proof, 2 by signature alone, 0 changed" "$work_dir/rare_signature.log" \
+  || { cat "$work_dir/rare_signature.log"; fail "the signatures alone did not miss z_reg, so the case tests nothing"; }
+grep -qF 'register \z_reg$_DFF_P_ is not proved equal to the new netlist' "$work_dir/rare_signature.log" \
+  || fail "the self-check did not refuse the patch that misses z_reg"
+[ -e "$work_dir/rare_signature/patch.tcl" ] && fail "a patch was written although the self-check failed"
+echo "eco_bad_patch: signatures alone miss z_reg and the self-check refuses their patch as expected"
+
+# drop the reconnection of z_reg from the good patch
+grep -v '^eco_reconnect {z_reg' "$work_dir/rare/patch.tcl" > "$work_dir/rare_dropped.tcl"
+cmp -s "$work_dir/rare/patch.tcl" "$work_dir/rare_dropped.tcl" && fail "the reconnection of z_reg was not dropped"
+echo "eco_bad_patch: checking a rare-write patch without the reconnection of z_reg"
+python3 "$script" --check-patch "$work_dir/rare_dropped.tcl" "$start_case" "$new_case" \
+  > "$work_dir/rare_dropped.log" 2>&1
+status=$?
+[ $status -eq 1 ] || { cat "$work_dir/rare_dropped.log"; fail "exit status $status without the reconnection, not 1"; }
+grep -qF 'register \z_reg$_DFF_P_ is not proved equal to the new netlist' "$work_dir/rare_dropped.log" \
+  || { cat "$work_dir/rare_dropped.log"; fail "the dropped reconnection was not reported"; }
+echo "eco_bad_patch: the dropped reconnection fails the self-check as expected"
 echo "eco_bad_patch: PASS"
