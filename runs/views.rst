@@ -2,10 +2,160 @@ Hand-off views
 ==============
 
 The hand-off views are built from the final layout and read back by ``make views`` and
-``make views-check``. Three builds are recorded here. ``views-release`` holds the views of the
-release layout and is the build that the integration notes quote. ``views-shift`` adds the
+``make views-check``. ``views-eco-15314ddd`` holds the views of the release 1.2 layout, and
+with ``views-corners-7a15d0bb`` it is the first build whose check compares the TT and FF
+functional models with flat timing. ``views-release`` holds the views of the release 1.0 layout
+and is the build that the integration notes quote for that release. ``views-shift`` adds the
 models of the shift mode to the same layout. ``views-first`` holds the first build, of an older
 layout, and is kept as history.
+
+Release 1.2 views and the TT and FF models
+------------------------------------------
+
+``make views-check`` now compares the port timing of all five models with flat timing, the
+functional models at SS, TT and FF and the shift models at SS and FF (``VIEWS_COMPARED`` in
+``tools/views.mk``). The TT and FF comparisons are made as the SS one. The flat side is the
+netlist view with its parasitics and ``tsf_func.sdc`` at the model's corner, the model side is
+the model in a wrapper with the same ports and file, and each side runs in a session of its own.
+The band stays at 10 ps either way, since the spread at TT and FF came out no wider than at SS.
+
+A session that has read the cell libraries of two corners times part of the block with the
+wrong delays and still runs to the end. The model script and the port script therefore count
+the cell libraries they have read and stop unless every one is of the corner that was set. Each
+log now says so::
+
+    Views: timing model tsf_TT.lib from 15 cell libraries, all at TT
+    Ports: func TT flat, 850 of 887 ports timed for setup, 15 cell libraries all at TT
+
+The macro's Liberty carries no corner and is not counted. A wrapper script in a scratch folder
+read one SS cell library and then ran each script at TT, and both stopped as they must::
+
+    Ports: cell libraries at TT alone expected, 16 read, 1 of another corner: asap7sc7p5t_INVBUF_RVT_SS_nldm_211120
+    Views: cell libraries at TT alone expected, 16 read, 1 of another corner: asap7sc7p5t_INVBUF_RVT_SS_nldm_211120
+
+This probe is not part of ``make views-check-fails``. The change leaves the models as they were.
+``make views`` on the release 1.1 layout into ``build/views_dev/error_log_rebuild`` gave all 14
+views equal byte for byte to those in ``build/error_log/views``.
+
+Runs
+~~~~
+
+The run ``views-corners-7a15d0bb`` read back a copy of the release 1.1 views
+(``build/error_log/views`` copied to ``build/views_dev/error_log``), whose layout in
+``build/error_log/layout`` has the final DEF sha256
+``7a15d0bbbc04914917cdcb7860a37ad4a6c814d9c40c591605149182150fc6c8``::
+
+    make views-check VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/views_dev/error_log
+    make views-check-fails VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/views_dev/error_log
+
+The run ``views-eco-15314ddd`` built the views of the release 1.2 layout in
+``build/log_clear/layout``, whose final DEF sha256 is
+``15314dddb14fb0aed87466477cab9d5d9d9b274f512be94c274221796aff750c``, and read them back::
+
+    make views VIEWS_LAYOUT=build/log_clear/layout VIEWS_DIR=build/views_dev/log_clear
+    make views-check VIEWS_LAYOUT=build/log_clear/layout VIEWS_DIR=build/views_dev/log_clear
+    make views-check-fails VIEWS_LAYOUT=build/log_clear/layout VIEWS_DIR=build/views_dev/log_clear
+
+Its views were started once the layout's GDS was newer than its database and neither file had
+changed for 5 minutes, and the DEF had the same sha256 after the last target. The runs used the
+scripts of this section on top of commit ``6c99079`` (1.1) and ``9309b4b`` (1.2), whose views
+files are the same, with four threads and one session at a time. Every target ended in PASS.
+
+==========================  ===========================  ===========================
+Target                      ``views-corners-7a15d0bb``   ``views-eco-15314ddd``
+==========================  ===========================  ===========================
+``make views``              not run (copied views)       59 s
+``make views-check``        16 s                         18 s
+``make views-check-fails``  6 s                          5 s
+==========================  ===========================  ===========================
+
+Spread of the models
+~~~~~~~~~~~~~~~~~~~~
+
+A difference is the model's slack less the flat slack, over the ports that the check judges.
+The clock ports are left out, and in the functional mode so are the ten inputs under a bound
+without clock latency.
+
+=======================  =====  ======  ===============  ===============  ===============  ===============
+Model                    Mode   Ports   Setup, 1.1 (ps)  Hold, 1.1 (ps)   Setup, 1.2 (ps)  Hold, 1.2 (ps)
+=======================  =====  ======  ===============  ===============  ===============  ===============
+``tsf_SS.lib``           func   838     -4.6 to +1.5     -1.9 to +3.7     -4.6 to +1.5     -1.9 to +3.7
+``tsf_TT.lib``           func   838     -4.5 to +1.4     -1.8 to +3.8     -4.5 to +1.4     -1.8 to +3.8
+``tsf_FF.lib``           func   838     -2.9 to +1.6     -2.1 to +2.4     -2.9 to +1.6     -2.1 to +2.4
+``tsf_shift_SS.lib``     shift  877     -5.6 to +1.5     -1.9 to +3.9     -5.6 to +1.5     -1.9 to +3.9
+``tsf_shift_FF.lib``     shift  877     -3.8 to +1.6     -2.1 to +2.8     -3.8 to +1.6     -2.1 to +2.8
+=======================  =====  ======  ===============  ===============  ===============  ===============
+
+The 1.1 columns are from ``views-corners-7a15d0bb`` and the 1.2 columns from
+``views-eco-15314ddd``. The two releases give the same spread at every model. The new lines
+of the 1.2 check::
+
+    Ports: func TT, 838 compared, setup differs by -4.5 to +1.4 ps, hold by -1.8 to +3.8 ps (limit 10)
+    PASS ports: the func TT model agrees with flat timing within 10.0 ps
+    Ports: func FF, 838 compared, setup differs by -2.9 to +1.6 ps, hold by -2.1 to +2.4 ps (limit 10)
+    PASS ports: the func FF model agrees with flat timing within 10.0 ps
+
+The pattern is that of the SS model. On the inputs with the least setup slack the model reads
+1.4 ps (TT) or 1.6 ps (FF) more setup slack and 1.8 or 2.0 ps less hold slack. The widest
+setup difference is at ``fill_line[120]`` (-4.5 ps at TT) and ``fill_line[83]`` (-2.9 ps at
+FF), and it is on the safe side. The ports with the least setup slack:
+
+=================  ======  ==========  ==========  ==========  ==========
+Port               Corner  Setup flat  Model       Hold flat   Model
+=================  ======  ==========  ==========  ==========  ==========
+``inv_ready[1]``   TT      83.0        84.4        21.3        19.6
+``inv_ready[3]``   TT      84.8        86.2        5.2         3.4
+``inv_ready[2]``   FF      108.6       110.2       34.6        32.6
+``inv_ready[3]``   FF      110.4       112.0       24.0        21.9
+=================  ======  ==========  ==========  ==========  ==========
+
+All figures are in ps, from ``views-eco-15314ddd``. The hold figures at TT are not those a
+parent gets, because the ``-min`` budgets of ``tsf_func.sdc`` carry the arrivals at FF. A
+session outside the check ran the arrival script at TT on the 1.2 layout and its views, and the
+reference register's early arrival read 163.2 ps on ``clk_core`` and 73.2 ps on ``clk_ring``,
+against 129.4 and 59.2 ps at FF. Input hold at TT on ``clk_core`` therefore reads about 34 ps
+low. The least flat hold at TT is -14.0 ps at ``fill_line[89]`` (model -14.0 ps), and at FF it
+is +17.9 ps at the same port (model +17.7 ps).
+
+The eight ``core_active`` inputs read 149.3 to 159.5 ps more slack through the TT model and
+119.6 to 129.4 ps more through the FF model, for the reason given in the first build, and are
+listed and not judged. ``rst_core_n`` and ``rst_ring_n`` agree within 0.2 ps.
+
+The macros have one abstract timing view for every corner, so the port slacks on paths through
+them are estimates at TT and FF as at SS. Both sides of a comparison use that view, so the
+differences do not rest on it.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make views-check-fails`` has a fourth case. It times the TT functional model in place of the
+FF one against flat timing at FF, and the comparison failed on 832 of the 838 ports, in both
+runs::
+
+    Ports: func FF, 838 compared, setup differs by -94.5 to +10.5 ps, hold by -31.1 to +76.8 ps (limit 10)
+    FAIL ports: 832 faults: cpl_ready differs by -21.1 ps in setup and -14.6 ps in hold; ...
+    views-check-fails: PASS (the port comparison failed on the TT model at FF)
+
+These are the lines of ``views-eco-15314ddd``. The swapped chain, the unknown port and the shift
+FF model at SS failed as before, the last on all 877 ports.
+
+What the 1.2 views hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of ``views-eco-15314ddd`` passed every read-back line. The chains hold 13,662 flops in
+14 chains, one more than release 1.1 (13,661). The physical netlist has 319,309 fill and tap
+cells, the views script cut 60 obstructions below M6 back to the keep-out's edge, and the mean
+clock-to-output of the functional models is 359.5, 254.7 and 195.3 ps at SS, TT and FF, as in
+release 1.1. Flat timing with ``tsf_func.sdc`` at SS reads +24.9 ps of setup slack.
+
+Open points
+~~~~~~~~~~~
+
+Both sides of each comparison are timed by the same timer with the same parasitics and
+constraints, so an error that they share is not seen. The one SPEF serves all three corners.
+Not checked: a model of the mbist mode or of shift at TT, the models in another timer than the
+router's, the hold of the TT model at budgets drawn from TT arrivals, and two instances chained
+through the TT or FF models.
 
 Shift models
 ------------

@@ -20,6 +20,14 @@ foreach lib $lib_files {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
 
+# Stop on a cell library of another corner, which would give its own delays
+# to some of the cells
+set cornered [lsearch -all -inline -regexp [lmap lib [get_libs *] {get_name $lib}] {_(SS|TT|FF)_}]
+set strays [lsearch -all -inline -not $cornered *_${corner}_*]
+if {[llength $strays] || [llength $cornered] == 0} {
+  error "Ports: cell libraries at $corner alone expected, [llength $cornered] read, [llength $strays] of another corner: [join $strays {, }]"
+}
+
 # Read the module header of the netlist view
 set file [open $views_dir/tsf.v]
 set header {}
@@ -77,4 +85,4 @@ foreach port [get_ports *] {
   puts $out [list [get_full_name $port] $setup $hold]
 }
 close $out
-puts "Ports: $label, $timed of [llength [get_ports *]] ports timed for setup"
+puts "Ports: $label, $timed of [llength [get_ports *]] ports timed for setup, [llength $cornered] cell libraries all at $corner"

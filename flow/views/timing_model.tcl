@@ -17,6 +17,11 @@ foreach lef $lef_files {
 foreach lib $lib_files {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
+set cornered [lsearch -all -inline -regexp [lmap lib [get_libs *] {get_name $lib}] {_(SS|TT|FF)_}]
+set strays [lsearch -all -inline -not $cornered *_${corner}_*]
+if {[llength $strays] || [llength $cornered] == 0} {
+  error "Views: cell libraries at $corner alone expected, [llength $cornered] read, [llength $strays] of another corner: [join $strays {, }]"
+}
 read_db $database
 read_spef $views_dir/tsf.spef
 
@@ -33,4 +38,4 @@ read_constraints $work_dir/tsf_${mode}_model.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name $model -cell_name tsf $views_dir/$model.lib
-puts "Views: timing model $model.lib"
+puts "Views: timing model $model.lib from [llength $cornered] cell libraries, all at $corner"
