@@ -1,73 +1,94 @@
-# Layout stages of the functional ECO, on the release 1.0 layout
+# Layout stages of the functional ECOs, each on the layout of the release before it
 
-ECO_LOGS := $(ECO_LAYOUT)/logs
-ECO_INPUTS := $(ECO_LAYOUT)/inputs
-ECO_ENV := LAYOUT_DIR=$(ECO_LAYOUT) ECO_START_DIR=$(LAYOUT_DIR) ECO_PATCH_DIR=$(ECO_LAYOUT)/patch
 ECO_SETTINGS := flow/settings.tcl flow/eco/settings.tcl
 
-# Run one ECO stage script in the router, keep its log and show its own lines
-define run_eco_stage
-	@mkdir -p $(ECO_LOGS)
-	@echo "eco: $(1)"
-	@start=$$(date +%s); \
-	  env $(ECO_ENV) $(ROUTER) flow/eco/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/$(1).log; echo "eco: FAIL in $(1)"; exit 1; }; \
-	  grep -E "^(ECO|Slack|Antennas|Finish|Scan|Supply|Design area):?" $(ECO_LOGS)/$(1).log || true; \
-	  echo "eco: $(1) took $$(( $$(date +%s) - start )) s"
-endef
+# Declare the layout stages of one ECO
+# Arguments: variable prefix, name, start layout folder, start database in it, start netlist,
+# prefix of the patch's cell and net names
+define eco_layout
+$(1)_LOGS   := $$($(1)_LAYOUT)/logs
+$(1)_INPUTS := $$($(1)_LAYOUT)/inputs
+$(1)_START_DIR := $(3)
+$(1)_START_DB  := $(3)/$(4)
+$(1)_CHAIN_FILE := $(3)/scan_chains.txt
+$(1)_CELL_PREFIX := $(6)
+$(1)_ENV := LAYOUT_DIR=$$($(1)_LAYOUT) ECO_START_DIR=$(3) ECO_START_DB=$(3)/$(4) \
+  ECO_PATCH_DIR=$$($(1)_LAYOUT)/patch ECO_CHAIN_FILE=$(3)/scan_chains.txt ECO_CELL_PREFIX=$(6)
 
-# Arguments: stage, outputs, inputs besides the settings and the stage script
-define eco_stage
-$(call input_stamp,$(ECO_INPUTS)/$(1).inputs,$(3) $(ECO_SETTINGS) flow/eco/$(1).tcl,$(LAYOUT_VARIABLES))
+.PHONY: $(2)-patch $(2)-place $(2)-route $(2)-timing $(2)-finish $(2)-gds $(2)-report
+$(2)-patch: $$($(1)_LAYOUT)/patch/patch.tcl
+$(2)-place: $$($(1)_LAYOUT)/1_patch.odb
+$(2)-route: $$($(1)_LAYOUT)/2_route.odb
+$(2)-timing: $$($(1)_LAYOUT)/3_timing.odb
+$(2)-finish: $$($(1)_LAYOUT)/tsf_final.odb
+$(2)-gds: $$($(1)_LAYOUT)/tsf_final.gds
 
-$(2) &: $(ECO_INPUTS)/$(1).inputs
-	$$(call run_eco_stage,$(1))
-endef
+# The netlist patch: the synthesized cones against the start netlist
+$$(eval $$(call input_stamp,$$($(1)_INPUTS)/patch.inputs,$(5) $$($(1)_SYNTH)/tsf.v flow/eco/patch_netlist.py,FLOW_HOME $(1)_CELL_PREFIX))
+$$($(1)_LAYOUT)/patch/patch.tcl: $$($(1)_INPUTS)/patch.inputs
+	@mkdir -p $$($(1)_LOGS) $$($(1)_LAYOUT)/patch
+	@echo "eco: netlist patch of $(2)"
+	@start=$$$$(date +%s); \
+	  python3 flow/eco/patch_netlist.py --prefix $(6) $(5) $$($(1)_SYNTH)/tsf.v $$($(1)_LAYOUT)/patch \
+	    > $$($(1)_LOGS)/patch.log 2>&1 || { tail -20 $$($(1)_LOGS)/patch.log; echo "eco: FAIL in the netlist patch"; exit 1; }; \
+	  tail -5 $$($(1)_LOGS)/patch.log; \
+	  echo "eco: netlist patch took $$$$(( $$$$(date +%s) - start )) s"
 
-.PHONY: eco-patch eco-place eco-route eco-timing eco-finish eco-gds
-
-eco-patch: $(ECO_LAYOUT)/patch/patch.tcl
-eco-place: $(ECO_LAYOUT)/1_patch.odb
-eco-route: $(ECO_LAYOUT)/2_route.odb
-eco-timing: $(ECO_LAYOUT)/3_timing.odb
-eco-finish: $(ECO_LAYOUT)/tsf_final.odb
-eco-gds: $(ECO_LAYOUT)/tsf_final.gds
-
-# The netlist patch: the synthesized 1.1 cones against the 1.0 netlist
-ECO_PATCH_INPUTS := $(LAYOUT_DIR)/tsf_final.v $(ECO_SYNTH)/tsf.v flow/eco/patch_netlist.py
-$(eval $(call input_stamp,$(ECO_INPUTS)/patch.inputs,$(ECO_PATCH_INPUTS),FLOW_HOME))
-$(ECO_LAYOUT)/patch/patch.tcl: $(ECO_INPUTS)/patch.inputs
-	@mkdir -p $(ECO_LOGS) $(ECO_LAYOUT)/patch
-	@echo "eco: netlist patch"
-	@start=$$(date +%s); \
-	  python3 flow/eco/patch_netlist.py $(LAYOUT_DIR)/tsf_final.v $(ECO_SYNTH)/tsf.v $(ECO_LAYOUT)/patch \
-	    > $(ECO_LOGS)/patch.log 2>&1 || { tail -20 $(ECO_LOGS)/patch.log; echo "eco: FAIL in the netlist patch"; exit 1; }; \
-	  tail -5 $(ECO_LOGS)/patch.log; \
-	  echo "eco: netlist patch took $$(( $$(date +%s) - start )) s"
-
-
-$(eval $(call eco_stage,1_patch,$(addprefix $(ECO_LAYOUT)/,1_patch.odb start.def scan_chains.txt eco_changes.txt),\
-  $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/patch/patch.tcl $(LAYOUT_SDC_FILES)))
-$(eval $(call eco_stage,2_route,$(addprefix $(ECO_LAYOUT)/,2_route.odb 2_route.spef),\
-  $(ECO_LAYOUT)/1_patch.odb $(LAYOUT_SDC_FILES)))
-$(eval $(call eco_stage,3_timing,$(addprefix $(ECO_LAYOUT)/,3_timing.odb 3_timing.spef),\
-  $(ECO_LAYOUT)/2_route.odb $(ECO_LAYOUT)/2_route.spef $(LAYOUT_SDC_FILES)))
-$(eval $(call eco_stage,4_finish,$(addprefix $(ECO_LAYOUT)/,tsf_final.odb tsf_final.def tsf_final.v),\
-  $(ECO_LAYOUT)/3_timing.odb $(ECO_LAYOUT)/scan_chains.txt))
+$$(eval $$(call eco_stage,$(1),1_patch,$$(addprefix $$($(1)_LAYOUT)/,1_patch.odb start.def scan_chains.txt eco_changes.txt),\
+  $(3)/$(4) $(3)/scan_chains.txt $$($(1)_LAYOUT)/patch/patch.tcl $$(LAYOUT_SDC_FILES)))
+$$(eval $$(call eco_stage,$(1),2_route,$$(addprefix $$($(1)_LAYOUT)/,2_route.odb 2_route.spef),\
+  $$($(1)_LAYOUT)/1_patch.odb $$(LAYOUT_SDC_FILES)))
+$$(eval $$(call eco_stage,$(1),3_timing,$$(addprefix $$($(1)_LAYOUT)/,3_timing.odb 3_timing.spef),\
+  $$($(1)_LAYOUT)/2_route.odb $$($(1)_LAYOUT)/2_route.spef $$(LAYOUT_SDC_FILES)))
+$$(eval $$(call eco_stage,$(1),4_finish,$$(addprefix $$($(1)_LAYOUT)/,tsf_final.odb tsf_final.def tsf_final.v),\
+  $$($(1)_LAYOUT)/3_timing.odb $$($(1)_LAYOUT)/scan_chains.txt))
 
 # Merge the cell layouts into the ECO's routed DEF
-$(eval $(call input_stamp,$(ECO_INPUTS)/merge_gds.inputs,$(ECO_LAYOUT)/tsf_final.def flow/merge_gds.py,FLOW_HOME))
-$(ECO_LAYOUT)/tsf_final.gds: $(ECO_INPUTS)/merge_gds.inputs
-	@echo "eco: merge_gds"
-	@start=$$(date +%s); \
-	  LAYOUT_DIR=$(ECO_LAYOUT) klayout -zz -r flow/merge_gds.py > $(ECO_LOGS)/merge_gds.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/merge_gds.log; echo "eco: FAIL in merge_gds"; exit 1; }; \
-	  grep -E "^GDS:" $(ECO_LOGS)/merge_gds.log || true; \
-	  echo "eco: merge_gds took $$(( $$(date +%s) - start )) s"
+$$(eval $$(call input_stamp,$$($(1)_INPUTS)/merge_gds.inputs,$$($(1)_LAYOUT)/tsf_final.def flow/merge_gds.py,FLOW_HOME))
+$$($(1)_LAYOUT)/tsf_final.gds: $$($(1)_INPUTS)/merge_gds.inputs
+	@echo "eco: merge_gds of $(2)"
+	@start=$$$$(date +%s); \
+	  LAYOUT_DIR=$$($(1)_LAYOUT) klayout -zz -r flow/merge_gds.py > $$($(1)_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $$($(1)_LOGS)/merge_gds.log; echo "eco: FAIL in merge_gds"; exit 1; }; \
+	  grep -E "^GDS:" $$($(1)_LOGS)/merge_gds.log || true; \
+	  echo "eco: merge_gds took $$$$(( $$$$(date +%s) - start )) s"
 
 # Clock arrival of the new flops against the port registers, and the new logic's worst paths
-.PHONY: eco-report
-eco-report: $(ECO_LAYOUT)/tsf_final.odb flow/eco/report.tcl
-	@env $(ECO_ENV) LAYOUT_THREADS=4 laypnr -threads 4 -no_splash -exit flow/eco/report.tcl \
-	  > $(ECO_LOGS)/report.log 2>&1 || { tail -5 $(ECO_LOGS)/report.log; echo "eco-report: FAIL"; exit 1; }
-	@grep -A14 "^ECO:" $(ECO_LOGS)/report.log
+$(2)-report: $$($(1)_LAYOUT)/tsf_final.odb flow/eco/report.tcl
+	@env $$($(1)_ENV) LAYOUT_THREADS=4 laypnr -threads 4 -no_splash -exit flow/eco/report.tcl \
+	  > $$($(1)_LOGS)/report.log 2>&1 || { tail -5 $$($(1)_LOGS)/report.log; echo "eco-report: FAIL"; exit 1; }
+	@grep -A14 "^ECO:" $$($(1)_LOGS)/report.log
+endef
+
+# Run one ECO stage script in the router, keep its log and show its own lines
+# Arguments: variable prefix, stage
+define run_eco_stage
+	@mkdir -p $($(1)_LOGS)
+	@echo "eco: $(2) of $($(1)_NAME)"
+	@start=$$(date +%s); \
+	  env $($(1)_ENV) $(ROUTER) flow/eco/$(2).tcl > $($(1)_LOGS)/$(2).log 2>&1 \
+	    || { tail -20 $($(1)_LOGS)/$(2).log; echo "eco: FAIL in $(2)"; exit 1; }; \
+	  grep -E "^(ECO|Slack|Antennas|Finish|Scan|Supply|Design area):?" $($(1)_LOGS)/$(2).log || true; \
+	  echo "eco: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Arguments: variable prefix, stage, outputs, inputs besides the settings and the stage script
+define eco_stage
+$(call input_stamp,$($(1)_INPUTS)/$(2).inputs,$(4) $(ECO_SETTINGS) flow/eco/$(2).tcl,$(LAYOUT_VARIABLES) $(1)_ENV)
+
+$(3) &: $($(1)_INPUTS)/$(2).inputs
+	$$(call run_eco_stage,$(1),$(2))
+endef
+
+$(eval $(call eco_layout,ERROR_LOG,error_log,$(LAYOUT_DIR),9_eco.odb,$(LAYOUT_DIR)/tsf_final.v,eco_))
+$(eval $(call eco_layout,LOG_CLEAR,log_clear,$(ERROR_LOG_LAYOUT),3_timing.odb,$(ERROR_LOG_LAYOUT)/tsf_final.v,eco12_))
+
+# Names of release 1.1's targets from before release 1.2
+.PHONY: eco-patch eco-place eco-route eco-timing eco-finish eco-gds eco-report
+eco-patch: error_log-patch
+eco-place: error_log-place
+eco-route: error_log-route
+eco-timing: error_log-timing
+eco-finish: error_log-finish
+eco-gds: error_log-gds
+eco-report: error_log-report

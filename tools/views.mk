@@ -10,7 +10,7 @@ VIEWS_CHAINS ?= $(VIEWS_LAYOUT)/scan_chains.txt
 VIEWS_MODES := func shift mbist
 VIEWS_CORNERS := SS TT FF
 VIEWS_SHIFT_CORNERS := SS FF
-VIEWS_COMPARED := func_SS shift_SS shift_FF
+VIEWS_COMPARED := func_SS func_TT func_FF shift_SS shift_FF
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CASE_DIR = $(VIEWS_DIR)/check_cases
@@ -80,7 +80,7 @@ VIEWS_PORTS = ports() { folder=$$1; mode=$$2; corner=$$3; shift 3; \
   cat $$folder/ports$$tag.log; return $$status; }
 
 # Read every view back in a session of its own: abstract and models, port
-# timing of the func SS and the shift SS and FF models against flat timing,
+# timing of each func and shift model against flat timing at its own corner,
 # each mode's constraints on the netlist, and the scan chains against the
 # netlist
 views-check:
@@ -101,11 +101,12 @@ views-check:
 	@echo "views-check: PASS"
 
 # The check must fail on a chain file with two neighbouring flops swapped, on
-# constraints that name a port the block does not have, and on the shift FF
-# model timed in place of the shift SS model
+# constraints that name a port the block does not have, on the shift FF model
+# timed in place of the shift SS model and on the func TT model timed in place
+# of the func FF model
 views-check-fails: tests/cases/swap_chain_flops.py tests/cases/views_unknown_port.sdc
 	@mkdir -p $(VIEWS_CASE_DIR)
-	@for view in tsf_scan.txt tsf_shift_FF.lib; do \
+	@for view in tsf_scan.txt tsf_shift_FF.lib tsf_TT.lib; do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views-check-fails: FAIL, there is no $(VIEWS_DIR)/$$view"; exit 1; }; done
 	@echo "views-check-fails: faulty views must fail the check"
 	@failed=0; $(VIEWS_CHECK); $(VIEWS_PORTS); \
@@ -128,5 +129,10 @@ views-check-fails: tests/cases/swap_chain_flops.py tests/cases/views_unknown_por
 	  elif grep -q "^FAIL ports: .* differs by" $(VIEWS_CASE_DIR)/ports_shift_SS.log; then \
 	    echo "views-check-fails: PASS (the port comparison failed on the model of the wrong corner)"; \
 	  else echo "views-check-fails: FAIL, the port comparison failed for another reason"; failed=1; fi; \
+	  if ports $(VIEWS_CASE_DIR) func FF VIEWS_MODEL=$(VIEWS_DIR)/tsf_TT.lib; then \
+	    echo "views-check-fails: FAIL, the func TT model passed as the FF model"; failed=1; \
+	  elif grep -q "^FAIL ports: .* differs by" $(VIEWS_CASE_DIR)/ports_func_FF.log; then \
+	    echo "views-check-fails: PASS (the port comparison failed on the TT model at FF)"; \
+	  else echo "views-check-fails: FAIL, the TT model at FF failed for another reason"; failed=1; fi; \
 	  if [ $$failed -ne 0 ]; then echo "views-check-fails: FAIL"; exit 1; fi
 	@echo "views-check-fails: PASS"
