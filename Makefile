@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-signoff ci-signoff-error-log signoff own-checks eco-own-checks model help
+.PHONY: all ci ci-signoff ci-signoff-error-log ci-signoff-log-clear signoff own-checks eco-own-checks model help
 
 all: place check-floorplan picture
 
@@ -38,50 +38,79 @@ include eco/eco.mk
 include tools/eco.mk
 
 # checks of every landing
-ci: ci-signoff ci-signoff-error-log eco-patch-fails place check-floorplan check-floorplan-bad equivalence early xcheck xcheck-fails
+ci: ci-signoff ci-signoff-error-log ci-signoff-log-clear eco-patch-fails place check-floorplan check-floorplan-bad \
+  equivalence early xcheck xcheck-fails
 	@echo "ci: every step passed"
 
 ci-signoff:
-	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
-	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
+	@echo "ci: sign-off of lock, design and bench of release 1.0"
+	signoff run signoff/tsf.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
-ci-signoff-error-log: eco-sources
+ci-signoff-error-log: error_log-sources
 	@echo "ci: sign-off of lock, design and bench of release 1.1"
 	signoff run signoff/tsf_error_log.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_error_log
+
+ci-signoff-log-clear: log_clear-sources
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.2"
+	signoff run signoff/tsf_log_clear.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci_log_clear
 
 # Own checks of a final netlist and layout, and its hand-off views
 OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
 
-# The same checks on the release 1.1 ECO layout, each in a folder of its own
-ECO_OWN_CHECKS := SCAN_NETLIST=$(ECO_LAYOUT)/tsf_final.v SCAN_CHAIN_FILE=$(ECO_LAYOUT)/scan_chains.txt \
-  SCAN_DIR=$(ECO_DIR)/own_checks/scan CAPTURE_DIR=$(ECO_DIR)/own_checks/capture \
-  XCHECK_DIR=$(ECO_DIR)/own_checks/xcheck XCHECK_RTL_DIR=$(ECO_RTL) \
-  CHECK_DATABASE_FINAL=$(ECO_LAYOUT)/tsf_final.odb CHECK_DIR=$(ECO_DIR)/own_checks/targets \
-  VIEWS_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views
+# The same checks on an ECO's layout, each in a folder of its own (argument: the ECO's prefix)
+eco_own_checks = SCAN_NETLIST=$($(1)_LAYOUT)/tsf_final.v SCAN_CHAIN_FILE=$($(1)_LAYOUT)/scan_chains.txt \
+  SCAN_DIR=$($(1)_DIR)/own_checks/scan CAPTURE_DIR=$($(1)_DIR)/own_checks/capture \
+  XCHECK_DIR=$($(1)_DIR)/own_checks/xcheck XCHECK_RTL_DIR=$($(1)_RTL) \
+  CHECK_DATABASE_FINAL=$($(1)_LAYOUT)/tsf_final.odb CHECK_DIR=$($(1)_DIR)/own_checks/targets \
+  VIEWS_LAYOUT=$($(1)_LAYOUT) VIEWS_DIR=$($(1)_DIR)/views
 
 # Run every own check, even after one fails
+.PHONY: error_log-own-checks log_clear-own-checks
 own-checks:
 	@status=0; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status
 
-eco-own-checks:
+error_log-own-checks:
 	@status=0; \
-	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_OWN_CHECKS) || status=1; done; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(call eco_own_checks,ERROR_LOG) || status=1; done; \
 	  exit $$status
 
-# Whole sign-off of release 1.0, then of the release 1.1 ECO built on it, each followed by the own
-# checks of its final netlist and layout and by its hand-off views. Every step runs even when an
-# earlier one fails.
+log_clear-own-checks:
+	@status=0; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(call eco_own_checks,LOG_CLEAR) || status=1; done; \
+	  exit $$status
+
+eco-own-checks: error_log-own-checks
+
+# Final DEFs of the signed-off releases 1.0 and 1.1
+RELEASED_DEFS := signoff/released_defs.sha256
+
+# Whole sign-off of release 1.0, then of the ECOs of releases 1.1 and 1.2, each built on the
+# one before, each followed by the own checks of its final netlist and layout and by its
+# hand-off views. The final DEFs of 1.0 and 1.1 must be the signed-off ones. Every step runs
+# even when an earlier one fails.
 signoff: gds
 	@status=0; \
 	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  if $(MAKE) --no-print-directory eco-gds; then \
+	  if $(MAKE) --no-print-directory error_log-gds; then \
 	    signoff run signoff/tsf_error_log.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	    $(MAKE) --no-print-directory error_log-own-checks || status=1; \
 	  else \
 	    echo "signoff: FAIL, the release 1.1 ECO layout was not built"; status=1; \
+	  fi; \
+	  if sha256sum --strict -c $(RELEASED_DEFS); then \
+	    echo "signoff: the final DEFs of releases 1.0 and 1.1 are the signed-off ones"; \
+	  else \
+	    echo "signoff: FAIL, a final DEF of release 1.0 or 1.1 differs from the signed-off one"; status=1; \
+	  fi; \
+	  if $(MAKE) --no-print-directory log_clear-gds; then \
+	    signoff run signoff/tsf_log_clear.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory log_clear-own-checks || status=1; \
+	  else \
+	    echo "signoff: FAIL, the release 1.2 ECO layout was not built"; status=1; \
 	  fi; \
 	  exit $$status
 

@@ -1,66 +1,94 @@
-# Functional ECO of release 1.1: the first-error log
+# Functional ECOs of releases 1.1 (the first-error log) and 1.2 (its clear)
 #
-# The ECO's RTL and bench changes are patches on the release 1.0 sources. make applies them to
-# copies under build/, and rtl/ and tb/ stay as release 1.0 has them.
+# Each ECO's RTL and bench changes are patches on the sources of the release before it. make
+# applies them in turn to copies under build/, and rtl/ and tb/ stay as release 1.0 has them.
+# The variables of an ECO begin with its prefix: ERROR_LOG_DIR, LOG_CLEAR_LAYOUT and so on.
 
-ECO_NAME    := error_log
-ECO_PATCHES := eco/$(ECO_NAME)
-ECO_DIR     := build/$(ECO_NAME)
-ECO_RTL     := $(ECO_DIR)/rtl
-ECO_TB      := $(ECO_DIR)/tb
-ECO_SYNTH   := $(ECO_DIR)/synth
-ECO_LAYOUT  := $(ECO_DIR)/layout
-ECO_BENCH   := $(ECO_DIR)/bench
+# Declare the folders and source rules of one ECO
+# Arguments: variable prefix, name, folder of the sources that its patches apply to, the stamp
+# of those sources (empty for rtl/ and tb/), every patch folder from release 1.1 on.
+define eco_sources
+$(1)_NAME    := $(2)
+$(1)_PATCHES := eco/$(2)
+$(1)_DIR     := build/$(2)
+$(1)_RTL     := build/$(2)/rtl
+$(1)_TB      := build/$(2)/tb
+$(1)_SYNTH   := build/$(2)/synth
+$(1)_LAYOUT  := build/$(2)/layout
+$(1)_BENCH   := build/$(2)/bench
 
-.PHONY: eco-sources eco-bench eco-synth
+# Copy the sources below and patch them. The copies are made again only when a source or a
+# patch changes, so that synthesis and the layout stages that follow see the same content.
+$$(eval $$(call input_stamp,build/$(2)/sources.inputs,$$(wildcard rtl/*.sv) $$(wildcard tb/*.sv) \
+  $$(foreach folder,$(5),$$(folder)/rtl.patch $$(folder)/bench.patch),))
+build/$(2)/sources.ok: build/$(2)/sources.inputs $(4)
+	@echo "eco: patching copies of $(3)rtl and $(3)tb into build/$(2)"
+	@rm -rf build/$(2)/rtl build/$(2)/tb $$@
+	@mkdir -p build/$(2)
+	@cp -r $(3)rtl build/$(2)/rtl
+	@cp -r $(3)tb build/$(2)/tb
+	@patch -s -d build/$(2) -p1 --no-backup-if-mismatch < eco/$(2)/rtl.patch
+	@patch -s -d build/$(2) -p1 --no-backup-if-mismatch < eco/$(2)/bench.patch
+	@touch $$@
 
-# Copy the 1.0 sources and patch them. The copies are made again only when a source or a patch
-# changes, so that synthesis and the layout stages that follow see the same content.
-$(eval $(call input_stamp,$(ECO_DIR)/sources.inputs,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
-  $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/bench.patch,))
-$(ECO_DIR)/sources.ok: $(ECO_DIR)/sources.inputs
-	@echo "eco: patching copies of rtl/ and tb/ into $(ECO_DIR)"
-	@rm -rf $(ECO_RTL) $(ECO_TB) $@
-	@mkdir -p $(ECO_DIR)
-	@cp -r rtl $(ECO_RTL)
-	@cp -r tb $(ECO_TB)
-	@patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCHES)/rtl.patch
-	@patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCHES)/bench.patch
-	@touch $@
+.PHONY: $(2)-sources $(2)-bench $(2)-synth
+$(2)-sources: build/$(2)/sources.ok
 
-eco-sources: $(ECO_DIR)/sources.ok
-
-# Every bench run of release 1.0 and of the log on the patched RTL and bench
-ECO_BENCH_RUNS := $(BENCH_RUNS)
--include $(ECO_PATCHES)/bench_runs.mk
-
-eco-bench: eco-sources
-	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH) BENCH_RTL_DIR=$(ECO_RTL) BENCH_TB_DIR=$(ECO_TB) \
-	  BENCH_RUNS='$(ECO_BENCH_RUNS)'
+# Every bench run of the release on the patched RTL and bench
+$(2)-bench: $(2)-sources
+	@$$(MAKE) --no-print-directory bench BENCH_DIR=build/$(2)/bench BENCH_RTL_DIR=build/$(2)/rtl \
+	  BENCH_TB_DIR=build/$(2)/tb BENCH_RUNS='$$($(1)_BENCH_RUNS)'
 
 # Synthesis of the patched RTL as for release 1.0; its netlist is the ECO's synthesized netlist.
 # The rule stays out of the synthesis call itself, which has a rule of its own for the netlist.
-eco-synth: $(ECO_SYNTH)/tsf.v
+$(2)-synth: build/$(2)/synth/tsf.v
 
-ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
-$(ECO_SYNTH)/tsf.v: eco-sources
-	@$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH)
+ifneq ($$(SYNTH_DIR),build/$(2)/synth)
+build/$(2)/synth/tsf.v: $(2)-sources
+	@$$(MAKE) --no-print-directory synth RTL_DIR=build/$(2)/rtl SYNTH_DIR=build/$(2)/synth
 endif
+endef
 
-# The netlist patch's self-check must fail on a reuse of an unequal net and on a swapped gate
+# Each bench_runs.mk sets ECO_BENCH_RUNS, which is then kept under the ECO's prefix
+ECO_BENCH_RUNS := $(BENCH_RUNS)
+include eco/error_log/bench_runs.mk
+ERROR_LOG_BENCH_RUNS := $(ECO_BENCH_RUNS)
+include eco/log_clear/bench_runs.mk
+LOG_CLEAR_BENCH_RUNS := $(ECO_BENCH_RUNS)
+
+$(eval $(call eco_sources,ERROR_LOG,error_log,,,eco/error_log))
+$(eval $(call eco_sources,LOG_CLEAR,log_clear,build/error_log/,build/error_log/sources.ok,eco/error_log eco/log_clear))
+
+# Names of release 1.1's targets from before release 1.2
+.PHONY: eco-sources eco-bench eco-synth
+eco-sources: error_log-sources
+eco-bench: error_log-bench
+eco-synth: error_log-synth
+
+# The netlist patch's self-check must fail on a reuse of an unequal net, on a swapped gate and on
+# a register whose change only a rare input shows
 .PHONY: eco-patch-fails
 eco-patch-fails: flow/eco/patch_netlist.py tests/cases/eco_bad_patch.sh
-	@bash tests/cases/eco_bad_patch.sh $(ECO_DIR)/patch_case
+	@bash tests/cases/eco_bad_patch.sh build/eco_patch_case
 
-# Picture of the changed region: the added cells, the macros and the rerouted nets
+# Picture of an ECO's changed region: the added cells, the macros and the rerouted nets
+# Arguments: variable prefix, name
+define eco_picture
+.PHONY: $(2)-picture
+$(2)-picture: doc/images/tsf_$(2)_eco.png
+
+doc/images/tsf_$(2)_eco.png: $$($(1)_LAYOUT)/tsf_final.def $$($(1)_LAYOUT)/eco_changes.txt flow/eco/picture.tcl
+	@echo "eco-picture: $$@"
+	@mkdir -p $$($(1)_LAYOUT)/logs
+	@LAYOUT_DIR=$$($(1)_LAYOUT) ECO_PICTURE=$$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/eco/picture.tcl > $$($(1)_LAYOUT)/logs/picture.log 2>&1 \
+	  || { tail -5 $$($(1)_LAYOUT)/logs/picture.log; exit 1; }
+	@grep "^ECO picture" $$($(1)_LAYOUT)/logs/picture.log
+	@test -s $$@
+endef
+
+$(eval $(call eco_picture,ERROR_LOG,error_log))
+$(eval $(call eco_picture,LOG_CLEAR,log_clear))
+
 .PHONY: eco-picture
-eco-picture: doc/images/tsf_error_log_eco.png
-
-doc/images/tsf_error_log_eco.png: $(ECO_LAYOUT)/tsf_final.def $(ECO_LAYOUT)/eco_changes.txt flow/eco/picture.tcl
-	@echo "eco-picture: $@"
-	@mkdir -p $(ECO_LAYOUT)/logs
-	@LAYOUT_DIR=$(ECO_LAYOUT) ECO_PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads 4 -exit flow/eco/picture.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
-	  || { tail -5 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
-	@grep "^ECO picture" $(ECO_LAYOUT)/logs/picture.log
-	@test -s $@
+eco-picture: error_log-picture
