@@ -4,11 +4,12 @@ Interlaken-TSF design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 Each row below is a failing case that the review showed, with the fix that the specification
 now contains and the test or run that covers it. Rows R1 to R18 come from the first review of
-the plan, rows C1 to C6 from a second one, and rows E1 to E5 from the review of the release 1.1
-ECO plan. No requirement was eased.
+the plan, rows C1 to C6 from a second one, rows E1 to E5 from the review of the release 1.1
+ECO plan and rows F1 to F5 from the review of the release 1.2 ECO plan. No requirement was eased.
 
-Bench runs are named as in ``design.json`` (for example ``test=directed``), and those of release
-1.1 as in ``eco/error_log/design.json``. The protocol models
+Bench runs are named as in ``design.json`` (for example ``test=directed``), those of release
+1.1 as in ``eco/error_log/design.json`` and those of release 1.2 as in
+``eco/log_clear/design.json``. The protocol models
 are run by ``make model`` and recorded in the runs folder.
 
 .. list-table::
@@ -274,3 +275,53 @@ architecture, so the fixes were worked through the same cases.
        of the shortest, ahead of its nearest flop there, and the chain file is written again.
      - ``make check-targets`` and ``make scan-sim`` on the ECO layout, chain file read back by
        ``make views-check``
+   * - F1
+     - The netlist patch judged a register unchanged when its signature over random vectors
+       matched. The next state of the 16 log bits in release 1.2 differs from 1.1 only when a
+       write to 0x05 is served with data equal to the log while the read flag is clear, about
+       one vector in 2\ :sup:`28`, so the patch would hold only the flag and the ID bits, the
+       bounds would be derived from that, and equivalence and the blind-write bench case would
+       fail.
+     - high
+     - A register counts as changed when its cone differs in structure from the start netlist,
+       reads a new register, or is not proved equal by the solver. Random signatures alone
+       decide nothing.
+     - ``make eco-patch-fails`` (rare-write case), ``equiv`` of the final 1.2 netlist in the
+       1.2 configuration, ``test=error_log`` of release 1.2 (blind-write case)
+   * - F2
+     - The 1.1 database after its timing stage still carries the don't-touch marks of the 1.1
+       patch stage. A 1.0 net that release 1.1 left alone may drive the new flop's scan input
+       near the register unit, where fast-corner hold is already +7.0 ps
+       (``signoff-c90651f``), and no stage may buffer it.
+     - high
+     - The patch stage releases every mark first, then sets the marks of release 1.2, and stops
+       if a net that it must repair is still marked.
+     - ``slack`` of the 1.2 configuration (hold at FF in the shift mode), release 1.2 ECO record
+       (new scan hops)
+   * - F3
+     - Inside the block a write is served like a read. If a write also set the read flag,
+       resends could erase an error. The write-back of V clears the log but is not reported
+       done, a new identical error clears the flag, the resent write is ignored but sets the
+       flag, and a third send clears an error that software never read.
+     - medium
+     - Only a served read of ERROR_LOG sets the flag, and a clear that takes effect clears it.
+     - ``test=error_log`` of release 1.2 (resend after a new identical error, blind write with
+       and without a read before it)
+   * - F4
+     - With a failing way in a busy set, an error arrives in every window between the read and
+       the write-back, every write-back is ignored, and a driver that loops until the log reads
+       0 never ends.
+     - medium
+     - Software clears the log once per poll, with one read, one write-back and one more read,
+       and ends the poll whatever the second read shows. The log keeps the first error, and
+       PARITY_ERRORS counts them all.
+     - ``test=error_log`` of release 1.2 (an error in every window over several polls), the
+       once-per-poll sequence in the Interlaken-TSF integration notes (section Error log)
+   * - F5
+     - Signing off release 1.2 alone and checking 1.0 and 1.1 by DEF hashes leaves the 1.1
+       bench, equivalence and views unchecked after the shared ECO stages and make rules
+       change, while every release, each ECO included, must pass the sign-off command.
+     - medium
+     - ``make signoff`` signs off releases 1.0, 1.1 and 1.2 at a fixed thread count and checks
+       the final DEFs of 1.0 and 1.1 against their signed-off sha256.
+     - The clean-checkout ``make signoff`` run, with three SIGNOFF PASS lines

@@ -263,9 +263,18 @@ the models do not show. With those derates the SS model came within -4.5 to +1.5
 timing in setup, and within 4 ps in hold, at all 838 ports that were compared
 (``views-release``). The bound on ``core_active`` ignores the clock latency, which no model arc
 can show, so for those eight inputs the model reads 202 to 213 ps more slack than flat timing.
-Hold them to the bound from the crossing constraints instead. Of the functional models only the
-SS model is compared with flat timing. The TT and FF models are read back and checked for their
-pins and for a clock-to-output that falls from SS to FF, but their port timing is not compared.
+Hold them to the bound from the crossing constraints instead.
+
+``make views-check`` compares all five models with flat timing. Each is timed at its own corner,
+in a session that has read the cell libraries of that corner alone. For release 1.2
+(``views-eco-15314ddd``), the model's slack less the flat slack over the 838 functional ports was
+-4.6 to +1.5 ps in setup and -1.9 to +3.7 ps in hold for ``tsf_SS.lib``, -4.5 to +1.4 ps and
+-1.8 to +3.8 ps for ``tsf_TT.lib``, and -2.9 to +1.6 ps and -2.1 to +2.4 ps for ``tsf_FF.lib``,
+all within the check's band of 10 ps. Release 1.1 gave the same spreads
+(``views-corners-7a15d0bb``). Time hold with ``tsf_FF.lib``. The ``-min`` budgets of
+``tsf_func.sdc`` carry the FF arrivals, which lie about 34 ps below the tree's early arrival at TT
+on ``clk_core``, so hold at TT reads low (-14.0 ps at ``fill_line[89]``, where FF gives
++17.9 ps).
 
 The views' parasitics come from the router's extraction, which gives about 9% more wire
 capacitance than sign-off's (86.9 against 79.4 pF). Flat timing on the views reads +26.0 ps of
@@ -447,8 +456,7 @@ without clock latency, so every other port is judged.
 Differences are the model's slack less the flat slack, all within the check's band of 10 ps.
 The release 1.1 figures come from the views of the ECO layout (final DEF sha256 ``7a15d0bb``),
 read back by ``make views-check`` with the settings above.
-``tsf_TT.lib`` and ``tsf_FF.lib`` are not compared, and no model of the mbist mode or of shift
-at TT is written.
+No model of the mbist mode or of shift at TT is written.
 
 Configuration ring
 ------------------
@@ -471,11 +479,11 @@ ring wires between them adds to that margin.
 Error log
 ---------
 
-Release 1.1 adds the register ERROR_LOG at ring address 0x05. It keeps the first parity error
-that a lookup found since it was last cleared, with its bank, set and ways, so that software can
-tell where entries were lost. It has 16 bits in the ``clk_core`` domain, and it is read and
-cleared over the ring like the counters. Its full rules are given in the Interlaken-TSF
-interface document (section First-error log).
+Releases 1.1 and 1.2 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
+error that a lookup found since it was last cleared, with its bank, set and ways, so that software
+can tell where entries were lost. It has 16 bits in the ``clk_core`` domain, and it is read and
+cleared over the ring like the counters. Release 1.2 changes only its clear. Its full rules are
+given in the Interlaken-TSF interface document (section First-error log).
 
 .. list-table::
    :header-rows: 1
@@ -503,51 +511,99 @@ interface document (section First-error log).
 A bank's lookup, for a snoop or a CACHE, reports its parity result in its stage 4. While VALID
 is 0, the first error sets VALID and writes BANK, SET and WAYS. If several banks find an error in
 one cycle, the lowest-numbered bank is logged and OVERFLOW is set. While VALID is 1, any error
-sets OVERFLOW and changes no other field. ``rst_core_n`` clears the register, and a reset of
-``clk_ring`` alone leaves it as it is. The log adds no cycle to the lookup, the flush-all or the
-completion, and it changes no port.
+sets OVERFLOW and changes no other field. The log adds no cycle to the lookup, the flush-all or
+the completion, and it changes no port.
 
-A ring write clears ERROR_LOG only when its data equal the register's value in that cycle, so
-you clear it by writing back the value that you read. A log that changed after your read,
-because a later error set OVERFLOW, ignores the write, and so does a resent write after a clear
-that took effect. An error in the same cycle as a clear that takes effect is logged as the first
-error after it, so no error goes unlogged. This differs from the counters, where any write
-clears the counter and wins over an event in the same cycle.
+You clear the log by writing back the value that you read. In release 1.2 the block also keeps a
+read flag, which you can't read. A read of ERROR_LOG sets it, and any lookup that finds a parity
+error clears it, also in the cycle of a read, whose answer then holds the log from before the
+error. In release 1.2 a write clears the log only if its data equal the log's value and the flag
+is set, and the clear also clears the flag. Any other write is ignored. So a write-back clears the
+log only if no error was found since the read whose value it carries, and a resent write-back
+can't erase a new error. Release 1.1 has no flag and clears on any write of the log's value. An
+error in the same cycle as a clear that takes effect is logged as the first error after it. This
+differs from the counters, where any write clears the counter and wins over an event in the same
+cycle.
 
-To read and clear the log:
+``rst_core_n`` clears the log and its flag. A reset of ``clk_ring`` alone keeps both. A read that
+the block served before a ring reset has set the flag even when the reset lost its answer, so
+after a ring reset start the poll below again from its first read.
 
-#. Read ERROR_LOG (0x05). If VALID is 0, no error was found since the last clear, and you are
-   done.
-#. Record BANK, SET, WAYS and OVERFLOW. If OVERFLOW is 1, read PARITY_ERRORS (0x15) for the
-   number of errors.
+Poll the log at the rate that suits your driver, for example with the counters, and clear it once
+in each poll:
+
+#. Read ERROR_LOG (0x05). If VALID is 0, no error was found since the last clear, and the poll
+   ends.
+#. Record BANK, SET, WAYS and OVERFLOW, and read PARITY_ERRORS (0x15) for the number of errors.
 #. Write the value that you read back to ERROR_LOG. If the write leaves the ring with ``done``
-   low, send it again, as for any access.
-#. Read ERROR_LOG again. If it reads 0, the log is clear. Otherwise it holds an error found after
-   the clear, or the entry that you read with OVERFLOW now set, in which case your write was
-   ignored. Continue at step 2 with the new value.
+   low, send it again, as for any access. A resent write is ignored once the first one took
+   effect.
+#. Read ERROR_LOG again, and end the poll whatever it reads. If it reads 0, the log is clear.
+   Any other value shows that an error was found after your first read. If it is the value of
+   step 1, either your write was ignored or a new error of the same content followed the clear.
+   In every case leave the log as it is until your next poll, which starts again at step 1.
 
-A resent write-back has one known limit. If it arrives after the clear took effect and after a
-new first error with exactly the same content (the same bank, set and ways, with OVERFLOW at 0),
-it clears that new error too, because the values are equal. The error lost in this way repeats
-the entry that you just recorded, and PARITY_ERRORS still counts it, so a count that rose by
-more than the errors that you logged shows it.
+Apart from resending a write that was not reported done, do not write back a second time in the
+same poll, and never loop until the log reads 0. A failing way in a busy set can find an error in
+every window between your read and your write-back, and then every write-back is ignored. The log
+keeps the first error through those polls, no error is lost, and PARITY_ERRORS counts every one of
+them. The first poll with no error between its read and its write-back clears the log.
 
 After a parity error the block clears the bad way and runs the flush-all, and later fills
 rebuild the entry. A soft error therefore does not return, while a stuck or weak cell fails
 again in the same place once the way is written again. Keep the BANK, SET and WAYS of the errors
 that you log. An error logged again in the same bank and set, with a way in common with an
 earlier one, points at a faulty macro. Run memory BIST (section Test) at a time when the block
-may stop, because ``mbist_mode`` takes ``snp_ready`` low. The log keeps its value through BIST, and the failing macro
-shows in MBIST_FAIL at bit 4 x BANK + way. Errors that are logged once each in different sets
-or banks are scattered soft errors, and the block's own recovery is all that they need.
+may stop, because ``mbist_mode`` takes ``snp_ready`` low. The log keeps its value through BIST, and
+the failing macro shows in MBIST_FAIL at bit 4 x BANK + way. Errors that are logged once each in
+different sets or banks are scattered soft errors, and the block's own recovery is all that they
+need.
 
 To test the log, write 1 to bit 0 (INJECT_PARITY) of CONTROL. The next write into the filter is
 stored with wrong parity, and the first later lookup that reads the entry logs the error like
 any other.
 
-The ID register reads 0x75F1 in release 1.1 too, so software cannot tell the releases apart by
-the ID. On release 1.0, address 0x05 reads 0, so a driver that reads ERROR_LOG there always
-finds VALID at 0.
+Release ID
+----------
+
+Read ID (0x00) to find the release. Release 1.2 reads 0x75F2. Releases 1.0 and 1.1 both read
+0x75F1, and release 1.0 reads 0 at address 0x05 and ignores writes to it, as at every unused
+address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - ID (0x00)
+     - 0x75F1
+     - 0x75F1
+     - 0x75F2
+   * - ERROR_LOG (0x05)
+     - Reads 0
+     - First error, write-back clears
+     - First error, write-back after a read of its own clears
+   * - Errors that a clear can erase
+     - None, there is no log
+     - A new first error of the same content, erased by a resent write-back, and the errors
+       after the read when the value read had OVERFLOW set
+     - None
+
+On a block that reads 0x75F1 the log of release 1.1 reads 0 until its first error, so no register
+tells 1.0 from 1.1 before then. You don't need to tell them apart before then either, because
+neither has an error to report. After an error, a read of ERROR_LOG with VALID set shows release
+1.1. If you read PARITY_ERRORS first and then ERROR_LOG, a count that is not 0 with a log that
+reads 0 shows release 1.0, as long as nothing has written ERROR_LOG since the last ``rst_core_n``.
+Keep that order. If you read the log first, an error found between the two reads would show in the
+count but not in the log value that you have.
+
+Your driver can use the poll above on all three releases. On release 1.0 the first read finds
+VALID at 0 and the poll ends without a write. On release 1.1 it ends too, but the clear can erase
+the errors that the table shows. PARITY_ERRORS counts in every release, so a count that rose by
+more than your log entries account for shows that errors were found that the log no longer holds.
 
 Estimates
 ---------

@@ -7,9 +7,11 @@ against the walks in flight, and invalidates the sharers before it returns a com
 document describes what you see at its ports and registers. The internal pipeline is described
 in the Interlaken-TSF specification.
 
-This document describes release 1.1. It differs from release 1.0 only in the register ERROR_LOG
-at address 0x05, which holds the first parity error that a lookup found (section First-error
-log). The ports, the protocols and every cycle count given here are the same in both releases.
+This document describes release 1.2. Release 1.1 added the register ERROR_LOG at address 0x05,
+which holds the first parity error that a lookup found. Release 1.2 changes only the rule by which
+a write clears that register, and the value of ID (section First-error log). The ports, the
+protocols and every cycle count given here are the same in all three releases, and section
+Releases lists what differs.
 
 All ports of the ``clk_core`` domain are sampled and driven on the rising edge of ``clk_core``.
 A transfer on a valid/ready port happens on the edge at which both are high. Cycle numbers in
@@ -245,7 +247,7 @@ Outcomes where requests meet
    * - Snoop or CACHE of a line whose way has a parity error
      - The way never hits and is cleared, so the lookup is a miss (count 0). The flush-all that
        the error starts stands in for the lost sharers, and the snoop waits for it. The error is
-       counted in PARITY_ERRORS and, in release 1.1, logged in ERROR_LOG.
+       counted in PARITY_ERRORS and, from release 1.1 on, logged in ERROR_LOG.
    * - Acknowledges around a reset
      - After a reset of ``clk_core``, a core's acknowledges before its flush-all acknowledge are
        ignored.
@@ -299,7 +301,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x75F1
+     - 0x75F2 (0x75F1 in releases 1.0 and 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -327,7 +329,8 @@ Registers
      - RW
      - Bit 15 VALID, bit 14 OVERFLOW, bits 13:12 BANK, bits 11:4 SET and bits 3:0 WAYS of the
        first parity error since the last clear. A write clears it only if its data equal the
-       register's value. Release 1.1 only, see section First-error log.
+       register's value and the register was read since the last error or clear. From release
+       1.1 on, see section First-error log.
    * - 0x10
      - SNOOPS
      - RW
@@ -411,38 +414,106 @@ The log has no effect on the filter. The bad way is cleared, the flush-all runs 
 retried exactly as in release 1.0, and the log adds no cycle to the lookup, the flush-all or the
 completion.
 
-To clear the log, read it and write back the value that you read:
+Clear and read flag
+^^^^^^^^^^^^^^^^^^^
 
-#. Read ERROR_LOG. If VALID is 0, no error was found since the last clear.
-#. Write the value that you read to ERROR_LOG. If the write is not reported done, send it again.
-#. Read ERROR_LOG again. It reads 0, or an error found after the clear. If it reads the value
-   that you read with OVERFLOW now set, an error arrived before your write and the write was
-   ignored. Write back the new value.
+Beside the log the block keeps a read flag, a bit of state that no address reads. It records
+whether ERROR_LOG was read since the last error or the last clear, and a write can clear the log
+only while it is set.
 
-A write clears ERROR_LOG only if its 16 data bits equal the register's value in the cycle in
-which the write is served, and any other write is ignored. A log that changed after your read,
-because a later error set OVERFLOW, therefore keeps its value, and a resent write-back that
-arrives after the first one took effect finds a different value and is ignored too. A lookup
-that finds an error in the same cycle as a clear that takes effect is logged as the first error
-after the clear, so no error goes unlogged.
+A write to ERROR_LOG clears it only if its 16 data bits equal the log's value and the read flag is
+set, both as they stand at the start of the ``clk_core`` cycle in which the write is served. Any
+other write to the address is ignored. A clear that takes effect writes 0 to the log and also
+clears the read flag, so every clear needs a read of its own. A lookup that finds an error in the
+cycle of a clear that takes effect is logged as the first error after the clear.
+
+Only a read sets the flag. A read of ERROR_LOG sets it in the cycle in which the read is served,
+and a write never sets it, not even a write of the log's value. Any lookup that finds a parity
+error clears the flag, whether the error is logged, sets OVERFLOW or leaves every bit of the log
+as it was. When a read is served in the cycle in which a lookup finds an error, the error wins
+and the flag ends the cycle clear, because the read returned the log's value from before the
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Event in one ``clk_core`` cycle
+     - Read flag
+     - ERROR_LOG
+   * - Read of ERROR_LOG served, no error found
+     - Set
+     - Unchanged
+   * - A lookup finds a parity error, with or without a read served
+     - Cleared
+     - New first entry if VALID is 0, else OVERFLOW set. A read returns the value from before.
+   * - Clear: a write served with the log's value while the flag is set, no error found
+     - Cleared
+     - 0
+   * - Clear, and a lookup finds a parity error
+     - Cleared
+     - The error, as a new first entry
+   * - Any other write to ERROR_LOG, no error found
+     - Unchanged
+     - Unchanged
+   * - ``rst_core_n`` low
+     - Cleared
+     - 0
+   * - ``rst_ring_n`` low, ``rst_core_n`` high
+     - Unchanged
+     - Unchanged
+
+A write-back therefore clears the log only if no lookup found an error between the read that
+returned its value and the cycle in which it is served. A write-back that arrives after a later
+error is ignored however often you resend it. This includes the write-back of a value with
+OVERFLOW set, which a later error does not change. A write of the log's value is ignored too if
+the log was not read since the last error or clear.
+
+Clearing the log from software
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Clear the log once per poll, with one read, one write-back and one more read:
+
+#. Read ERROR_LOG. If VALID is 0, no error was found since the last clear, and the poll ends.
+#. Write the value that you read back to ERROR_LOG. If the write is not reported done, send it
+   again. A resent write can't clear a later error, because an error or the first write that
+   took effect has cleared the read flag.
+#. Read ERROR_LOG again, and end the poll whatever it reads. 0 means that your write cleared the
+   log. Any other value shows an error found after your first read, either as the first error
+   after your clear or as the entry that you read with OVERFLOW now set. If it equals the value of
+   the first read, either your write was ignored because an error came after the first read, or
+   the clear took effect and a new error of the same content followed it. In every case leave the
+   log until your next poll.
+
+Apart from resending a write that was not reported done, do not write back a second time within
+a poll, and never loop until the log reads 0. While errors keep arriving in every window between a
+read and its write-back, every write-back is ignored and such a loop would not end. The log then
+keeps the first error until a poll finds no error between its read and its write-back, no error
+is lost, and PARITY_ERRORS gives their number.
+
+Resets, BIST and test
+^^^^^^^^^^^^^^^^^^^^^
+
+``rst_core_n`` clears the log and the read flag, together with the counters. A reset of
+``clk_ring`` alone (``rst_ring_n``) keeps both. A read that was served before the ring reset has
+set the flag even if the reset lost its answer, and a write-back in progress when the ring reset
+arrives either takes effect or is lost, like any access. After a ring reset, start the poll again
+from its first read.
 
 ERROR_LOG differs from the counters in these ways:
 
-* A write of any value clears a counter, while ERROR_LOG is cleared only by its own value.
+* A write of any value clears a counter, while ERROR_LOG is cleared only by its own value, after
+  a read of its own.
 * A counter's clear wins over an event in the same cycle, while the log keeps the error that
   arrives with its clear.
 * The log is written in the cycle of the error, one cycle ahead of PARITY_ERRORS.
 * The log never wraps. It holds the first error until it is cleared.
 
-``rst_core_n`` clears the log, together with the counters. A reset of ``clk_ring`` alone
-(``rst_ring_n``) leaves it as it is. A write-back in progress when the ring reset arrives either
-takes effect or is lost, like any access, so read the log again after a ring reset.
-
-Memory BIST runs no lookup, so it logs nothing, and the log keeps its value through a BIST
-session. A failing macro shows in MBIST_FAIL, not in ERROR_LOG. The sweep that follows the fall
-of ``mbist_mode`` writes the empty word, which has even parity, into every set of every way. It is
-no lookup either, so it reports no parity error, and it leaves no March data behind that a later
-lookup could find with wrong parity.
+Memory BIST runs no lookup, so it logs nothing, and the log and the read flag keep their values
+through a BIST session. A failing macro shows in MBIST_FAIL, not in ERROR_LOG. The sweep that
+follows the fall of ``mbist_mode`` writes the empty word, which has even parity, into every set of
+every way. It is no lookup either, so it reports no parity error, and it leaves no March data
+behind that a later lookup could find with wrong parity.
 
 An error planted with INJECT_PARITY is logged like any other, so you can test the log with it.
 The planted entry is found by the first later lookup that reads it from its macro, and the log
@@ -450,20 +521,55 @@ shows that lookup's bank, set and ways. A lookup of the set while the entry stil
 write queue does not check it, and an update of the way that comes first replaces it, in which
 case no error is found.
 
-Two cases clear an error that the log should have kept:
+Releases
+--------
 
-* A resent write-back that arrives after the first one took effect, and after a new first error
-  with exactly the same content (the same bank, set and ways, OVERFLOW 0), clears that new error
-  too, because the values are equal.
-* While OVERFLOW is 1, further errors do not change the value, so writing back a value with
-  OVERFLOW set also clears the errors found between your read and your write.
+Releases 1.0, 1.1 and 1.2 have the same ports, protocols and cycle counts, and differ only in
+these registers:
 
-In both cases PARITY_ERRORS has counted the errors, so a count that rose by more than the log
-shows tells you that errors were found that the log no longer holds.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
 
-The ID register reads 0x75F1 in both releases, so software can't tell release 1.1 from release
-1.0 by the ID. On release 1.0, address 0x05 reads 0 and ignores writes, like every unused
-address, so a driver that reads ERROR_LOG on a release 1.0 block always finds VALID at 0.
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - ID (0x00)
+     - 0x75F1
+     - 0x75F1
+     - 0x75F2
+   * - ERROR_LOG (0x05)
+     - Reads 0 and ignores writes
+     - First parity error
+     - First parity error
+   * - Clear of ERROR_LOG
+     - None
+     - A write of the log's value
+     - A write of the log's value while the read flag is set
+   * - Errors that a clear can erase
+     - None, there is no log
+     - A new first error of the same content, cleared by a resent write-back, and the errors
+       after the read when the value read had OVERFLOW set
+     - None
+
+A block whose ID reads 0x75F2 is release 1.2, and every rule of this document holds for it. A
+block that reads 0x75F1 is release 1.0 or 1.1. Until a lookup has found a parity error, no register
+tells these two apart, because release 1.1 reads 0 at address 0x05 as release 1.0 does. Once an
+error has been found, you can tell them apart as follows:
+
+* A read of ERROR_LOG with VALID set shows release 1.1.
+* Read PARITY_ERRORS first and ERROR_LOG after it. If the count is not 0 and the log reads 0, the
+  block is release 1.0, provided that nothing has written ERROR_LOG since the last ``rst_core_n``.
+  On release 1.1 the core reset clears both, the log is written one cycle before the counter
+  counts, and only a write clears the log. Keep this order. If you read the log first, an error
+  found between the two reads would show in the count but not in the log value that you have.
+
+On a block that reads 0x75F1 you can rely on PARITY_ERRORS, which counts in all three releases,
+and you can run the poll of section First-error log unchanged. On release 1.0 its first read finds
+VALID at 0, so it never writes. On release 1.1 it ends as well, but the errors that the table
+shows for release 1.1 can be erased, and a count that rose by more than the log shows tells you
+that this happened.
 
 Resets and modes
 ----------------
@@ -477,10 +583,10 @@ Resets and modes
    * - ``rst_core_n`` low
      - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
        because the raw pin gates them. The filter, the walks and every transfer in flight are lost,
-       and the counters and ERROR_LOG are cleared. Transfers accepted before the reset get no
-       response and no completion. The interconnect must treat every snoop accepted before the reset
-       as complete once ``snp_ready`` rises again, because the flush-all after the reset covers
-       them.
+       and the counters, ERROR_LOG and its read flag are cleared. Transfers accepted before the
+       reset get no response and no completion. The interconnect must treat every snoop accepted
+       before the reset as complete once ``snp_ready`` rises again, because the flush-all after
+       the reset covers them.
    * - ``rst_core_n`` rises
      - Every walk is disarmed, so a CACHE of a walk whose READ came before the reset is retried.
        The block clears all 256 sets of every way (256 cycles), then sends the flush-all to
@@ -488,7 +594,7 @@ Resets and modes
        acknowledged it. STATUS bit 0 then reads 1.
    * - ``rst_ring_n`` low
      - The packet in the node is dropped and nothing leaves the node. The filter keeps running,
-       and the registers keep their values.
+       and the registers and the read flag of ERROR_LOG keep their values.
        A register access in progress either completes or is lost, and is never repeated.
    * - ``rst_ring_n`` rises
      - The node ignores flits until the next flit with ``ring_in_first`` high that arrives on

@@ -14,7 +14,9 @@ document describes how the block produces it, and derives the main sizes and mar
 
 Release 1.1 adds the first-error log (register ERROR_LOG) to the signed-off release 1.0. It is
 made as a functional ECO on the 1.0 layout, described in sections First-error log and Release 1.1
-ECO. The rest of this document holds for both releases.
+ECO. Release 1.2 adds a read flag to the log's clear, so that a clear loses no error, and sets ID
+to 0x75F2. It is made as a second functional ECO on the 1.1 layout (section Release 1.2 ECO). The
+rest of this document holds for all three releases.
 
 Normal operation
 ----------------
@@ -252,10 +254,11 @@ First-error log
 ---------------
 
 Release 1.1 logs the first parity error in ERROR_LOG, whose fields and clear rule are given in
-the Interlaken-TSF interface document (section First-error log). The log is built from the parity
-check that each bank already makes in cycle 3 of a lookup, and the bank outputs reach
-``tsf_regs`` in the top level without a pipeline register. The log therefore adds no cycle to a
-lookup, a flush-all or a completion, and it changes no port.
+the Interlaken-TSF interface document (section First-error log). Release 1.2 keeps the log as it
+is and changes only its clear, by a read flag beside it, and the ID constant. The log is built
+from the parity check that each bank already makes in cycle 3 of a lookup, and the bank outputs
+reach ``tsf_regs`` in the top level without a pipeline register. The log therefore adds no cycle
+to a lookup, a flush-all or a completion, and it changes no port.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +293,14 @@ lookup, a flush-all or a completion, and it changes no port.
      - ``error_log``
      - End of 4
      - The 16-bit register
+   * - ``tsf_regs``
+     - ``log_read_flag``
+     - End of the serving cycle
+     - Release 1.2. The read flag, clocked by ``clk_core`` like ``error_log``
+   * - ``tsf_pkg``
+     - ``ID_VALUE``
+     - Constant
+     - 0x75F2 in release 1.2, 0x75F1 before
 
 In cycle 4 ``tsf_regs`` picks the lowest-numbered bank whose ``parity_error`` is high
 (``log_bank``) and takes that bank's set and ways. OVERFLOW of a new entry is set when
@@ -306,11 +317,28 @@ PARITY_ERRORS registers the same ``parity_count`` on that edge (``parity_step``)
 the next one, so the counter shows an error one cycle after the log does.
 
 A clear (``log_clear``) is a write served to address 0x05 whose 16 data bits,
-``{command_data_high, command_control}``, equal ``error_log`` in the serving cycle. This is why
+``{command_data_high, command_control}``, equal ``error_log`` in the serving cycle, and in release
+1.2 one that also finds ``log_read_flag`` set. This is why
 the register unit keeps the whole data word of a command, where release 1.0 kept bits 1:0 for
 CONTROL alone. The 14 extra bits cross from ``clk_ring`` to ``clk_core`` with the rest of the
 command, held stable under the four-phase handshake, so the existing bound between the two clocks
 covers them and no constraint changes.
+
+The read flag ``log_read_flag`` sits in ``tsf_regs`` beside ``error_log``, on ``clk_core`` and
+the core reset, and no address reads it. ``log_read`` is high in the cycle in which a read of
+0x05 is served (``serving`` with ``command_write`` low). The flag is written on the same edge as
+the log. ``log_error`` or ``log_clear`` clears it, and otherwise ``log_read`` sets it. An error
+therefore wins over a read in its cycle, because that read's answer comes from ``error_log`` as it
+stood at the start of the cycle and does not show the error. A read and a clear can't share a
+cycle, because the register unit serves one access at a time. ``log_clear`` takes the log and the
+flag as they stand at the start of the serving cycle, so a clear in the cycle of an error still
+takes effect, and the error becomes the new first entry by the priority above. The ring reset
+does not reach the flag, and a read that the core side has served has set it even if the ring
+node then drops the answer.
+
+The flag adds one register and a term of ``log_clear``, both local to the register unit. Its
+only input from afar is ``log_error``, the OR of the banks' ``parity_error`` that the log already
+reads, so its setup is closed by the repair of the new nets as the log's was.
 
 The inputs of the log leave the cycle-4 registers of the banks (``s4_valid``, ``error_any``,
 ``s4_line`` and ``error_ways``) and pass the bank select before they reach ``error_log``, all
@@ -320,8 +348,9 @@ nets.
 
 Neither memory BIST nor the sweep after a reset or after the fall of ``mbist_mode`` starts a
 lookup. The sweep writes the all-zero word, which has even parity, and ``s2_valid`` follows the
-launch alone, so neither can raise ``parity_error``. The log keeps its value through BIST and is
-cleared only by the core reset and by a clear.
+launch alone, so neither can raise ``parity_error``. The log and its read flag keep their values
+through BIST. The log is cleared only by the core reset and by a clear, and the flag also by an
+error.
 
 Resets
 ------
@@ -588,8 +617,8 @@ The RTL is frozen at commit ``cc254c7``. Its synthesis gives 45,721 cells, and t
 sets the outline from that area: a die of 201.312 x 134.460 um (27,068 um\ :sup:`2`) with a core
 of 199.152 x 132.300 um, 53.9% utilized over the core less the keep-out. Any later change of the
 RTL needs a reason from a sign-off report, a review finding or a failing test, and the run
-records name it. Release 1.1 leaves the frozen RTL as it is and keeps its change as a patch
-(section Release 1.1 ECO).
+records name it. Releases 1.1 and 1.2 leave the frozen RTL as it is and keep their changes as
+patches (sections Release 1.1 ECO and Release 1.2 ECO).
 
 Release 1.1 ECO
 ---------------
@@ -632,4 +661,119 @@ In the run ``signoff-c90651f`` the cones held 1,119 cells, of which 286 gates an
 were copied, 313 nets were reused and 113 gates were removed. The layout stages added 391 cells
 (bound 692), moved none and rerouted 975 nets (bound 1,300). Setup at SS went from +27.9 to +27.6
 ps, and the worst hold at FF fell from +8.9 to +7.0 ps. The stages, the bounds and the figures are
-recorded in ``runs/eco_error_log.rst``.
+recorded in the run record of the release 1.1 ECO (Release 1.1 ECO: first-error log).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is made as a second functional ECO, on the signed-off layout of release 1.1, in the
+way that release 1.1 was made on release 1.0. Releases 1.0 and 1.1 stay as they are and still
+build. The change is kept as two patches under ``eco/log_clear``, which apply on top of those of
+release 1.1. make copies the patched 1.1 sources from ``build/error_log`` into ``build/log_clear``
+and applies the 1.2 patches there, so the three layers are applied in turn and nothing under
+``rtl/`` or ``tb/`` changes. The 1.2 bench keeps every case of release 1.1 and changes an
+expectation only where the clear rule changed. Synthesis runs on the 1.2 RTL as for the earlier
+releases, and its netlist is the source of the new logic.
+
+The start database is the release 1.1 ECO database as it leaves its timing stage, before fill,
+together with its netlist and scan chain file. The patch stage writes it out as a DEF
+(``start.def``), which is the reference of the sign-off's frozen table. The 1.1 placement, clock
+trees and route thus stay as they were signed off.
+
+Shared stages
+~~~~~~~~~~~~~
+
+The layout stages are the ones in ``flow/eco/`` that made release 1.1. They are not copied for
+each release. Each run takes these settings, and ``make log_clear-gds`` runs the stages of
+release 1.2 into ``build/log_clear/layout``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - Release 1.1
+     - Release 1.2
+   * - Start database
+     - Release 1.0 after its timing ECO stage
+     - Release 1.1 ECO after its timing stage
+   * - Start netlist and chain file
+     - Those of release 1.0
+     - Those of the release 1.1 ECO
+   * - Patch folder
+     - ``build/error_log/layout/patch``
+     - ``build/log_clear/layout/patch``
+   * - Prefix of new cells and nets
+     - ``eco_``
+     - ``eco12_``
+
+The prefix keeps the cells of the two ECOs apart in the database and in the reports of the new
+logic's worst paths. Because release 1.1 runs the same stages with its own settings, a change
+to them is shown to be safe only when release 1.1 signs off again.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The netlist patch compares the synthesized 1.2 netlist with the final netlist of release 1.1 and
+copies the fan-in cones of the new and changed registers, reusing start nets as for release 1.1.
+A register counts as changed when any of these holds:
+
+* the cone of its next state in the 1.2 netlist differs in structure from its cone in the start
+  netlist;
+* its cone reads a register that the start netlist does not have;
+* a solver can't prove its next-state functions in the two netlists equal.
+
+Random signatures only propose pairs of nets for reuse and decide nothing about a register
+alone. The 16 log bits show why. Their next state in release 1.2 differs from release 1.1 only
+in a cycle in which a write to 0x05 is served with data equal to the log while the flag is
+clear, which random vectors practically never produce. Judged by signature, the log would count
+as unchanged, the patch would hold only the flag and the ID bits, and the bounds derived from it
+would be too small. The log's cone reads the new flag, so it counts as changed by the first two
+rules before any proof is tried. The failing cases of ``make eco-patch-fails`` include a
+register whose change only such a rare input shows.
+
+Hold on change
+~~~~~~~~~~~~~~
+
+The start database still carries the don't-touch marks that the 1.1 patch stage set on the 1.0
+nets and cells, because the 1.1 finish stage releases them only in its own later database. The
+1.2 patch stage first releases every mark, as that finish stage does, and then sets the marks
+of release 1.2 on the start nets and cells that the patch leaves alone. It stops with an error if
+a net that it must repair is still marked. A marked start net could drive the new flop's scan
+input near the register unit, where fast-corner hold is closest to its limit (+7.0 ps in the
+release 1.1 run ``signoff-c90651f``), and no stage could buffer it.
+
+Layout steps
+~~~~~~~~~~~~
+
+The stages then make the changes listed for release 1.1 (section Release 1.1 ECO). Every 1.1 cell
+keeps its place, and the gates that the patch leaves without a load are removed and listed. The
+new flop ``log_read_flag`` takes ``clk_core`` from an ungated leaf and becomes a scan flop on the
+nearest chain that has room within the limit of 1,000 flops and within 5% of the others. Slew,
+capacitance, setup and hold are repaired on the new and changed nets alone, those nets alone are
+routed again, and fill and the merged GDS follow as before.
+
+The bounds on the cells added and the nets rerouted are derived from the patch before the layout
+stages run, by the rule of release 1.1. Cells added may reach the cells of the patch plus one
+repair buffer for each of its new nets, and nets rerouted may reach twice the nets on the patch's
+own pins. No 1.1 cell may move.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is signed off with ``signoff/tsf_log_clear.toml``. It includes the specification's
+locked limits unchanged, has the modes, constraints and exceptions of the 1.1 configuration with
+their reasons, and reads the 1.2 RTL and the synthesized 1.2 netlist. The equivalence checks
+therefore compare the final 1.2 netlist with the synthesized 1.2 netlist and with the 1.2 RTL.
+Its ``[frozen]`` table holds against the 1.1 database (``start.def``) and keeps the pins, the pin
+order, the outline and the placement of every 1.1 cell. It lists each 1.1 cell that the patch
+removes, with the reason for its removal. Its goals bound the cells added and the nets rerouted,
+and allow no 1.1 cell to move.
+
+Run from a clean checkout, ``make signoff`` rebuilds releases 1.0, 1.1 and 1.2 in turn at a
+fixed thread count. It runs the whole sign-off of each with its own configuration, followed by
+the project's own checks of its final netlist and layout and by its views. It also checks that the
+final DEFs of releases 1.0 and 1.1 that it rebuilt have the sha256 of their signed-off layouts.
+Each release counts as signed off only when its sign-off ends in SIGNOFF PASS, so a passing run
+shows three such lines. Checking 1.0 and 1.1 by their DEF hashes alone would leave the 1.1 bench,
+equivalence and views unchecked after a change to the shared stages and make rules.
