@@ -208,6 +208,27 @@ parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power (85.5
 estimate) and ir (0.646%, estimate). Its goals check failed only because the bench figures that
 the limits bind were not measured in a run without the bench.
 
+DRC
+---
+
+Ten seeded draws of the sign-off DRC ran on the ECO layout (``drc-seeds-15314ddd``:
+``signoff run signoff/tsf_log_clear.toml --only drc --seed N``, N from 1 to 10, each with its own
+folder), and every one passed with no judged marker. Together they cover 199 of the 294 windows,
+which hold 90.80% of the block's 498,453 um of signal wire (``flow/drc_windows.py``, in
+``runs/drc_coverage.rst``). The share sought was 95%, and it was not reached in ten draws: the
+last three added 2.4, 1.1 and 2.6 points, and even the 199 richest windows hold only 95.13%. The
+96 added cells reach into 26 windows, and no draw reached 3 of them, which hold 9 cells:
+
+=======  ==========  =======================================================================
+Window   Wire (um)   Cells
+=======  ==========  =======================================================================
+10,8     2,909.6     ``rebuffer11272``, ``rebuffer11274``, ``rebuffer11276``
+12,10    948.9       ``eco12_058233``, ``eco12_070131``
+12,11    771.2       ``eco12_058240``, ``eco12_058242``, ``eco12_070130``, ``eco12_inv_037748``
+=======  ==========  =======================================================================
+
+A window is named by its column from the west and its line from the south, counted from 0.
+
 Picture
 -------
 

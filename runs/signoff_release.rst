@@ -185,6 +185,11 @@ In a scratch folder it also failed on a window GDS of random bytes, on one that 
 and on a copy of one window of seed 2 whose ``violations.txt`` held a marker at the die's
 south-west corner, outside that window. The count is one of coverage only. It judges no marker, which sign-off does.
 
+The script now also gives the share of the block's signal wire length that the covered windows
+hold, from the routed DEF (``--def``), and the windows holding an ECO's added cells that no draw
+reached (``--eco``). The five draws above hold 77.15% of the 1.0 layout's 490,761 um of signal
+wire. The method and the figures of all three releases are in ``runs/drc_coverage.rst``.
+
 Own checks
 ----------
 
