@@ -253,3 +253,427 @@ moment of it passes.
 After an ended BIST run, MBIST_CYCLES shows the cycles of that run while
 MBIST_FAIL reads 0. The interface does not say what either register reads after such a run, so
 the testbench does not check them.
+
+Draws at seeds 2 to 6
+---------------------
+
+The sign-off's mutant check takes another draw of 30 mutants over all modules and 20 in control
+logic with ``--seed``. Five draws on ``signoff/tsf.toml``, at seeds 2 to 6, were run on the
+committed bench and again after the additions below, each into its own folder. You can repeat one
+with::
+
+    signoff run signoff/tsf.toml --only mutants --seed 3 -j 3 --out build/mutants_tsf_seed3
+
+A draw takes five to seven minutes with three jobs. The draw at seed 6 before the additions was
+run from a copy of the sources of commit ``6c99079``, because ``tb/`` already held part of the
+additions at that time. A first attempt on the working tree stopped at the check with no mutant
+on, with the unfinished ``directed`` run failing, and its figures are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before, all modules
+     - Before, control logic
+     - After, all modules
+     - After, control logic
+     - Folders
+   * - 2
+     - 26 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+     - ``build/mutants_tsf_seed2``, ``build/mutants_tsf_seed2_after``
+   * - 3
+     - 25 of 30 (below the bar)
+     - 20 of 20
+     - 29 of 30
+     - 20 of 20
+     - ``build/mutants_tsf_seed3``, ``build/mutants_tsf_seed3_after``
+   * - 4
+     - 26 of 30
+     - 19 of 20
+     - 28 of 30
+     - 18 of 20
+     - ``build/mutants_tsf_seed4``, ``build/mutants_tsf_seed4_after``
+   * - 5
+     - 24 of 30 (below the bar)
+     - 19 of 20
+     - 30 of 30
+     - 20 of 20
+     - ``build/mutants_tsf_seed5``, ``build/mutants_tsf_seed5_after``
+   * - 6
+     - 27 of 30
+     - 20 of 20
+     - 28 of 30
+     - 20 of 20
+     - ``build/mutants_tsf_seed6``, ``build/mutants_tsf_seed6_after``
+   * - default
+     - 30 of 30 (``build/verif/signoff``, above)
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+     - ``build/mutants_tsf_default_after``
+
+Every draw after the additions passed both bars. Each holds the mutants that it held before, with
+the same numbers and changes, and differs only in the replacements for mutants that a proof
+decided. The default draw is the one of ``build/verif/signoff`` above, and mutant 10 is still proved
+equivalent in it. The survivors after the additions are the five listed below and, at seed 4,
+mutants 27 and 90. The sign-off proved those two equivalent in the draw before and drew a caught
+mutant in place of each. In the draw after, the proof of each reached its limit of frames
+undecided, so both counted as survivors, which is why seed 4 shows 18 of 20 in control logic after
+and 19 of 20 before. Both are listed with the others.
+
+The five draws before the additions left 24 survivors, 22 over all modules and 2 in control
+logic. Nineteen of them change a behaviour at the ports that no run looked at, and each now has a
+check, taken from the Interlaken-TSF interface document and judged by the reference model or by
+the bench's own comparison. Mutant 18 of seed 6 makes the same change as mutant 18 of seed 5, at
+the inverter's input instead of the multiplexer's, so the table has 18 rows. Five stay listed
+(section "Survivors that stay listed"). A mutant is named by seed and number, 3/23 being mutant 23
+of the draw at seed 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 34 34
+
+   * - Mutant
+     - Change
+     - What it breaks at the ports
+     - Check that catches it
+   * - 2/1
+     - ``inject_take`` stuck at 0 in the word of write-queue slot 6 of bank 0
+       (``tsf_bank.sv:474``)
+     - An INJECT_PARITY whose write lands on that slot is stored with good parity. No error is
+       found, no flush-all of kind 2 starts and PARITY_ERRORS does not count it.
+     - In ``directed``, 16 rounds in each bank plant an error and push exactly three entries, so
+       the planted write lands on every slot of the queue in turn.
+   * - 2/14
+     - Bit 5 of the skid register of core 3's fill port stuck at 0 (``tsf_fill_port.sv:114``)
+     - A CACHE that waits in the skid loses bit 5 of its line, no longer matches its READ and is
+       retried.
+     - In ``backpressure``, each port takes two CACHEs back to back while a snoop launches into
+       the first one's bank in every cycle. ``fill_ready`` must fall, and both must be recorded.
+       The two rounds of a port carry complementary lines and walks.
+   * - 2/23
+     - The carry above slot 10 inverted where bank 2 picks the queued write of way 2 once the
+       queue has wrapped (``tsf_bank.sv:93``)
+     - A lookup whose set has writes of way 2 only in the older part of the queue, at slot 9 or
+       below, reads way 2 as empty. A CACHE then takes that way without an eviction.
+     - In ``directed``, all cores send CACHEs into four sets of one bank, so the queue stays full
+       and wraps. Snoops of every line left in those sets follow, in each bank.
+   * - 2/24
+     - Bit 23 of waiting register 2's line stuck at 0 where the oldest waiting snoop is selected
+       (``tsf_shootdown.sv:260``)
+     - A snoop that waited in register 2 sends its line shootdowns with line bit 23 cleared.
+     - In ``core_reset``, 16 snoop hits wait behind 16 entries that core 2 holds, and move into
+       the entries one at a time. Their lines repeat three patterns of complementary bits.
+   * - 3/9
+     - For core 2, the arbiter checks the queue credit of bank ``line[0]`` instead of
+       ``line[1:0]`` (``tsf_fill_arb.sv:50``)
+     - CACHEs of core 2 are launched into bank 2 or 3 while its write queue is full. Back to back,
+       they overflow it, and queued writes are lost.
+     - In ``directed``, a second pass spreads new lines over 16 sets, and each core in turn sends
+       the CACHEs of all six walks back to back into the full queue.
+   * - 3/21
+     - Bit 5 of waiting register 1's dependencies inverted in its done flag
+       (``tsf_shootdown.sv:400``)
+     - A snoop in register 1 that waits only for back-invalidate 5 counts as done at once, and its
+       completion leaves before the acknowledge.
+     - In ``core_reset``, 15 evictions of lines of core 1 busy every victim entry while core 1
+       takes no invalidate. Core 2 holds the first k entries, and the snoops of the evicted lines
+       take the others and the waiting registers. Core 2 then acknowledges, and core 1 takes one
+       back-invalidate every 21 cycles. Each completion must follow its own victim's acknowledge.
+       The rounds run k from 0 to 15, and four more with all sixteen entries held.
+   * - 3/23
+     - Bit 3 of core 4's acknowledge stuck at 0 where it is matched with shootdown entry 1
+       (``tsf_shootdown.sv:112``)
+     - Core 4's acknowledge of entry 9 also counts for entry 1, so a snoop of entry 1 completes
+       before core 4 has acknowledged it.
+     - In ``backpressure``, each core takes the entries whose bit b is 1 first and the others
+       later, for b from 0 to 3, then all sixteen in order. It spaces its acknowledges 20 cycles
+       apart, so a completion that left on another entry's acknowledge leaves before its own.
+   * - 3/28
+     - Bit 12 of waiting register 0's dependencies stuck at 0 (``tsf_shootdown.sv:391``)
+     - A snoop in register 0 that waits for back-invalidate 12 loses the dependency and completes
+       before the acknowledge.
+     - The ``core_reset`` phase of 3/21.
+   * - 4/5
+     - PARITY_ERRORS keeps its high byte on a write (``tsf_regs.sv:182``)
+     - A write clears PARITY_ERRORS only while it reads below 256.
+     - In ``directed``, planted errors in every way raise PARITY_ERRORS past 255 before the phase
+       that clears every counter by a write.
+   * - 4/22
+     - The reset of ``waiting_busy`` lost (``tsf_shootdown.sv:372``)
+     - After a core reset with snoops waiting, the waiting registers still count as busy. The
+       count of free entries then rises above 20, and the port takes snoops that get no
+       shootdown.
+     - In ``core_reset``, the core is reset with snoops in the waiting registers, and 24 snoop
+       hits then wait for one core that holds back its invalidates.
+   * - 4/23
+     - Bit 1 of entry 1's dependencies stuck at 0 after it is loaded (``tsf_shootdown.sv:295``)
+     - A snoop in entry 1 that waits for back-invalidate 1 completes before the acknowledge.
+     - The ``core_reset`` phase of 3/21, round k = 0.
+   * - 5/8
+     - The reset of ``fill_rsp_valid`` of core 0 lost (``tsf_fill_port.sv:144``)
+     - After a core reset of two cycles, a response that was on its way leaves in the first cycle
+       after the pin rose, for a CACHE accepted before the reset.
+     - In ``core_reset``, every core's CACHE is accepted 0 to 13 cycles before a reset of two
+       cycles. No CACHE may get a response.
+   * - 5/12
+     - ``mbist_fall`` no longer waits for the fall of ``mbist_active`` (``tsf_init_ctrl.sv:30``)
+     - While ``mbist_mode`` is high, the initialization restarts its sweep in every cycle, and
+       STATUS shows the sweep running.
+     - In ``mbist`` and ``mbist_stuck``, every STATUS read with ``mbist_mode`` high must show no
+       sweep and no flush-all.
+   * - 5/13
+     - ``busy`` of the ring node no longer includes ``req`` (``tsf_ring_node.sv:83``)
+     - A packet that follows another closely starts an access while the first one is in flight,
+       and is reported done with the first one's register.
+     - In ``ring_reset``, two reads are sent 2 to 9 ring cycles apart. A read that the node
+       reports done must carry its own register.
+   * - 5/18, 6/18
+     - ``test_mode_n`` of the ring reset synchronizer stuck at 1 (``tsf_reset_sync.sv:28``, and
+       the inverter's input at line 23)
+     - In ``test_mode`` the ring reset follows the pin or its synchronized copy, so a ring reset
+       of one cycle is lost and the packet in the node leaves.
+     - In ``ring_reset``, the ``test_mode`` phase resets the ring for one ``clk_core`` cycle
+       while a packet is in the node. Nothing may leave, and the next packet must pass.
+   * - 5/24
+     - Entry 4's line takes the cycle-4 snoop's line also when a waiting snoop moves in
+       (``tsf_shootdown.sv:348``)
+     - A snoop that moves into entry 4 sends its line shootdowns with the wrong line.
+     - The ``core_reset`` phase of 2/24, which moves a waiting snoop into every entry.
+   * - 5/26
+     - ``!push_ahead2`` inverted in ``read_macro`` of way 1 of bank 3 (``tsf_bank.sv:316``)
+     - A word of way 1 of bank 3 read from the macro is not checked, so an error there is never
+       found.
+     - The ``directed`` phase of 4/5, in which a filler takes each cleared way, so the errors of
+       a set fall on ways 0 to 3 in turn.
+   * - 5/104
+     - ``!rst_n`` lost in the clear of ``fill_ready`` of core 1 (``tsf_fill_port.sv:122``)
+     - After a core reset of two cycles, ``fill_ready`` of core 1 is high during the sweep.
+     - The ``core_reset`` phase of 5/8, with the bench's check that no ready rises before the
+       flush-all is acknowledged.
+
+Each mutant is a patch in ``tests/cases/``, named after its number and seed, for example
+``mutant_23_seed3_ack_entry.patch``. You can repeat one with::
+
+    make bench-mutant MUTANT=tests/cases/mutant_23_seed3_ack_entry.patch BENCH_DIR=build/mut_dev/bench
+
+The patches were written from the sign-off's description and, where it names a net of Yosys's
+netlist, from ``mutants/mutated.v`` of the draw, which shows the instance and bit. They change one
+instance through a parameter where the RTL has several.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Mutant
+     - Runs that fail
+     - First error
+   * - 2/1
+     - ``directed``
+     - ``completion txn 80 (accepted at edge 4604) in cycle 4640, earliest allowed
+       4611686018427387903``, the model still waiting for the flush-all of the planted error
+   * - 2/14
+     - ``backpressure``, ``core_reset``
+     - ``core 3 walk 5 CACHE of line 32aaaaaaa (...): retry 1, expected 0``
+   * - 2/23
+     - ``directed``
+     - ``core 3 received an unexpected invalidate: kind 1 entry 0 line 2b00773c2``
+   * - 2/24
+     - ``core_reset``
+     - ``core 3 received an unexpected invalidate: kind 0 entry 0 line 2aa2aaaaa``
+   * - 3/9
+     - ``directed``
+     - ``core 3 received an unexpected invalidate: kind 1 entry 0 line 2b02543c2``
+   * - 3/21
+     - ``core_reset``
+     - ``completion txn 51 (accepted at edge 20672) in cycle 20861, earliest allowed
+       4611686018427387903``
+   * - 3/23
+     - ``backpressure``
+     - ``completion txn b4 (accepted at edge 18956) in cycle 19191, earliest allowed
+       4611686018427387903``, and ``while core 4 still holds it``
+   * - 3/28
+     - ``core_reset``
+     - ``completion txn 8c (accepted at edge 15495) in cycle 15824, earliest allowed
+       4611686018427387903``
+   * - 4/5
+     - ``directed``
+     - ``counter 15 reads 256 after a write``
+   * - 4/22
+     - ``core_reset``
+     - ``traffic still outstanding 2000 cycles after the stimulus stopped``, then ``shootdown ...
+       never delivered to cores 00000010``
+   * - 4/23
+     - ``core_reset``
+     - ``completion txn 12 (accepted at edge 11764) in cycle 11873, earliest allowed
+       4611686018427387903``
+   * - 5/8
+     - ``core_reset``
+     - ``core 0 response for walk 0, which has no CACHE outstanding``
+   * - 5/12
+     - ``mbist``, ``mbist_stuck``
+     - ``STATUS 0002 with mbist_mode high before the BIST start, expected no sweep, flush-all or
+       BIST``
+   * - 5/13
+     - ``ring_reset``
+     - ``read of register 3f sent 0 ring cycles after a read of 00 returned 75f1``
+   * - 5/18
+     - ``ring_reset``
+     - ``test_mode: ring flit 1210 leaves in cycle 8, after a ring reset of one cycle``
+   * - 5/24
+     - ``core_reset``, ``random +seed=1``
+     - ``core 3 received an unexpected invalidate: kind 0 entry 4 line 000000000``
+   * - 5/26
+     - ``directed``
+     - ``completion txn c7 (accepted at edge 16752) in cycle 16788, earliest allowed
+       4611686018427387903``
+   * - 5/104
+     - ``core_reset``
+     - ``snp_ready 0, fill_ready 00000010 before every active core acknowledged the init
+       flush-all``
+
+``make bench-mutant`` keeps the RTL's assertions, which the sign-off's mutant check leaves out.
+For 3/9 and 4/22 an assertion fails first (``tsf_bank.sv:509`` and ``tsf_shootdown.sv:619``), so
+both were also run on copies of the patched RTL with every ``assert property`` line removed, and
+the errors given above for them come from those runs. No other mutant of the table trips an
+assertion.
+
+Four checks were changed after their first form let a mutant pass. The acknowledge order caught
+3/23 only once the acknowledges were spaced, because a completion that leaves early otherwise
+waits for the older ones. The victim phase caught 3/21 and 3/28 only once core 2 acknowledged
+before the victims were released, for the same reason. The errors of a set fell only on way 0 until
+a filler took each cleared way (5/26), and the CACHE stream overflowed the queue only together with
+a drain, which loses nothing, until one core sent six CACHEs back to back (3/9). The table gives
+the runs of the final bench for 2/1, 3/9, 4/22 and 5/26. The others were run on the bench before
+its last three changes (the fillers, the back-to-back CACHEs and the snoops held back after the
+reset), which added phases and removed no check. The draws after the additions ran on the final
+bench, those at seeds 2 and 3 before an edit of one comment in ``tb/tsf_tb.sv``.
+
+Survivors that stay listed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 3/1, 4/3, 4/105, 6/11 and 6/26 were run with ``make bench-mutant`` on the bench before its
+last three changes, and every run passed. The draws after the additions ran all seven on the final
+bench. No proof was made here for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 3/1
+     - Bit 1 of the reset value of the ``core_active`` synchronizer inverted (``tsf_sync.sv:15``)
+     - ``active[1]`` reads 1 in reset and in the first cycle after it. Every register that this
+       feeds is held in reset then, or loads a value that is read only under a valid bit that is
+       reset (the waiting registers' sharers). No output can differ, but the argument was not
+       proved, and a proof of one cycle fails on those unread registers.
+   * - 4/3
+     - ``cmd_ce`` stuck at 1 into ``bist_ce`` of the collar of bank 0, way 1
+       (``tsf_mbist_collar.sv:47``)
+     - The macro is read at the BIST address in every cycle with ``mbist_mode`` high. The BIST
+       compare is enabled only in the cycle after an issued read, and the functional read
+       register loads only with a lookup, which ``mbist_mode`` keeps out. A lookup in flight when
+       ``mbist_mode`` rises reads an undefined word in both designs, and the interface makes the
+       pin static.
+   * - 4/105
+     - The reset of ``cycles_high`` in the BIST controller lost (``tsf_mbist_ctrl.sv:176``)
+     - After ``rst_core_n``, MBIST_CYCLES keeps the high byte of the last run. The interface does
+       not say what MBIST_CYCLES or MBIST_FAIL read after a core reset, so no check at the ports
+       can be taken from it.
+   * - 6/11
+     - The clock of entry 15's clock gate inverted (``tsf_clock_gate.sv:10``)
+     - Entry 15's line, count and slot load half a cycle early, at the falling edge. They load
+       only while the entry is free and are read only while it is busy, so no output changes in
+       simulation.
+   * - 4/27
+     - ``rst_n`` stuck at 1 in ``!rst_n``, in the clear of the walk tracker's ``armed``
+       (``tsf_walk_tracker.sv:66``)
+     - Proved equivalent in the draw before, undecided in the draw after. The same clear also
+       acts on ``!core_active[c]``, and the synchronized ``core_active`` reads 0 in every reset
+       cycle.
+   * - 4/90
+     - ``!skid_valid`` stuck at 0 in ``skid_load`` of core 6's fill port (``tsf_fill_port.sv:94``)
+     - Proved equivalent in the draw before, undecided in the draw after. The skid then also loads
+       when the CACHE goes straight to the port register, and ``skid_valid`` stays low, so the
+       value is never read.
+   * - 6/26
+     - ``launched[0]`` stuck at 1 in the snoop pipe's count of snoops in flight
+       (``tsf_snoop_pipe.sv:113``)
+     - ``snp_ready`` falls one snoop earlier when the shootdown entries and waiting registers are
+       nearly full. The interface gives no number of snoops that the port takes before it
+       applies back-pressure.
+
+Additions to the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench still has eleven runs and checks only the ports. The new phases are these:
+
+- ``directed``: INJECT_PARITY on every write-queue slot of each bank, parity errors in every way
+  until PARITY_ERRORS passes 255, and the CACHE stream of four and then 16 sets in each bank.
+- ``backpressure``: a CACHE in each port's skid, and acknowledges of every shootdown entry out of
+  entry order. The phases run after the random traffic with ``inv_ready`` and ``cpl_ready`` at
+  100%.
+- ``core_reset``: core resets of two cycles after the CACHEs of every core, snoops waiting for
+  back-invalidates in every entry and waiting register, waiting snoops moving into every entry,
+  and a core reset with snoops in the waiting registers.
+- ``ring_reset``: two reads close together, and a ring reset of one cycle in ``test_mode``.
+- ``mbist``: STATUS with ``mbist_mode`` high.
+
+The bench keeps a spacing of acknowledges per core, ``ack_gap``, which is 1 except in the
+acknowledge-order phase. The watchdogs of ``directed``, ``backpressure`` and ``core_reset`` were
+raised to 100,000, 60,000 and 40,000 cycles. ``make bench BENCH_DIR=build/mut_dev/bench`` passes
+every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+   * - ``+test=directed``
+     - 11,463
+     - 57,723
+   * - ``+test=backpressure``
+     - 7,213
+     - 29,623
+   * - ``+test=core_reset``
+     - 8,883
+     - 29,053
+   * - ``+test=ring_reset``
+     - 29,583
+     - 34,893
+   * - ``+test=mbist``
+     - 11,883
+     - 11,983
+   * - ``+test=mbist_stuck``
+     - 13,893
+     - 13,993
+
+The cycles before come from the sign-off's runs of the committed bench in the draw at seed 2
+(``mutants/bench0``, with random initial values), and those after from ``make bench``. The other
+runs are unchanged. All eleven runs together took 9.5 s, with the workload at 3.5 s. The
+sign-off subset ``signoff run signoff/tsf.toml --only lock,design,bench,coverage -j 3 --out
+build/mut_dev_signoff`` passed, with coverage at 100% of lines and branches.
+
+``make error_log-sources`` applies ``eco/error_log/bench.patch`` unchanged, with offsets and no
+fuzz, and ``make error_log-bench`` passes its twelve runs. The patch of release 1.2 also applies
+to the result with offsets only.
+
+What stays open in these draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The five listed survivors above have no proof.
+- A core reset shorter than three ``clk_core`` cycles leaves a window after the pin rises in
+  which the ready and valid outputs show the last values from before the synchronized reset acts,
+  because the pin gates them only while it is low. This was found by reasoning and not probed.
+  The interface gives no minimum width for ``rst_core_n``. The new phase uses resets of two
+  cycles and samples the ports at the falling edge as the rest of the bench does, so it does not
+  see that window.
+- The reads close together are sent faster than one packet every eight ring cycles, which the
+  interface asks for. The check rests on the rule that a read reported done carries its register.
+- None of the additions has been run on a netlist, because gatesim was not part of the subset.
