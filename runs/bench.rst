@@ -148,3 +148,336 @@ the bench of commit ``8d2c9bf`` in ``build/verif/bench_before`` and the bench of
 The eleven runs took 8.9 s before and 11.2 s after. Only ``ring_reset`` grew by more than the
 noise of the shared machine, on which the same workload run took between 5.5 and 8.0 s during
 the day. The sign-off allows 40 s for all runs together.
+
+Release 1.2 bench: the read flag of ERROR_LOG
+---------------------------------------------
+
+The release 1.2 bench is the release 1.1 bench with the changes of ``eco/log_clear/bench.patch``,
+which make applies to copies under ``build/log_clear/tb``. Its reference model keeps the read flag
+beside the log exactly as the Interlaken-TSF interface states it (section Clear and read flag). A
+served read of ERROR_LOG sets the flag, and any lookup that finds a parity error clears it, also in
+the cycle of a read. A write clears the log only when its data equal the log and the flag is set,
+both as they stand at the start of the cycle in which the write is served, and a clear that takes
+effect also clears the flag. ``rst_core_n`` clears the log and the flag, and a ring reset alone
+keeps both.
+
+The model follows every history of the register that the ports allow. Each access to ERROR_LOG is
+served in one cycle of its window, one access a cycle, and a history whose read returns another
+value than the port showed is dropped. A bench failure is reported when no history is left. A read
+whose answer a ring reset lost may return any value, but it still sets the flag in every history
+in which it was served.
+
+You can run the bench with::
+
+    make log_clear-bench
+
+It has the twelve runs of release 1.1, and one of them gained a plusarg (``+test=backpressure
++sram_stuck=9,150,20,1``). The ID is checked against the literal 0x75F2 in every run, not against
+the package's ``ID_VALUE``.
+
+Finding the access cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench places the cycle in which the register side serves a ring access from the ports alone,
+once for reads and once for writes, and does not assume that the two agree. Each sweep sends an
+access to ERROR_LOG and launches a lookup of the stuck set so that its cycle 4 falls a chosen
+number of cycles after the access's header entered the node. The offset actually reached is
+measured afterwards from the snoop's acceptance edge or the CACHE's response.
+
+- For reads, the log is cleared first. A read that returns the error came after it, and one that
+  returns 0 came before it or in its cycle. The read cycle is the first offset whose read misses
+  the error.
+- For writes, the log holds the error and was just read. A write-back that leaves OVERFLOW set was
+  served after an error, and one that leaves the error alone took effect first. The write cycle is
+  the first offset at which the write-back takes effect.
+
+Both sweeps step by 8 cycles from 0 to 88 and then try every offset between the last offset of one
+outcome and the first of the other. They fail when the outcome does not change exactly once or
+leaves an offset untried. From then on the model places every read at its own offset and every
+write at its own offset after the header entered. It also checks that no access is reported done
+before that cycle, and it takes a ring-reset-lost access as served when its cycle came before the
+reset pin fell.
+
+In ``build/lc_bench_signoff`` the error_log run printed::
+
+    a read samples ERROR_LOG 38 cycles after its header enters the node
+    a write-back takes effect 38 cycles after its header enters the node
+
+Cases added
+~~~~~~~~~~~
+
+All log cases of release 1.1 still run. Only the bench's clear task changed, as the
+specification did. It now makes a whole poll (read, write-back of a valid value, read) and fails
+when the second read of a quiet bench is not 0. Before, it wrote back the value last read, which
+release 1.2 ignores when an error came after that read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - Run
+     - Stimulus and check
+   * - A read and an error in one cycle
+     - error_log
+     - The log holds the stuck word with OVERFLOW set, and an error has cleared the flag. A read
+       is sent with an error from a snoop, then from a CACHE, 2 cycles before to 2 cycles after
+       the read's cycle, followed by a write-back with no read between. Only an error before the
+       read's cycle lets the write-back clear the log.
+   * - A write and an error in one cycle
+     - error_log
+     - The 1.1 race of 20 write-backs now centred on the write cycle, and 5 more write-backs of a
+       value with OVERFLOW set, whose outcome only the flag decides. Each is followed by a write
+       of the expected value with no read between, which must be ignored.
+   * - A resent write-back after a new identical error, sent twice
+     - error_log
+     - Read, write-back (clears), a new error of the same content, the write-back twice more.
+       The log must still hold the error.
+   * - A write-back with OVERFLOW set after a later error
+     - error_log
+     - Read of a value with OVERFLOW set, one more error, write-back: ignored.
+   * - A blind write of the current value
+     - error_log
+     - Without a read since the error it is ignored, and after a read it clears the log.
+       Sixteen writes that each differ from the log in one bit, and a write of 0, are ignored and
+       leave the flag set. A read of ID sets no flag. A read of the empty log leaves a flag that
+       the next error clears.
+   * - An error in every read-to-write window
+     - error_log
+     - Six polls with an error right after the read, between read and write-back, or right
+       before the write's cycle. Every poll must read the first error twice, PARITY_ERRORS must
+       match the model, and a poll with no error then clears the log.
+   * - WAYS with three and four bits
+     - error_log
+     - Three lines and a planted word fill set 130 of bank 1. Three hits with INJECT_PARITY
+       pending spoil one more way each, and the log must show 1, 2, 3 and then 4 failing ways.
+   * - A read whose answer a ring reset lost
+     - error_log
+     - The ring reset falls 22 cycles after the read's cycle, before its answer leaves. The
+       write-back that is the first access after the reset must clear the log. A read whose data
+       flit met the falling pin was never served, and the write-back after it is ignored.
+   * - An ERROR_LOG write in flight when a ring reset arrives
+     - error_log
+     - The reset pin falls 1 to 8 ring cycles after the write-back's header entered. A write
+       whose cycle came before the pin fell must have cleared the log, and the pin falling with
+       the data flit must leave it. Both outcomes must occur.
+   * - Each reset alone in mid-traffic, an access in the first cycle after each reset
+     - error_log
+     - The 1.1 cases. With the flag, the write-back that is the first access after the second
+       ring reset clears the log only because the read before that reset set the flag.
+   * - The log after a BIST session
+     - mbist
+     - The log is read before a second BIST session, and the write-back after it, with no read
+       between, must clear the log.
+   * - Parity errors in busy traffic
+     - backpressure
+     - Snoops of the stuck set (bank 2, set 150) every 40 to 200 cycles among random traffic
+       under back-pressure, and a poll of the log every 120 to 380 cycles. The model checks every
+       read, and the counters are checked at the end.
+   * - The ID
+     - every run
+     - ID must read 0x75F2.
+
+In ``build/lc_bench_signoff`` the backpressure run found 36 parity errors. Its 10 polls all found
+an error, 5 of them cleared it and 5 kept it, and PARITY_ERRORS read 36 and FLUSHES 37. The
+model compared 22 reads there and 411 in the error_log run, where it took every case of the
+table below at least once::
+
+    error log cases: first error 113, several banks in one cycle 9, error while valid 49,
+    clear 84, error in the cycle of a clear 5, write-back after a later error 9, write with
+    another error logged 19, write to an empty log 1, core reset of a valid log 1, isolated
+    lookup with new ways 14, lookup next to another in its bank 2, read in the cycle of an
+    error 2, write in the cycle of an error 5, write-back of the log with the flag clear 24,
+    clear after a read whose answer was lost 1, write served and lost in a ring reset 4
+
+The stuck set lies outside the random traffic's hot sets, because the model can't tell whether a
+lookup sees a word pushed less than ``DRAIN_MARGIN`` cycles before, and a stuck word in a hot set
+is pushed and looked up again within that time.
+
+Hand-made mutants
+~~~~~~~~~~~~~~~~~
+
+Each mutant is a patch ``tests/cases/mutant_lc_NAME.patch`` against ``build/log_clear``. It was
+applied to a copy of ``build/log_clear/rtl`` under ``build/lc_bench_dev/mutants/NAME`` and built
+with the final bench, with the simulator's C++ optimization turned off to save build time. Each
+copy ran the twelve runs, with the backpressure run in its release 1.1 form, without the stuck
+bit. Every mutant failed in error_log or mbist alone, except ``id_75f1``, which failed in all
+twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Mutant
+     - Change in ``tsf_regs.sv``
+     - First error
+   * - ``write_sets_flag``
+     - A served write of ERROR_LOG also sets the flag
+     - ``write-back with OVERFLOW set and an error -2 cycles from its cycle, then a blind write:
+       ERROR_LOG reads 0000 (empty), expected e962``
+   * - ``read_wins``
+     - A read wins over an error in the same cycle
+     - ``write-back after a read with the snoop error 0 cycles from the read's cycle: ERROR_LOG
+       reads 0000 (empty), expected e962``
+   * - ``flag_ignored``
+     - The clear does not test the flag
+     - the same line as ``read_wins``
+   * - ``error_keeps_flag``
+     - An error does not clear the flag
+     - the same line as ``read_wins``
+   * - ``compare_ignored``
+     - The clear does not compare the data
+     - ``writes of the log with one bit changed: ERROR_LOG reads 0000 (empty), expected a962``
+   * - ``any_write_clears_flag``
+     - Any write of ERROR_LOG clears the flag
+     - ``write-back after a write of another value: ERROR_LOG reads a962, expected 0000
+       (empty)``
+   * - ``other_read_sets_flag``
+     - A read of any register sets the flag
+     - ``write-back after a read of another register: ERROR_LOG reads 0000 (empty), expected
+       a962``
+   * - ``read_sets_no_flag``
+     - No read sets the flag
+     - ``ERROR_LOG reads a962 ... after a poll in a quiet bench`` (error_log), and the BIST
+       case in mbist
+   * - ``bist_clears_flag``
+     - The flag is cleared while BIST is active
+     - ``write-back after the BIST session, read before it: ERROR_LOG reads b5a1, expected 0000
+       (empty)``
+   * - ``ring_reset_clears_flag``
+     - The synchronized ring reset also clears the flag (a new port of ``tsf_regs``, driven in
+       ``tsf.sv``)
+     - ``write-back after a served read lost in a ring reset: ERROR_LOG reads e962, expected 0000
+       (empty)``
+   * - ``ways_three``
+     - WAYS loses bit 3 when bits 0 and 1 are set
+     - ``3 failing ways beside a hit: ERROR_LOG reads 9823 (ways 0011), expected 982b (ways
+       1011)``
+   * - ``id_75f1``
+     - ID left at 0x75F1 (``tsf_pkg.sv``)
+     - ``ID reads 75f1, release 1.2 has 75f2``, in all twelve runs
+   * - ``clear_keeps_flag``
+     - A clear that takes effect leaves the flag set
+     - none, equivalent (below)
+   * - ``flag_no_reset``
+     - The flag has no reset
+     - none, equivalent (below)
+
+Each error line above came with the model's own error on the same read, for example ``ERROR_LOG
+read by ring packet 404 returned 0000, the model expects e962 in cycles 44561..44561``.
+
+The flag is read only by the clear, and the clear of an empty log leaves it empty. Every way out
+of an empty log is an error, which clears the flag. So two states that differ only in the flag
+while the log is empty behave the same from then on, and the two mutants that change the flag
+only in such states (after a clear that took effect, and at reset) change no output. The proof in
+``tests/cases/log_flag_proof`` shows it by induction on a copy of the log and flag processes, with
+both mutants beside the original and every input of the two processes free. It asserts that the
+two logs are equal in every cycle and that the flags differ only while the log is 0::
+
+    sby -f pair_0.sby    clear_keeps_flag    DONE (PASS), successful proof by k-induction
+    sby -f pair_1.sby    flag_no_reset       DONE (PASS), successful proof by k-induction
+    sby -f pair_2.sby    error_keeps_flag    DONE (FAIL), temporal induction failed
+
+The third run is the check's failing case, with a mutant that is not equivalent.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Every new check of the bench failed once. The mutants above made the read race, the flag race,
+the OVERFLOW write-back, the blind writes, the busy polls, the two resends, the lost read, the
+ring reset write-back, the BIST session, the poll in the clear task, the three and four ways, the ID and the
+model's flag fail. The remaining checks were made to fail on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Error
+   * - ``+test=backpressure +sram_stuck=9,1,20,1``, a stuck set among the hot sets
+     - ``bench: the stuck set 1 is one of the 4 hot sets``
+   * - ``+test=backpressure +sram_stuck=9,150,20,0``, a stuck bit that leaves good parity
+     - ``no poll of ERROR_LOG in traffic found a parity error``
+   * - The bench with the read race left out and the write cycle taken 40 cycles early in the
+       ring reset case (a scratch copy of the bench)
+     - ``no read had an error in its own cycle``, ``write-back with rst_ring_n falling 12 cycles
+       from its cycle left a962``, ``error log case never hit: read in the cycle of an error``
+
+The bench's guards on its own set-up (a set with the wrong number of failing ways, an answer
+that the ring reset did not lose, a write sweep that left both outcomes unseen in the ring reset
+case) were not made to fail.
+
+Run times
+~~~~~~~~~
+
+The sign-off subset ``signoff run signoff/tsf_log_clear.toml --only lock,design,bench,coverage -j 3
+--out build/lc_bench_signoff`` passed in 168 s, with 100% of 970 lines and 100% of 317 branches
+covered and nothing uncovered. Its runs took these times, with random initial values and three
+jobs beside each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Time
+   * - workload
+     - 69,593
+     - 7.05 s
+   * - latency
+     - 3,663
+     - 0.22 s
+   * - mbist
+     - 18,543
+     - 1.11 s
+   * - mbist_stuck
+     - 14,503
+     - 0.57 s
+   * - core_reset
+     - 29,123
+     - 1.14 s
+   * - ring_reset
+     - 35,093
+     - 1.90 s
+   * - inactive
+     - 6,093
+     - 0.28 s
+   * - directed
+     - 46,993
+     - 1.87 s
+   * - backpressure with the stuck bit
+     - 30,143
+     - 1.26 s
+   * - random, seed 1
+     - 8,083
+     - 0.71 s
+   * - random, seed 2
+     - 8,203
+     - 0.41 s
+   * - error_log
+     - 73,793
+     - 2.42 s
+
+The twelve runs take 19.0 s together there. Run one after another with ``make bench`` from
+``build/lc_bench_dev/bench``, the first version of the patch took 12.5 s, with the error_log run at
+1.9 s against 0.8 s in release 1.1.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The random runs still have no parity error. With the stuck bit and its snoops among the random
+  traffic, seeds 1 to 4 each fail the release 1.0 completion check, while every log check in them
+  passes (a scratch probe). A snoop held by a parity flush-all completes
+  later than the Interlaken-TSF interface allows (section Snoop and completion). In seed 2, the snoop
+  accepted at edge 5251 waited for the flush-all of cycles 5255 to 5292, and its completion came in
+  cycle 5309, 17 cycles after the flush-all's last acknowledge and 11 after the earlier completion
+  was accepted. The interface asks for 9. From the RTL, one waiting snoop resolves per cycle,
+  lowest shootdown entry first, so a flush-all that holds many snoops releases them late, but
+  this cause was not confirmed by a probe. The backpressure run passes because its ``cpl_ready``
+  is low half the time, which excuses the delay.
+- The workload run with the stuck bit lets ``snp_ready`` fall, which that run forbids, and was
+  not added.
+- Errors in busy traffic come from a set that the random traffic does not use, at least 40 cycles
+  apart.
+- The survivors of seeds 3 to 6 in release 1.0 logic, listed above.
+- The bench ran on the RTL only. Nothing here ran on a netlist.
