@@ -777,3 +777,9 @@ final DEFs of releases 1.0 and 1.1 that it rebuilt have the sha256 of their sign
 Each release counts as signed off only when its sign-off ends in SIGNOFF PASS, so a passing run
 shows three such lines. Checking 1.0 and 1.1 by their DEF hashes alone would leave the 1.1 bench,
 equivalence and views unchecked after a change to the shared stages and make rules.
+
+The run ``signoff-dbeac23`` made release 1.2 this way from a clean checkout. The patch held 80
+gates and one flop, reused 131 start nets and removed 79 start cells, and the bounds derived from
+it were 162 cells added and 420 nets rerouted. The layout stages added 96 cells, moved none and
+rerouted 367 nets, and the three configurations ended in SIGNOFF PASS, with setup at +27.6 ps
+and hold at +6.7 ps at their worst (``runs/eco_log_clear.rst``).

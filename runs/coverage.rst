@@ -677,3 +677,121 @@ What stays open in these draws
 - The reads close together are sent faster than one packet every eight ring cycles, which the
   interface asks for. The check rests on the rule that a read reported done carries its register.
 - None of the additions has been run on a netlist, because gatesim was not part of the subset.
+
+Draws on release 1.2
+--------------------
+
+Each draw ran as ``signoff run signoff/tsf_log_clear.toml --only mutants --seed N -j 3 --out
+build/mutants_log_clear_seedN`` (seed 1 without ``--seed``), one at a time, first on the bench of
+the first version of the patch and before the release 1.0 additions above. Seed 2, the only draw with a survivor in the log, was repeated with
+the final bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 22 40
+
+   * - Seed
+     - All modules
+     - Control logic
+     - Output folder, time
+     - Survivors (number, place, change)
+   * - 1
+     - 30 of 30
+     - 20 of 20
+     - ``..._seed1``, 272 s
+     - none
+   * - 2
+     - 30 of 30
+     - 19 of 20
+     - ``..._seed2``, 381 s
+     - 92 ``tsf_regs.sv:185``, ``{command_data_high, command_control} == error_log`` stuck at 1
+       in ``log_clear``
+   * - 2, again
+     - 30 of 30
+     - 20 of 20
+     - ``..._seed2_after``, 325 s
+     - none. 92 is caught by the error_log run.
+   * - 3
+     - 25 of 30
+     - 20 of 20
+     - ``..._seed3``, 496 s
+     - 1 ``tsf_sync.sv:15``, bit 1 of the reset constant of ``u_active_sync.q``; 9
+       ``tsf_fill_arb.sv:50``, ``cache_line[1]`` of port 2 stuck at 0 in ``fill_credit``; 21
+       ``tsf_shootdown.sv:400``, ``waiting_dep[21]`` inverted in ``waiting_clear``; 23
+       ``tsf_shootdown.sv:112``, bit 3 of core 4's acknowledge entry stuck at 0 in
+       ``entry_acked``; 28 ``tsf_shootdown.sv:391``, ``waiting_dep[12]`` stuck at 0
+   * - 4
+     - 28 of 30
+     - 19 of 20
+     - ``..._seed4``, 498 s
+     - 3 ``tsf_mbist_collar.sv:47``, reset of ``bist_ce`` of bank 0 way 1; 22
+       ``tsf_shootdown.sv:372``, the reset condition of ``waiting_busy`` stuck at 1; 105
+       ``tsf_mbist_ctrl.sv:176``, the reset condition of ``cycles_high`` stuck at 1
+   * - 5
+     - 28 of 30
+     - 20 of 20
+     - ``..._seed5``, 310 s
+     - 8 ``tsf_fill_port.sv:144``, the reset condition of port 0's ``fill_rsp_valid``; 26
+       ``tsf_bank.sv:319``, ``!push_ahead2[w]`` inverted in ``read_macro`` of bank 3
+   * - 6
+     - 29 of 30
+     - 20 of 20
+     - ``..._seed6``, 341 s
+     - 11 ``tsf_clock_gate.sv:10``, the clock of ``u_shootdown.gen_entry[15].u_gate`` inverted
+
+The folders are ``build/mutants_log_clear_seedN``. Mutant 92 lets any write clear the log once a
+read has set the flag. The blind-write case now writes sixteen values that each differ from the
+log in one bit and reads the log afterwards, which catches it and any single bit of the compare.
+
+Seed 3 fell below the bar of 26 of 30. None of the survivors of seeds 3 to 6 lies in the log,
+the flag, the clear or the ID. They are the release 1.0 survivors of the same seeds, which the
+additions to ``tb/`` above answer, and the draws were repeated once those were in. Draws 4 to 6
+also proved 3, 2 and 2 mutants equivalent and set 2 aside, as the CSV files list.
+
+Repeated with the final tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the additions above carried through the two bench patches and the final 1.2 bench, the
+draws were repeated on commit ``dbeac23`` (``build/mutants_log_clear_seedN_after``, three jobs,
+one at a time). Every draw passes both bars, and every survivor left is one of the release 1.0
+survivors listed above with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 20 42
+
+   * - Seed
+     - All modules
+     - Control logic
+     - Time
+     - Survivors
+   * - 1
+     - 30 of 30
+     - 20 of 20
+     - 336 s
+     - none
+   * - 2
+     - 30 of 30
+     - 20 of 20
+     - 325 s
+     - none (run on the final 1.2 bench before the last release 1.0 additions)
+   * - 3
+     - 29 of 30
+     - 20 of 20
+     - 420 s
+     - 1 (listed as 3/1)
+   * - 4
+     - 29 of 30
+     - 19 of 20
+     - 530 s
+     - 3 and 105 (listed as 4/3 and 4/105)
+   * - 5
+     - 30 of 30
+     - 20 of 20
+     - 264 s
+     - none
+   * - 6
+     - 28 of 30
+     - 20 of 20
+     - 381 s
+     - 11 and 26 (listed as 6/11 and 6/26)

@@ -4,12 +4,14 @@ Release 1.2 ECO: first-error log clear
 Release 1.2 is the release 1.1 ECO layout after its timing stage
 (``build/error_log/layout/3_timing.odb``, the layout of ``signoff-c90651f``) with the read flag of
 ERROR_LOG and the ID 0x75F2 patched in by ``make log_clear-gds``. The stages are those of release
-1.1, run with the settings of release 1.2 (``tools/README.rst``). The figures below come from the
-build ``eco-15314ddd`` (final DEF sha256 ``15314ddd``), made by ``make log_clear-gds`` at eight
-threads on commit ``4f1c502`` with the bench patch not yet in, and from the sign-off run
-``signoff-lc-layout`` on it, which ran every check but lock, design, bench, coverage, mutants,
-gatesim and drc. The same make call rebuilt release 1.1 first, because the stage scripts and the
-patch tool had changed, and it came out with the signed-off final DEF (``7a15d0bb``).
+1.1, run with the settings of release 1.2 (``tools/README.rst``). The figures below come from the run
+``signoff-dbeac23``: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``dbeac23``
+with an empty build folder, at eight threads, which built and signed off releases 1.0, 1.1 and
+1.2 in turn, in 7,137 s in all (with CI and mutant draws running beside it). Its 1.2 ECO layout
+has the final DEF sha256 ``15314ddd``, the same as the earlier build ``eco-15314ddd`` from commit
+``4f1c502``, on which the DRC draws and the first views ran, so the stages repeat exactly at eight
+threads. The run rebuilt releases 1.0 and 1.1 with their signed-off final DEFs (``e7dbc3e8`` and
+``7a15d0bb``), which ``make signoff`` checks against ``signoff/released_defs.sha256``.
 
 Netlist patch
 -------------
@@ -50,7 +52,7 @@ Reconnections                       16                              18
 Reused nets, each proved equal      313                             131
 Removed start cells                 113                             79
 Distinct nets on the patch's pins   650                             210
-Run time                            77 s                            68 to 83 s
+Run time                            77 s                            81 to 89 s
 ==================================  ==============================  ==============================
 
 The 1.1 patch is byte-identical to the one from which the 1.1 layout was built (sha256
@@ -87,14 +89,14 @@ patch does not touch, and checked that none of the nets to repair was held.
 ====================  ==========================================================  ======
 Stage                 What it did                                                 Time
 ====================  ==========================================================  ======
-netlist patch         the patch above                                             68 s
-``1_patch``           81 cells in, 79 out, placed next to their logic with every  62 s
+netlist patch         the patch above                                             89 s
+``1_patch``           81 cells in, 79 out, placed next to their logic with every  61 s
                       start cell locked, clock, scan, repair (15 buffers),
                       global route of 252 nets
-``2_route``           detailed route of the new and changed nets, 0 violations    30 s
-``3_timing``          setup 27.0 ps and hold 8.0 ps met the targets, no repair    27 s
-``4_finish``          filler, chain check (14 chains of 13,662 flops)             2 s
-GDS merge             KLayout                                                     11 s
+``2_route``           detailed route of the new and changed nets, 0 violations    33 s
+``3_timing``          setup 27.0 ps and hold 8.0 ps met the targets, no repair    31 s
+``4_finish``          filler, chain check (14 chains of 13,662 flops)             1 s
+GDS merge             KLayout                                                     12 s
 ====================  ==========================================================  ======
 
 Before the repair, on the placement estimate, setup was -487.5 ps at SS, as it was for release
@@ -143,7 +145,7 @@ Timing
 ------
 
 Worst slack of each mode and corner in ps, from the slack check of ``signoff-c90651f`` (1.1) and
-``signoff-lc-layout`` (1.2). Paths into and out of the SRAMs are estimates.
+``signoff-dbeac23`` (1.2). Paths into and out of the SRAMs are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -201,12 +203,29 @@ into ``ack_rdata[1]``.
 Sign-off
 --------
 
-``signoff-lc-layout`` passed 21 checks: size (46,325 synthesized cells, 13,662 registers),
-structure, equiv against the synthesized 1.2 netlist, rtl against the patched RTL, crossings,
-frozen, placement, macros, grid, routing (0 router violations, 498,453 um of wire), lvs, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power (85.59 mW at TT,
-estimate) and ir (0.646%, estimate). Its goals check failed only because the bench figures that
-the limits bind were not measured in a run without the bench.
+The run ended all three configurations with a pass::
+
+    SIGNOFF PASS tsf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_error_log: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: the final DEFs of releases 1.0 and 1.1 are the signed-off ones
+    SIGNOFF PASS tsf_log_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+In the 1.2 configuration the twelve bench runs passed on the patched RTL and, in gate
+simulation, on the synthesized and the final netlists, coverage was 100% of lines and branches,
+and 30 of 30 mutants and 20 of 20 control mutants were caught. Equivalence of the final netlist
+with the synthesized 1.2 netlist (46,325 cells, 13,662 registers) and with the patched RTL was
+proved, and the crossings, structure, electrical, clocks and routing checks passed, with 0 router
+violations and 498,453 um of wire. DRC found no judged marker in its 59 windows (50,284 markers
+in the 16 stock rules). The IR drop is 0.646% on VDD and 0.548% on VSS, and the power 85.59 mW
+at TT (estimates). The goals passed, and the record check wrote the configuration's 17 figures to
+``runs/signoff.csv``. The own checks then passed on the 1.2 layout: the scan shift of all 14
+chains of 13,662 flops, the 13 capture patterns, the four-state check of the patched RTL, the
+target checks (SLVT 4.2% of 54,489 cells, no cell or wire in the keep-out, chains 971 to 999) and
+the views with their read-back, in which all five timing models agreed with flat timing within
+10 ps.
+
+An earlier sign-off on the same layout without the bench and DRC, ``signoff-lc-layout``, had
+passed the same layout checks with the same figures.
 
 DRC
 ---

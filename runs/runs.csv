@@ -33,3 +33,10 @@ signoff-b25f179,signoff,0.028,0.000,0.009,,0,15425,make signoff SIGNOFF_FLAGS=--
 signoff-c90651f,signoff,0.028,0.000,0.007,,0,15467,make signoff SIGNOFF_FLAGS=--record on a clean clone of c90651f in 3658 s: SIGNOFF PASS tsf (28 checks; DEF e7dbc3e8) and SIGNOFF PASS tsf_error_log (29 checks; DEF 7a15d0bb); cells added 391 removed 113 moved 0; nets rerouted 975; own checks of both pass
 drc-seeds-c90651f,drc,,,,,0,,sign-off drc of tsf_error_log with --seed 2 and 3 on the ECO layout of signoff-c90651f; each 59 windows; no judged marker; 129 of 294 windows with the run's own draw
 ci-f878efc,ci,,,,,,,.ci/run on a clean clone of f878efc: 10 passed 0 failed in 580 s
+eco-15314ddd,eco,0.028,0.000,0.007,,0,15468,make log_clear-gds at 4f1c502 with 1.1 rebuilt first to DEF 7a15d0bb: release 1.2 ECO on the 1.1 database; 96 cells added 79 removed 0 moved; 367 nets rerouted; signoff-lc-layout passed 21 checks without bench and drc
+drc-seeds-15314ddd,drc,,,,,0,,sign-off drc of tsf_log_clear at seeds 1 to 10 on DEF 15314ddd; no judged marker; 199 of 294 windows holding 90.80% of the signal wire; 95% not reached
+views-corners-7a15d0bb,views,,,,,,,make views-check on a copy of the 1.1 views: func TT -4.5..+1.4 setup -1.8..+3.8 hold; func FF -2.9..+1.6 and -2.1..+2.4 ps of flat on 838 ports; TT model at FF fails
+views-eco-15314ddd,views,,,,,,,make views views-check views-check-fails on the 1.2 ECO layout: all five models within 10 ps of flat; four failing cases fail
+mutants-seeds-tsf,mutants,,,,,,,signoff/tsf.toml --only mutants at seeds 2 to 6: 26 25 26 24 27 of 30 before the new tests and 30 29 28 30 28 after; default draw 30 of 30
+ci-dbeac23,ci,,,,,,,.ci/run on a clean clone of dbeac23 with SIGNOFF_JOBS=4 beside the release sign-off: 11 passed 0 failed; steps took 1026 s
+signoff-dbeac23,signoff,0.028,0.000,0.007,,0,15468,make signoff SIGNOFF_FLAGS=--record on a clean clone of dbeac23 in 7137 s: SIGNOFF PASS tsf (28; DEF e7dbc3e8) tsf_error_log (29; DEF 7a15d0bb) and tsf_log_clear (29; DEF 15314ddd); 1.0 and 1.1 DEFs as signed off; 1.2 cells added 96 removed 79 moved 0; nets rerouted 367; own checks of all three pass

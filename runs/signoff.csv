@@ -33,3 +33,20 @@ tsf_error_log,setup_slack_ns,0.027593
 tsf_error_log,synth_cells,46004
 tsf_error_log,timed_endpoints,97695
 tsf_error_log,wire_length_um,497305
+tsf_log_clear,bench_fills_per_cycle,1
+tsf_log_clear,bench_mbist_cycles,5124
+tsf_log_clear,bench_snoop_to_invalidate_cycles,7
+tsf_log_clear,bench_snoops_per_cycle,1
+tsf_log_clear,cell_area_um2,9336.45
+tsf_log_clear,core_area_um2,26347.8
+tsf_log_clear,die_area_um2,27068.4
+tsf_log_clear,excepted_endpoints,572
+tsf_log_clear,exceptions,20
+tsf_log_clear,hold_slack_ns,0.006699
+tsf_log_clear,max_delays_ns,11
+tsf_log_clear,period_ns,1
+tsf_log_clear,power_mw,85.5938
+tsf_log_clear,setup_slack_ns,0.027597
+tsf_log_clear,synth_cells,46325
+tsf_log_clear,timed_endpoints,97702
+tsf_log_clear,wire_length_um,498453

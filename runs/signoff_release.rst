@@ -234,3 +234,21 @@ Release 1.1 run
 ``c90651f``, rebuilt this layout to the same final DEF (``e7dbc3e8``) and signed it off again
 before the ECO (``SIGNOFF PASS tsf: 28 passed``), with the same figures in ``runs/signoff.csv``
 and the own checks passing. The ECO's run is recorded in ``runs/eco_error_log.rst``.
+
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``dbeac23``
+(``signoff-dbeac23``, 7,137 s) built and signed off releases 1.0, 1.1 and 1.2 in turn, and every
+step passed::
+
+    SIGNOFF PASS tsf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_error_log: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: the final DEFs of releases 1.0 and 1.1 are the signed-off ones
+    SIGNOFF PASS tsf_log_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks passed after each. The record check wrote the same figures for 1.0 and 1.1 as
+before and 17 new rows for 1.2 to ``runs/signoff.csv``. The ECO and its figures are recorded in
+``runs/eco_log_clear.rst``, and the DRC coverage of all three releases in
+``runs/drc_coverage.rst``.
+
