@@ -39,4 +39,5 @@ views-corners-7a15d0bb,views,,,,,,,make views-check on a copy of the 1.1 views: 
 views-eco-15314ddd,views,,,,,,,make views views-check views-check-fails on the 1.2 ECO layout: all five models within 10 ps of flat; four failing cases fail
 mutants-seeds-tsf,mutants,,,,,,,signoff/tsf.toml --only mutants at seeds 2 to 6: 26 25 26 24 27 of 30 before the new tests and 30 29 28 30 28 after; default draw 30 of 30
 ci-dbeac23,ci,,,,,,,.ci/run on a clean clone of dbeac23 with SIGNOFF_JOBS=4 beside the release sign-off: 11 passed 0 failed; steps took 1026 s
+ci-b2173f8,ci,,,,,,,.ci/run on a clean clone of b2173f8: 11 passed 0 failed; steps took 775 s
 signoff-dbeac23,signoff,0.028,0.000,0.007,,0,15468,make signoff SIGNOFF_FLAGS=--record on a clean clone of dbeac23 in 7137 s: SIGNOFF PASS tsf (28; DEF e7dbc3e8) tsf_error_log (29; DEF 7a15d0bb) and tsf_log_clear (29; DEF 15314ddd); 1.0 and 1.1 DEFs as signed off; 1.2 cells added 96 removed 79 moved 0; nets rerouted 367; own checks of all three pass
