@@ -1,4 +1,5 @@
-# Layout stages of the functional ECOs, each on the layout of the release before it
+# Layout stages of the functional ECOs, each on the layout of the release before it (1.1 on 1.0,
+# 1.2 on 1.1, 1.3 on 1.2)
 
 ECO_SETTINGS := flow/settings.tcl flow/eco/settings.tcl
 
@@ -13,7 +14,8 @@ $(1)_START_DB  := $(3)/$(4)
 $(1)_CHAIN_FILE := $(3)/scan_chains.txt
 $(1)_CELL_PREFIX := $(6)
 $(1)_ENV := LAYOUT_DIR=$$($(1)_LAYOUT) ECO_START_DIR=$(3) ECO_START_DB=$(3)/$(4) \
-  ECO_PATCH_DIR=$$($(1)_LAYOUT)/patch ECO_CHAIN_FILE=$(3)/scan_chains.txt ECO_CELL_PREFIX=$(6)
+  ECO_PATCH_DIR=$$($(1)_LAYOUT)/patch ECO_CHAIN_FILE=$(3)/scan_chains.txt ECO_CELL_PREFIX=$(6) \
+  $$(if $$($(1)_HELD_LEAVES),ECO_HELD_LEAVES='$$($(1)_HELD_LEAVES)') $$(if $$($(1)_LOCK_REPAIR),ECO_LOCK_REPAIR=1)
 
 .PHONY: $(2)-patch $(2)-place $(2)-route $(2)-timing $(2)-finish $(2)-gds $(2)-report
 $(2)-patch: $$($(1)_LAYOUT)/patch/patch.tcl
@@ -82,6 +84,7 @@ endef
 
 $(eval $(call eco_layout,ERROR_LOG,error_log,$(LAYOUT_DIR),9_eco.odb,$(LAYOUT_DIR)/tsf_final.v,eco_))
 $(eval $(call eco_layout,LOG_CLEAR,log_clear,$(ERROR_LOG_LAYOUT),3_timing.odb,$(ERROR_LOG_LAYOUT)/tsf_final.v,eco12_))
+$(eval $(call eco_layout,CPL_ORDER,cpl_order,$(LOG_CLEAR_LAYOUT),3_timing.odb,$(LOG_CLEAR_LAYOUT)/tsf_final.v,eco13_))
 
 # Names of release 1.1's targets from before release 1.2
 .PHONY: eco-patch eco-place eco-route eco-timing eco-finish eco-gds eco-report
