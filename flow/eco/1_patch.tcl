@@ -334,11 +334,17 @@ foreach flop $flops {
   set best ""
   foreach leaf [dict get $leaves_of $source] {
     lassign $leaf net lx ly
+    if {[lsearch -exact $eco_held_leaves [$net getName]] >= 0} {
+      continue
+    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "ECO: no free leaf for [$inst getName]"
   }
   [$inst findITerm CLK] connect $best
   touch $best
@@ -492,9 +498,19 @@ if {$held_touched > 0} {
 }
 estimate_parasitics -placement
 report_scene_slacks eco_patch_before
+
+# Lock the start cells through the repair where the settings ask for it,
+# because the repair otherwise shifts a neighbour by a site to make room for
+# a sized or inserted cell
+if {$eco_lock_repair} {
+  hold_start_cells
+}
 repair_design_untied
 repair_timing -setup -setup_margin $eco_setup_margin_patch
 repair_timing -hold -hold_margin $eco_hold_margin_patch
+if {$eco_lock_repair} {
+  release_start_cells
+}
 
 # Legalize the repair buffers
 hold_start_cells
@@ -517,6 +533,7 @@ foreach inst [$block getInsts] {
   } else {
     lassign [dict get $start_cells $name] master status x y
     if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      puts "ECO: start cell $name moved from $x $y to [$inst getLocation]"
       incr moved
     }
   }
@@ -559,5 +576,10 @@ estimate_parasitics -global_routing
 report_scene_slacks eco_patch
 report_checks -path_delay max -through [get_cells ${eco_cell_prefix}*] -group_path_count 10 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/eco_patch_paths.rpt
+
+# List the slow-corner setup slack of every endpoint that the patch reaches, to read each new
+# path against its budget before the detailed route
+report_checks -path_delay max -scenes slow -through [get_cells ${eco_cell_prefix}*] \
+  -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 > $report_dir/eco_patch_endpoints.rpt
 report_design_area
 write_db $layout_dir/1_patch.odb

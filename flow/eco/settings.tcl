@@ -8,12 +8,19 @@ set eco_start_db [setting_from_env ECO_START_DB $eco_start_dir/9_eco.odb]
 set eco_patch_dir [setting_from_env ECO_PATCH_DIR $layout_dir/patch]
 set eco_cell_prefix [setting_from_env ECO_CELL_PREFIX eco_]
 
+# Clock leaves that take no new flop, because a hold path that ends on them has the least margin
+set eco_held_leaves [setting_from_env ECO_HELD_LEAVES {}]
+
 # Placement of the new cells
 set eco_place_rounds 30
 
 # Repair on the new and changed nets, with the margins of the timing ECO stage
 set eco_setup_margin_patch 20
 set eco_hold_margin_patch 15
+
+# Start cells locked during the repair as well. Releases 1.1 and 1.2 were laid out with them
+# free, and no start cell moved there, so they keep the default.
+set eco_lock_repair [setting_from_env ECO_LOCK_REPAIR 0]
 
 # Scan chains
 set eco_chain_file [setting_from_env ECO_CHAIN_FILE $eco_start_dir/scan_chains.txt]
