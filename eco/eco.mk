@@ -1,4 +1,5 @@
-# Functional ECOs of releases 1.1 (the first-error log) and 1.2 (its clear)
+# Functional ECOs of releases 1.1 (the first-error log), 1.2 (its clear) and 1.3 (completion order
+# after a flush-all, and ports held through a short core reset)
 #
 # Each ECO's RTL and bench changes are patches on the sources of the release before it. make
 # applies them in turn to copies under build/, and rtl/ and tb/ stay as release 1.0 has them.
@@ -55,9 +56,18 @@ include eco/error_log/bench_runs.mk
 ERROR_LOG_BENCH_RUNS := $(ECO_BENCH_RUNS)
 include eco/log_clear/bench_runs.mk
 LOG_CLEAR_BENCH_RUNS := $(ECO_BENCH_RUNS)
+include eco/cpl_order/bench_runs.mk
+CPL_ORDER_BENCH_RUNS := $(ECO_BENCH_RUNS)
 
 $(eval $(call eco_sources,ERROR_LOG,error_log,,,eco/error_log))
 $(eval $(call eco_sources,LOG_CLEAR,log_clear,build/error_log/,build/error_log/sources.ok,eco/error_log eco/log_clear))
+# The capture leaf of the worst hold hop of release 1.2 (+6.7 ps, FF, shift) takes no new flop
+CPL_ORDER_HELD_LEAVES := clknet_leaf_238_clk_core
+
+# The patch of release 1.3 is large enough that its repair shifts start cells unless they are locked
+CPL_ORDER_LOCK_REPAIR := 1
+
+$(eval $(call eco_sources,CPL_ORDER,cpl_order,build/log_clear/,build/log_clear/sources.ok,eco/error_log eco/log_clear eco/cpl_order))
 
 # Names of release 1.1's targets from before release 1.2
 .PHONY: eco-sources eco-bench eco-synth
@@ -89,6 +99,7 @@ endef
 
 $(eval $(call eco_picture,ERROR_LOG,error_log))
 $(eval $(call eco_picture,LOG_CLEAR,log_clear))
+$(eval $(call eco_picture,CPL_ORDER,cpl_order))
 
 .PHONY: eco-picture
 eco-picture: error_log-picture

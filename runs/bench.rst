@@ -481,3 +481,289 @@ What stays open
   apart.
 - The survivors of seeds 3 to 6 in release 1.0 logic, listed above.
 - The bench ran on the RTL only. Nothing here ran on a netlist.
+
+Release 1.3 bench: completion order and minimum reset width
+-----------------------------------------------------------
+
+The release 1.3 bench is the release 1.2 bench with the changes of ``eco/cpl_order/bench.patch``,
+which make applies to copies under ``build/cpl_order/tb``. You can run it with::
+
+    make cpl_order-bench
+
+The reference model now holds the completion bound of the Interlaken-TSF interface (section Snoop
+and completion) without slack. A completion held by acknowledges, a back-invalidate or a flush-all
+must be offered within 9 cycles after the edge that took the last of them, where the release 1.2
+model allowed 16. A completion held only by the one before it must be offered in the cycle that
+follows the edge that took that one, where the release 1.2 model allowed 2 cycles. The ID is
+checked against the literal 0x75F3.
+
+Completion after a flush-all on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new run ``+test=flush_order`` builds a parity flush-all that holds 1, 2, 8 and 20 snoops, 20
+being every shootdown entry and waiting register. Core 1 first fills 15 sets of bank 1, and with
+its invalidates held back, one CACHE per set evicts a line of it into a victim entry. Snoops of the
+evicted lines take the entries below the first held snoop, the youngest victim's snoop in entry
+0. A write of INJECT_PARITY and a snoop of another line of the spoiled set start the flush-all,
+and that snoop takes the highest entry in use. Core 1 then takes one back-invalidate at a time,
+oldest first, so the entries free from the top down and each next held snoop takes the freed
+entry. Entry order is therefore the reverse of acceptance order, and with 20 held the last four
+snoops wait in the waiting registers. Most cores acknowledge the flush-all within 2 to 23 cycles
+and one core 40 + 10 K cycles after it took it (K held snoops), and the held snoops that hit a
+line of core 4 have their line shootdowns acknowledged early.
+
+At the ports the run checks that the oldest held snoop's completion is offered within 9 cycles
+after the edge that took the flush-all's last acknowledge, and that every later one is offered in
+the cycle after the edge that took the one before it, unless it is not yet 36 cycles old. With
+``cpl_ready`` high this is a gap of exactly one cycle. A second round of 20 runs with ``cpl_ready``
+high 40% of the time.
+
+Run on the release 1.2 RTL with the release 1.3 bench (seed 1)::
+
+    make bench BENCH_DIR=build/cpl_order_tb/b12 BENCH_RTL_DIR=build/log_clear/rtl \
+      BENCH_TB_DIR=build/cpl_order/tb BENCH_RUNS=+test=flush_order
+
+it fails. The lines below come from the final bench, built the same way with the simulator's C++
+optimization turned off. With 1 and 2 snoops held the first completion is offered 5 and 6 cycles
+after the last acknowledge, and the run fails at 8::
+
+    cycle 1366: flush-all acknowledged last at edge 1343, completions of the 8 held snoops offered in cycles 12 to 22
+    ERROR cycle 1366: completion txn 0b, the oldest held by the flush-all, offered 12 cycles after the edge 1343 that took its last acknowledge, allowed 9
+    ERROR cycle 1957: completion txn 22, the oldest held by the flush-all, offered 24 cycles after the edge 1913 that took its last acknowledge, allowed 9
+
+The model reports the same snoop first (``ERROR cycle 1353: completion txn 0b (accepted at edge
+1215, line 306000a88) missing, due by cycle 1352``).
+
+To find the cause, a scratch copy of the RTL printed ``resolve_valid``, ``resolve_slot``,
+``head_done``, ``entry_resolve`` and ``flush_finish`` of the shootdown unit and every release of
+the completion buffer's head. With 20 held, the flush-all ends at edge 1916 and every held snoop
+is done in the next cycle::
+
+    rtltrace 1917000: resolve 1 slot 2 head_done 1 waiting_busy 1111 entry_resolve 0000000000000000 entry_done 1111111111111111
+    rtltrace 1921000: resolve 1 slot 1 head_done 0 waiting_busy 0000 entry_resolve 0000000000000001 entry_done 1111111111111111
+    rtltrace 1922000: resolve 1 slot 0 head_done 0 waiting_busy 0000 entry_resolve 0000000000000010 entry_done 1111111111111110
+    rtltrace 1936000: resolve 1 slot 34 head_done 0 waiting_busy 0000 entry_resolve 1000000000000000 entry_done 1000000000000000
+    rtltrace 1937000: completion head slot 34 leaves
+
+The cause is the resolve order. The unit resolves one snoop a cycle, a done oldest waiting snoop
+first and otherwise the lowest-numbered done entry. The four waiting snoops, which are the
+youngest, go first, then entries 0 to 15. The oldest snoop (slot 34) sits in entry 15 and is
+resolved 20th, and every completion waits behind it. Once it leaves, the others follow one a
+cycle, so release 1.2 shows no gaps, only the late start.
+
+Short core reset on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of the bench added a probe (``+test=short_probe +pulse=N``) that runs random
+traffic and pulls ``rst_core_n`` low at exactly one or two rising ``clk_core`` edges, six times,
+and prints every handshake around the pulse with the pin, the second synchronizer stage
+(``settled``) and the synchronized reset as they stood before each edge. It was run on the release
+1.2 RTL with seed 1.
+
+In both cases a port accepts transfers that the reset then drops. With a pulse at one edge (643),
+edges 644 and 645 take a snoop, READ or CACHE transfers and a completion, and edge 645 also hands
+an invalidate to core 3, while the synchronized reset acts only at edge 645::
+
+    probe edge 644: before the edge pin 1 settled 1 rst_core 1, handshakes snoop 1 fill 10000100 inv 00000000 cpl 1
+    probe edge 645: before the edge pin 1 settled 0 rst_core 0, handshakes snoop 1 fill 10001000 inv 00001000 cpl 0
+    ERROR cycle 950: completion txn d7 (accepted at edge 644, line 000000c0f) missing, due by cycle 949
+
+With a pulse at two edges (643 and 644), edge 645 alone takes them::
+
+    probe edge 645: before the edge pin 1 settled 0 rst_core 0, handshakes snoop 1 fill 10001000 inv 00001000 cpl 0
+    ERROR cycle 645: core 3 received an unexpected invalidate: kind 0 entry 13 line 000001c05
+    ERROR cycle 953: completion txn d7 (accepted at edge 645, line 000000c0f) missing, due by cycle 952
+
+The snoop gets no completion and the CACHEs no response. A pulse at three edges leaves no such
+window in simulation, because the pin is still low at the edge at which the reset acts.
+
+Cases added
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - Run
+     - Stimulus and check
+   * - A flush-all holding 1, 2, 8 and 20 snoops, entry order the reverse of acceptance order
+     - flush_order
+     - As above. The oldest completion within 9 cycles after the last acknowledge, then one a
+       cycle, with ``cpl_ready`` high and with it high 40% of the time.
+   * - A core going inactive during the flush-all
+     - flush_order
+     - With 20 held, core 2 owes the flush-all 250 cycles and goes inactive 20 cycles after the
+       first held snoop, and comes back after the last one is accepted. The same checks.
+   * - A core reset during the drain
+     - flush_order
+     - With 20 held, ``rst_core_n`` falls after the sixth completion, low at three edges. No held
+       snoop may complete after the pin fell, and the ports must open after the sweep.
+   * - Parity errors among random traffic
+     - random, seeds 1 to 4
+     - Each run has a stuck bit in a set outside the hot sets (``+sram_stuck``), and snoops of
+       that set every 40 to 200 cycles start parity flush-alls that hold the traffic's snoops.
+       A random run without a parity error fails. Each seed found 42 errors.
+   * - ``rst_ring_n`` at the minimum width, with a packet in the node and a read in the first
+       ring cycle after
+     - reset_width
+     - Six pulses low at three rising ``clk_ring`` edges. In three of them the pin falls on a
+       rising edge, which still samples it high, so the synchronizer sees it low at two edges
+       only. No flit may leave in the first three edges after the pin rises.
+   * - ``rst_core_n`` at the minimum width in mid-traffic, with a snoop and READs offered in the
+       first cycle after
+     - reset_width
+     - Eight pulses low at three rising edges, half of them falling on a rising edge. Every ready
+       and valid output of ``clk_core`` must be low from the pin's fall until the end of the
+       sweep. The model checks that every snoop accepted after the pin rose completes and every
+       CACHE gets its response.
+   * - Every reset pulse
+     - every run
+     - The check of the ports through the sweep and the check of ``ring_out_valid`` after the
+       pin rises apply to every reset of every run.
+   * - The short reset of the core_reset run
+     - core_reset
+     - The pulse of two edges after a CACHE is now three edges, the minimum width. A shorter
+       pulse leaves the block undefined.
+   * - The ID
+     - every run
+     - ID must read 0x75F3.
+
+A pin that falls on a rising edge is driven with a nonblocking assignment at that edge, so every
+register samples the old value, and the transfers of that edge count as accepted before the reset.
+This stands in for a first edge that the synchronizer misses.
+
+Runs on release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 runs are listed in ``eco/cpl_order/bench_runs.mk``. The release 1.2 list is
+written out there, because its two random runs gained a stuck bit, and random seeds 3 and 4,
+flush_order and reset_width follow it. Every run passed on the release 1.3 RTL of
+``build/cpl_order/rtl``, built with the make rule's own options (21 min 49 s to build) from a copy
+under ``build/cpl_order_tb/s13``::
+
+    make bench BENCH_DIR=build/cpl_order_tb/bench13 BENCH_RTL_DIR=build/cpl_order_tb/s13/rtl \
+      BENCH_TB_DIR=build/cpl_order_tb/s13/tb BENCH_RUNS='<the list of eco/cpl_order/bench_runs.mk>'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Time
+   * - workload
+     - 69,593
+     - 5.85 s
+   * - latency
+     - 3,663
+     - 0.19 s
+   * - mbist
+     - 22,383
+     - 0.98 s
+   * - mbist_stuck
+     - 18,143
+     - 0.67 s
+   * - core_reset
+     - 29,273
+     - 0.87 s
+   * - ring_reset
+     - 35,093
+     - 1.29 s
+   * - inactive
+     - 6,093
+     - 0.22 s
+   * - directed
+     - 58,113
+     - 3.02 s
+   * - backpressure with the stuck bit
+     - 30,793
+     - 1.58 s
+   * - random, seeds 1 to 4, each with a stuck bit
+     - 8,253 each
+     - 0.48, 0.56, 0.34 and 0.46 s
+   * - error_log
+     - 73,793
+     - 2.36 s
+   * - flush_order
+     - 5,973
+     - 0.20 s
+   * - reset_width
+     - 7,833
+     - 0.34 s
+
+The sixteen runs take 19.5 s one after another. With 20 held, the release 1.3 RTL offers the
+oldest completion 5 cycles after the last acknowledge and the other 19 in the 19 cycles after it::
+
+    cycle 1938: flush-all acknowledged last at edge 1913, completions of the 20 held snoops offered in cycles 5 to 24
+
+On the release 1.2 RTL every run fails at least the ID check. The random runs with their stuck
+bits also fail the completion bound in every seed, for example seed 1 with ``ERROR cycle 536:
+completion txn 58 (accepted at edge 479) in cycle 536, due by 535``, and flush_order fails as
+shown above. The reset_width run fails on release 1.2 in the pulses that fall on an edge::
+
+    ERROR cycle 963: ring_out_valid high at ring edge 97, 1 after rst_ring_n rose
+    ERROR cycle 2209: at edge 2210, 0 after rst_core_n rose: snp_ready 1, cpl_valid 0, fill_ready 00001110, fill_rsp_valid 01000000, inv_valid 00000000
+
+Hand-made mutants of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant is a patch ``tests/cases/mutant_co_NAME.patch`` against ``build/cpl_order``. It was
+applied to a copy of ``build/cpl_order/rtl`` under ``build/cpl_order_tb/mutants/NAME`` and built
+with the final bench, with the simulator's C++ optimization turned off to save build time, and
+every copy ran the sixteen runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Mutant
+     - Change
+     - First error
+   * - ``head_only``
+     - The shootdown unit compares a done entry with the buffer's head only, not with the slot
+       after it (the RTL's assertion of that compare is removed with it)
+     - flush_order alone: ``completion txn 0c offered in cycle 1350, 2 cycles after the edge
+       1349 that took the one before it, due in cycle 1349``
+   * - ``core_gate``
+     - The ports of ``clk_core`` are gated by the pin alone
+     - reset_width alone: ``at edge 2210, 0 after rst_core_n rose: snp_ready 1, cpl_valid 0,
+       fill_ready 00001110, fill_rsp_valid 01000000, inv_valid 00000000``
+   * - ``ring_gate``
+     - ``ring_out_valid`` is gated by the pin alone
+     - reset_width alone: ``ring_out_valid high at ring edge 97, 1 after rst_ring_n rose``
+   * - ``id_75f2``
+     - ID reads 0x75F2
+     - every run: ``ID reads 75f2, release 1.3 has 75f3``
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 RTL made the flush_order checks of the first completion and the model's
+tightened bound fail, and the head_only mutant the check of one completion a cycle. The pulses
+that fall on an edge made the port check after ``rst_core_n`` and the ``ring_out_valid`` check fail
+on release 1.2 and on the two gate mutants. ``+test=random +seed=1`` without a stuck bit fails
+with ``no parity error among the random traffic, a random run needs +sram_stuck``. The checks of
+the reset during the drain (no held completion after the pin fell) and of the inactive core were
+not made to fail on a bad input, and neither were the case's guards on its own set-up (sharers of
+an evicted line, which core acknowledged the flush-all last).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The stuck bit of a random run lies outside the hot sets, as in the backpressure run, and its
+  errors come from snoops of that set sent among the traffic. The model can't tell whether a
+  lookup sees a word pushed less than ``DRAIN_MARGIN`` cycles before. A stuck bit in a hot set
+  failed seeds 1 to 4 in a scratch copy: a tag bit stuck at 0 stops the model at that guard, and
+  a tag bit stuck at 1, which spoils every word of the way, made the model expect retries that
+  the RTL did not give, probably because a clear of the way still waited in the write queue.
+- The random runs with parity errors pass with the head_only mutant. Only flush_order catches a
+  resolve order that loses every second cycle.
+- A first edge missed by the synchronizer is stood in for by a pin that falls on a rising edge.
+  No metastable value is simulated. The ring check depends on a flit sitting at the node's output
+  after the pin rises, and it fired in one of the three pulses that fall on an edge.
+- For a sharer that goes inactive, the model still allows 13 cycles after the edge of the pin
+  before a completion that waited only for it, where two cycles of synchronization and the
+  9-cycle bound give 11.
+- The open cases of the interface (MBIST_CYCLES and MBIST_FAIL after a reset, and how many snoops
+  ``snp_ready`` takes before it falls) have no check in this bench.
+- The bench ran on the RTL only.
