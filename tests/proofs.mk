@@ -1,0 +1,28 @@
+# Equivalence proofs of mutant survivors at the ports
+
+PROOF_DIR ?= build/proofs
+PROOF_RUN := tests/cases/mutant_proofs/run_proof.sh
+PROOF_CASES := 3_1_active_reset_value 4_3_collar_read_enable 6_11_entry_clock 4_27_armed_clear 4_90_skid_load
+PROOF_FAIL_CASES := 4_90_skid_load_bad
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+# Prove every mutated top equal to the unchanged one, and the unchanged top equal to itself.
+# Mutant 4/3 is also proved with mbist_mode held low, which covers the functional mode alone.
+mutant-proofs:
+	@status=0; \
+	  $(PROOF_RUN) unchanged none equal $(PROOF_DIR)/unchanged || status=1; \
+	  for case in $(PROOF_CASES); do \
+	    $(PROOF_RUN) $$case tests/cases/mutant_proof_$$case.patch equal $(PROOF_DIR)/$$case || status=1; \
+	  done; \
+	  $(PROOF_RUN) 4_3_collar_read_enable_mbist_low tests/cases/mutant_proof_4_3_collar_read_enable.patch equal \
+	    $(PROOF_DIR)/4_3_collar_read_enable_mbist_low --mbist-mode 0 || status=1; \
+	  exit $$status
+
+# See each bad variant give a counterexample
+mutant-proofs-fails:
+	@status=0; \
+	  for case in $(PROOF_FAIL_CASES); do \
+	    $(PROOF_RUN) $$case tests/cases/mutant_proof_$$case.patch differ $(PROOF_DIR)/$$case || status=1; \
+	  done; \
+	  exit $$status
