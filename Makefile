@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-signoff ci-signoff-error-log ci-signoff-log-clear signoff own-checks eco-own-checks model help
+.PHONY: all ci ci-signoff ci-signoff-log-clear ci-signoff-cpl-order signoff own-checks eco-own-checks model help
 
 all: place check-floorplan picture
 
@@ -36,9 +36,10 @@ include tools/final_checks.mk
 include tools/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include tests/proofs.mk
 
 # checks of every landing
-ci: ci-signoff ci-signoff-error-log ci-signoff-log-clear eco-patch-fails place check-floorplan check-floorplan-bad \
+ci: ci-signoff ci-signoff-log-clear ci-signoff-cpl-order eco-patch-fails place check-floorplan check-floorplan-bad \
   equivalence early xcheck xcheck-fails
 	@echo "ci: every step passed"
 
@@ -46,14 +47,14 @@ ci-signoff:
 	@echo "ci: sign-off of lock, design and bench of release 1.0"
 	signoff run signoff/tsf.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
-ci-signoff-error-log: error_log-sources
-	@echo "ci: sign-off of lock, design and bench of release 1.1"
-	signoff run signoff/tsf_error_log.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_error_log
-
 ci-signoff-log-clear: log_clear-sources
-	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.2"
-	signoff run signoff/tsf_log_clear.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff_ci_log_clear
+	@echo "ci: sign-off of lock, design and bench of release 1.2"
+	signoff run signoff/tsf_log_clear.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_log_clear
+
+ci-signoff-cpl-order: cpl_order-sources
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.3"
+	signoff run signoff/tsf_cpl_order.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci_cpl_order
 
 # Own checks of a final netlist and layout, and its hand-off views
 OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
@@ -66,7 +67,7 @@ eco_own_checks = SCAN_NETLIST=$($(1)_LAYOUT)/tsf_final.v SCAN_CHAIN_FILE=$($(1)_
   VIEWS_LAYOUT=$($(1)_LAYOUT) VIEWS_DIR=$($(1)_DIR)/views
 
 # Run every own check, even after one fails
-.PHONY: error_log-own-checks log_clear-own-checks
+.PHONY: error_log-own-checks log_clear-own-checks cpl_order-own-checks
 own-checks:
 	@status=0; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -82,35 +83,37 @@ log_clear-own-checks:
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(call eco_own_checks,LOG_CLEAR) || status=1; done; \
 	  exit $$status
 
+cpl_order-own-checks:
+	@status=0; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(call eco_own_checks,CPL_ORDER) || status=1; done; \
+	  exit $$status
+
 eco-own-checks: error_log-own-checks
 
-# Final DEFs of the signed-off releases 1.0 and 1.1
+# Final DEFs of the signed-off releases 1.0, 1.1 and 1.2
 RELEASED_DEFS := signoff/released_defs.sha256
 
-# Whole sign-off of release 1.0, then of the ECOs of releases 1.1 and 1.2, each built on the
+# Whole sign-off of release 1.0, then of the ECOs of releases 1.1, 1.2 and 1.3, each built on the
 # one before, each followed by the own checks of its final netlist and layout and by its
-# hand-off views. The final DEFs of 1.0 and 1.1 must be the signed-off ones. Every step runs
+# hand-off views. The final DEFs of 1.0, 1.1 and 1.2 must be the signed-off ones. Every step runs
 # even when an earlier one fails.
 signoff: gds
 	@status=0; \
 	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  if $(MAKE) --no-print-directory error_log-gds; then \
-	    signoff run signoff/tsf_error_log.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory error_log-own-checks || status=1; \
-	  else \
-	    echo "signoff: FAIL, the release 1.1 ECO layout was not built"; status=1; \
-	  fi; \
+	  for release in error_log:1.1 log_clear:1.2 cpl_order:1.3; do \
+	    name=$${release%%:*}; number=$${release##*:}; \
+	    if $(MAKE) --no-print-directory $$name-gds; then \
+	      signoff run signoff/tsf_$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	      $(MAKE) --no-print-directory $$name-own-checks || status=1; \
+	    else \
+	      echo "signoff: FAIL, the release $$number ECO layout was not built"; status=1; \
+	    fi; \
+	  done; \
 	  if sha256sum --strict -c $(RELEASED_DEFS); then \
-	    echo "signoff: the final DEFs of releases 1.0 and 1.1 are the signed-off ones"; \
+	    echo "signoff: the final DEFs of releases 1.0, 1.1 and 1.2 are the signed-off ones"; \
 	  else \
-	    echo "signoff: FAIL, a final DEF of release 1.0 or 1.1 differs from the signed-off one"; status=1; \
-	  fi; \
-	  if $(MAKE) --no-print-directory log_clear-gds; then \
-	    signoff run signoff/tsf_log_clear.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory log_clear-own-checks || status=1; \
-	  else \
-	    echo "signoff: FAIL, the release 1.2 ECO layout was not built"; status=1; \
+	    echo "signoff: FAIL, a final DEF of release 1.0, 1.1 or 1.2 differs from the signed-off one"; status=1; \
 	  fi; \
 	  exit $$status
 
