@@ -5,12 +5,13 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 Each row below is a failing case that the review showed, with the fix that the specification
 now contains and the test or run that covers it. Rows R1 to R18 come from the first review of
 the plan, rows C1 to C6 from a second one, rows E1 to E5 from the review of the release 1.1
-ECO plan and rows F1 to F5 from the review of the release 1.2 ECO plan. No requirement was eased.
+ECO plan, rows F1 to F5 from the review of the release 1.2 ECO plan and rows G1 to G3 from the
+review of the release 1.3 ECO plan. No requirement was eased.
 
 Bench runs are named as in ``design.json`` (for example ``test=directed``), those of release
-1.1 as in ``eco/error_log/design.json`` and those of release 1.2 as in
-``eco/log_clear/design.json``. The protocol models
-are run by ``make model`` and recorded in the runs folder.
+1.1 as in ``eco/error_log/design.json``, those of release 1.2 as in
+``eco/log_clear/design.json`` and those of release 1.3 as in ``eco/cpl_order/design.json``. The
+protocol models are run by ``make model`` and recorded in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +326,39 @@ architecture, so the fixes were worked through the same cases.
      - ``make signoff`` signs off releases 1.0, 1.1 and 1.2 at a fixed thread count and checks
        the final DEFs of 1.0 and 1.1 against their signed-off sha256.
      - The clean-checkout ``make signoff`` run, with three SIGNOFF PASS lines
+   * - G1
+     - The plan resolved the done snoop whose slot is the completion buffer's head. A resolve is
+       written in cycle d, the completion leaves in d+1, and the head moves only at the end of
+       d+1, so in d+1 nothing matches and the fallback resolves a younger snoop. Eight snoops held
+       by one flush-all in entries 7 down to 0 leave in d+1, d+3, d+5, d+7 and d+8 to d+11, and
+       20 held leave about 10 cycles late.
+     - high
+     - The shootdown engine compares each done entry's slot with the buffer's pointer to its
+       oldest unresolved slot and with the slot after it, each a register of its own. The
+       compare, the 20-input select and the slot write enables are timed at placement.
+     - ``test=flush_order`` of release 1.3 (20 held in the reverse of acceptance order, a gap of
+       exactly one cycle between completions), the random runs of release 1.3 with parity errors
+       (``test=random`` at seeds 1 to 4), ``slack`` of the 1.3 configuration (setup at SS)
+   * - G2
+     - The plan gated the ports with both synchronizer stages. A pulse that ends near an edge can
+       leave the first stage (``sample``) metastable while the pin and ``settled`` are high, and
+       the AND gates pass it to 26 outputs and into the receivers' flops. ``sample`` would also
+       drive a net across the die, taking resolution time from the synchronizer.
+     - medium
+     - The ports are gated by the pin and ``settled`` only, and ``sample`` keeps its single load.
+       The minimum width is three rising edges, so that ``settled`` is low before the pin rises
+       even if the first edge is missed.
+     - ``test=reset_width`` of release 1.3 (a reset of minimum width in
+       mid-traffic on each domain, with an access in the first cycle after it), ``crossings`` of
+       the 1.3 configuration
+   * - G3
+     - The plan said that a pulse below the minimum may reset the domain or not but drops no
+       accepted transfer. A pulse low across one edge that ``sample`` resolves to 1 resets
+       nothing, while the ports show ready and valid low at that edge and the logic behind them
+       uses the ungated handshakes. A held snoop is taken twice, or an invalidate counted as sent
+       never reaches its core and its entry stalls.
+     - medium
+     - The interface forbids a pulse below the minimum and says that the block is undefined until
+       a reset of full width, for ``rst_core_n`` and ``rst_ring_n`` alike.
+     - The reset width table of the Interlaken-TSF interface document (section Resets and modes),
+       the minimum-width cases of ``test=reset_width`` of release 1.3

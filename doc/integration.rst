@@ -284,8 +284,25 @@ setup slack at SS, against sign-off's +27.9 ps, so the models err slightly on th
 Resets
 ------
 
-Each domain has its own active-low reset, synchronized inside the block. You may reset either
-domain alone.
+Each domain has its own active-low reset, synchronized inside the block by two flops on the
+domain's clock. You may assert either pin at any time and reset either domain alone, but each
+pin must stay low for a minimum width:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - Minimum width
+   * - ``rst_core_n``
+     - Low at three or more rising ``clk_core`` edges, with ``clk_core`` running
+   * - ``rst_ring_n``
+     - Low at three or more rising ``clk_ring`` edges, with ``clk_ring`` running (edges of
+       ``clk_core`` while ``test_mode`` is high)
+
+A shorter pulse is not allowed. It may reset the domain, a part of it or nothing, a held snoop
+can be taken twice or an invalidate lost, and the block is undefined until a reset of full width.
+On releases 1.0 to 1.2, hold each pin low at four or more rising edges (section Release ID).
 
 .. list-table::
    :header-rows: 1
@@ -294,17 +311,20 @@ domain alone.
    * - Reset
      - What the ports show
    * - ``rst_core_n`` low
-     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once.
-       Transfers accepted before the reset get no response and no completion. The ring node
-       keeps passing flits, but an access to this node's registers leaves with ``done`` low.
+     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
+       and the pin and the second flop of the synchronizer keep them low until the synchronized
+       reset has acted. Transfers accepted before the reset get no response and no completion.
+       The ring node keeps passing flits, but an access to this node's registers leaves with
+       ``done`` low.
    * - ``rst_core_n`` rises
      - The block clears the filter (256 cycles) and sends the flush-all of kind 3 to every
        active core. ``snp_ready`` and ``fill_ready`` rise when every active core has
        acknowledged it. The interconnect must treat every snoop accepted before the reset as
        complete from then on.
    * - ``rst_ring_n`` low
-     - Nothing leaves the ring node and the packet in it is dropped. The filter and every
-       core-domain port keep running.
+     - Nothing leaves the ring node and the packet in it is dropped, and ``ring_out_valid`` stays
+       low until the synchronized reset has acted. The filter and every core-domain port keep
+       running.
    * - ``rst_ring_n`` rises
      - The node takes the next first flit that arrives on the third rising ``clk_ring`` edge
        after the pin rises, or later.
@@ -476,14 +496,24 @@ the first views and described in the hand-off views record. The parent may there
 second instance's ``clk_ring`` arrive up to about 95 ps after the first's. The delay of the
 ring wires between them adds to that margin.
 
+Completions after a flush-all
+-----------------------------
+
+A flush-all after a parity error holds every snoop that is looked up while it is busy, and they
+all become free when its last acknowledge arrives. If that acknowledge is taken on edge ``t``, the
+first of their completions is offered within 9 cycles after ``t``, or 36 cycles after its snoop was
+accepted if that comes later, unless an earlier completion or ``cpl_ready`` holds it. The rest follow one a cycle while
+``cpl_ready`` is high. Releases 1.0 to 1.2 can offer them later (section Release ID).
+
 Error log
 ---------
 
-Releases 1.1 and 1.2 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
+Releases 1.1 to 1.3 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
 error that a lookup found since it was last cleared, with its bank, set and ways, so that software
 can tell where entries were lost. It has 16 bits in the ``clk_core`` domain, and it is read and
-cleared over the ring like the counters. Release 1.2 changes only its clear. Its full rules are
-given in the Interlaken-TSF interface document (section First-error log).
+cleared over the ring like the counters. Release 1.2 changed only its clear, and release 1.3 keeps
+it as it is. Its full rules are given in the Interlaken-TSF interface document (section
+First-error log).
 
 .. list-table::
    :header-rows: 1
@@ -566,30 +596,34 @@ any other.
 Release ID
 ----------
 
-Read ID (0x00) to find the release. Release 1.2 reads 0x75F2. Releases 1.0 and 1.1 both read
-0x75F1, and release 1.0 reads 0 at address 0x05 and ignores writes to it, as at every unused
-address.
+Read ID (0x00) to find the release. Release 1.3 reads 0x75F3 and release 1.2 reads 0x75F2.
+Releases 1.0 and 1.1 both read 0x75F1, and release 1.0 reads 0 at address 0x05 and ignores writes
+to it, as at every unused address.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 30 30
+   :widths: 20 17 21 21 21
 
    * - Item
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - ID (0x00)
      - 0x75F1
      - 0x75F1
      - 0x75F2
+     - 0x75F3
    * - ERROR_LOG (0x05)
      - Reads 0
      - First error, write-back clears
      - First error, write-back after a read of its own clears
+     - As in release 1.2
    * - Errors that a clear can erase
      - None, there is no log
      - A new first error of the same content, erased by a resent write-back, and the errors
        after the read when the value read had OVERFLOW set
+     - None
      - None
 
 On a block that reads 0x75F1 the log of release 1.1 reads 0 until its first error, so no register
@@ -600,10 +634,20 @@ reads 0 shows release 1.0, as long as nothing has written ERROR_LOG since the la
 Keep that order. If you read the log first, an error found between the two reads would show in the
 count but not in the log value that you have.
 
-Your driver can use the poll above on all three releases. On release 1.0 the first read finds
+Your driver can use the poll above on every release. On release 1.0 the first read finds
 VALID at 0 and the poll ends without a write. On release 1.1 it ends too, but the clear can erase
 the errors that the table shows. PARITY_ERRORS counts in every release, so a count that rose by
 more than your log entries account for shows that errors were found that the log no longer holds.
+
+Releases 1.0 to 1.2 have two errata, which release 1.3 fixes. The Interlaken-TSF interface
+document gives both with what you see (section Releases):
+
+* After a flush-all that held several snoops, the first completion can be offered later than 9
+  cycles after its last acknowledge. Allow for the delay after a parity error.
+* Their ready and valid outputs are gated by the reset pin alone. A pulse that the synchronized
+  reset catches only after the pin has risen leaves them showing their values from before the
+  reset, and a transfer accepted then is dropped. Hold each reset pin low at four or more rising
+  edges of its clock.
 
 Estimates
 ---------

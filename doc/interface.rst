@@ -7,11 +7,14 @@ against the walks in flight, and invalidates the sharers before it returns a com
 document describes what you see at its ports and registers. The internal pipeline is described
 in the Interlaken-TSF specification.
 
-This document describes release 1.2. Release 1.1 added the register ERROR_LOG at address 0x05,
-which holds the first parity error that a lookup found. Release 1.2 changes only the rule by which
-a write clears that register, and the value of ID (section First-error log). The ports, the
-protocols and every cycle count given here are the same in all three releases, and section
-Releases lists what differs.
+This document describes release 1.3. Release 1.1 added the register ERROR_LOG at address 0x05,
+which holds the first parity error that a lookup found, and release 1.2 changed the rule by which
+a write clears it (section First-error log). Release 1.3 changes the order in which the block
+resolves the snoops that a flush-all held, so that their completions meet the bound of section
+Snoop and completion. It also holds the ready and valid outputs low until the reset synchronizer
+has acted (section Resets and modes), and it sets ID to 0x75F3. The ports, the protocols and every
+cycle count given here are the same in all four releases, except where section Releases says
+otherwise.
 
 All ports of the ``clk_core`` domain are sampled and driven on the rising edge of ``clk_core``.
 A transfer on a valid/ready port happens on the edge at which both are high. Cycle numbers in
@@ -194,10 +197,84 @@ If every acknowledge that a completion waits for arrives on or before edge ``t +
 completion is offered exactly in cycle 36. Otherwise it is offered within 9 cycles after the edge
 that took the last of them, unless an earlier completion or ``cpl_ready`` holds it.
 
+These rules also hold when one event holds many snoops. Take a flush-all, or any other invalidate,
+that held K snoops and whose last acknowledge is taken on edge ``a``. The first of their K
+completions is offered within 9 cycles after ``a``, or in its cycle 36 if that comes later, unless
+an earlier completion or ``cpl_ready`` holds it. Each later one that waits for nothing else of its
+own is held only by the completion before it, so while ``cpl_ready`` is high they leave one a
+cycle. Releases 1.0 to 1.2 can miss this bound after a flush-all (section Releases).
+
 When the completion leaves, every core that held the line when the snoop was accepted has
 acknowledged an invalidate of it (a line shootdown, a back-invalidate or a flush-all), or has
 been inactive since. ``cores`` counts the active sharers that were sent a line shootdown for
 this snoop.
+
+Snoop flow control
+~~~~~~~~~~~~~~~~~~
+
+``snp_ready`` is a registered output. The block raises it only when it can take one more snoop
+whatever the snoops already accepted turn out to need, so an accepted snoop never waits for a
+shootdown entry or a completion slot. It keeps two kinds of credit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Credit
+     - Number
+     - Held by a snoop
+   * - Shootdown
+     - 20
+     - From its accepting edge. A snoop that misses and waits for nothing gives it back after its
+       lookup, and it counts on its accepting edge and the five edges after it. A snoop that hits an
+       active sharer, or waits for a back-invalidate or a flush-all, keeps it until it is resolved.
+   * - Completion slot
+     - 48
+     - From its accepting edge until its completion moves into the port's output stage. The stage
+       holds two completions, the one that ``cpl_valid`` offers and one behind it.
+
+The 20 shootdown credits are the 16 shootdown entries and the 4 waiting registers. A snoop takes its
+credit before its lookup shows whether it needs an entry, so the count is pessimistic for snoops
+still in their first five cycles.
+
+``snp_ready`` is high in a cycle only if a credit of each kind is left once the snoop accepted on
+the edge that starts the cycle has taken its own. It falls in cycle 0 of the snoop that takes the
+last credit. With every credit free and no snoop in flight, you can send 20 snoops back to back that
+all hit, and ``snp_ready`` is low in cycle 0 of the twentieth. It stays low until a credit comes
+back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event that frees the credit
+     - ``snp_ready`` can be high from
+   * - A snoop that missed and waited for nothing, accepted on edge ``t``
+     - Cycle 6 counted from ``t``
+   * - The last line-shootdown acknowledge of a held snoop, taken on edge ``a``
+     - Cycle 4 counted from ``a``
+   * - The last acknowledge of the back-invalidate or flush-all that held a snoop, taken on edge
+       ``a``
+     - Cycle 5 counted from ``a``
+   * - A completion taken on edge ``x`` while ``cpl_ready`` stayed high
+     - Cycle 0 counted from ``x``
+   * - The first completion taken on edge ``x`` after ``cpl_ready`` was low with both registers of
+       the output stage full
+     - Cycle 2 counted from ``x``
+
+The block resolves one snoop per cycle, so when several held snoops become free in the same cycle,
+their shootdown credits come back one per cycle and the later ones come back later than the table
+shows. Note that a snoop that misses holds a credit for six edges. While 19 credits are held,
+snoops that miss are therefore accepted one every seven cycles.
+
+While ``cpl_ready`` is high, a completion gives back its slot as it is taken, so at most 48 snoops
+can be without a completion. While ``cpl_ready`` is low, the output stage holds two completions
+that have already given back their slots, so up to 50 snoops can be without a completion. When
+``cpl_ready`` then rises, each completion taken after the first frees one more slot per cycle.
+
+Apart from the credits, ``snp_ready`` is low while a reset, the initialization or ``mbist_mode``
+closes the port (section Resets and modes). While the oldest snoop in the port waits for room in the
+write queue of its bank, the port takes at most two more snoops.
 
 Invalidates and acknowledges
 ----------------------------
@@ -252,7 +329,8 @@ Outcomes where requests meet
      - After a reset of ``clk_core``, a core's acknowledges before its flush-all acknowledge are
        ignored.
    * - Ring access during BIST
-     - Every register can be read and written. BIST results are kept until the next start.
+     - Every register can be read and written. BIST results are kept until the next start or
+       core reset.
    * - Snoop and CACHE in one bank in one cycle
      - The snoop is looked up first and the CACHE one cycle later. The order of CACHEs from
        different cores is otherwise free.
@@ -301,7 +379,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x75F2 (0x75F1 in releases 1.0 and 1.1)
+     - 0x75F3 (0x75F2 in release 1.2, 0x75F1 in releases 1.0 and 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -323,7 +401,7 @@ Registers
      - MBIST_CYCLES
      - RO
      - Core cycles of the last BIST run, from start to done. MBIST_FAIL and MBIST_CYCLES read
-       0 while a run is in progress.
+       0 while a run is in progress (subsection BIST results).
    * - 0x05
      - ERROR_LOG
      - RW
@@ -366,6 +444,45 @@ it. A read returns the register's value in one ``clk_core`` cycle between the he
 at the node and the data flit's departure, all 16 bits from that same cycle, so a counter read
 while it counts lies between its values at those two times. Other addresses read as 0 and
 ignore writes.
+
+BIST results
+^^^^^^^^^^^^
+
+MBIST_FAIL and MBIST_CYCLES belong to the ``clk_core`` domain. They hold the result of the last
+BIST run until the next start or the next core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Event
+     - MBIST_FAIL
+     - MBIST_CYCLES
+     - STATUS bits 5:3 (passed, done, running)
+   * - Start of a run
+     - 0 until done
+     - 0 until done
+     - 001
+   * - Run done
+     - Failing macros
+     - Cycles from start to done
+     - 110 if every macro passed, else 010
+   * - Run ended by the fall of ``mbist_mode``
+     - 0
+     - Cycles from start to the end of the run
+     - 000
+   * - ``rst_core_n`` low
+     - 0
+     - 0
+     - 000
+   * - ``rst_ring_n`` low, ``rst_core_n`` high
+     - Unchanged
+     - Unchanged
+     - Unchanged
+
+After a core reset both registers read 0 until a run is done, whether or not a run came before the
+reset, and also when the reset ends a run in progress. A reset of ``clk_ring`` alone keeps both,
+with or without a run before it.
 
 First-error log
 ~~~~~~~~~~~~~~~
@@ -524,36 +641,52 @@ case no error is found.
 Releases
 --------
 
-Releases 1.0, 1.1 and 1.2 have the same ports, protocols and cycle counts, and differ only in
-these registers:
+Releases 1.0 to 1.3 have the same ports and protocols. They differ in these registers and in two
+cases that releases 1.0 to 1.2 have as errata (subsection Errata of releases 1.0 to 1.2):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 30 30
+   :widths: 20 17 21 21 21
 
    * - Item
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - ID (0x00)
      - 0x75F1
      - 0x75F1
      - 0x75F2
+     - 0x75F3
    * - ERROR_LOG (0x05)
      - Reads 0 and ignores writes
+     - First parity error
      - First parity error
      - First parity error
    * - Clear of ERROR_LOG
      - None
      - A write of the log's value
      - A write of the log's value while the read flag is set
+     - As in release 1.2
    * - Errors that a clear can erase
      - None, there is no log
      - A new first error of the same content, cleared by a resent write-back, and the errors
        after the read when the value read had OVERFLOW set
      - None
+     - None
+   * - Completions after a flush-all
+     - Can be offered later than the bound of section Snoop and completion
+     - As in release 1.0
+     - As in release 1.0
+     - Within the bound
+   * - Ready and valid outputs in a reset
+     - Gated by the reset pin alone
+     - As in release 1.0
+     - As in release 1.0
+     - Gated by the reset pin and the second stage of its synchronizer
 
-A block whose ID reads 0x75F2 is release 1.2, and every rule of this document holds for it. A
+A block whose ID reads 0x75F3 is release 1.3, and every rule of this document holds for it. A
+block that reads 0x75F2 is release 1.2, which has the same log and clear and the errata below. A
 block that reads 0x75F1 is release 1.0 or 1.1. Until a lookup has found a parity error, no register
 tells these two apart, because release 1.1 reads 0 at address 0x05 as release 1.0 does. Once an
 error has been found, you can tell them apart as follows:
@@ -565,11 +698,54 @@ error has been found, you can tell them apart as follows:
   counts, and only a write clears the log. Keep this order. If you read the log first, an error
   found between the two reads would show in the count but not in the log value that you have.
 
-On a block that reads 0x75F1 you can rely on PARITY_ERRORS, which counts in all three releases,
-and you can run the poll of section First-error log unchanged. On release 1.0 its first read finds
+On a block that reads 0x75F1 you can rely on PARITY_ERRORS, which counts in every release, and
+you can run the poll of section First-error log unchanged. On release 1.0 its first read finds
 VALID at 0, so it never writes. On release 1.1 it ends as well, but the errors that the table
 shows for release 1.1 can be erased, and a count that rose by more than the log shows tells you
 that this happened.
+
+Errata of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1 and 1.2 depart from this document in the two cases below. Release 1.3 meets the
+document in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Case
+     - What you see on releases 1.0 to 1.2
+     - What to do
+   * - Completions after a flush-all
+     - When the snoops that a flush-all held become free in the same cycle, the block resolves
+       them one a cycle, the oldest waiting snoop first and then the lowest-numbered shootdown
+       entry, and not in acceptance order. The completions behind the oldest held snoop wait until
+       it is resolved, so the first of them can be offered later than 9 cycles after the
+       flush-all's last acknowledge. In the ``flush_order`` run of the release 1.3 bench on the 1.2
+       RTL, with 8 snoops held in shootdown entries 7 to 0 in the reverse of acceptance order, the
+       oldest was offered 12 cycles after that acknowledge, and with 20 held it was offered 24
+       cycles after. By the same cause, a back-invalidate that holds several snoops of its line can
+       delay them, which no run has measured.
+     - Only the flush-all after a parity error can hold snoops, because the ports are closed
+       during the flush-all after a reset or BIST. Allow for the delay in any timeout on
+       completions that starts after a parity error, or don't rely on the bound of 9 cycles
+       until every snoop that was held has completed. PARITY_ERRORS counts the errors.
+   * - Outputs in a short reset
+     - The ready and valid outputs of the core domain are gated by ``rst_core_n`` alone, and
+       ``ring_out_valid`` by ``rst_ring_n`` alone. When the pin rises before the synchronized
+       reset has acted, the outputs show their values from before the reset between the rise of
+       the pin and the edge at which the synchronized reset acts, and a transfer accepted on that
+       edge is dropped. This happens with a pulse low at fewer than three rising edges, and with a
+       pulse low at three whose first edge comes too soon after the fall of the pin to be seen.
+       A probe on the 1.2 RTL in random traffic measured it. With the pin low at one rising
+       ``clk_core`` edge, the two edges after it took a snoop, CACHEs, a completion and an
+       invalidate, and with the pin low at two edges the next edge took them. The snoop got no
+       completion, the CACHEs no response, and the core was sent an invalidate that the block no
+       longer tracked.
+     - Hold each reset pin low at four or more rising edges of its domain's clock. The
+       synchronized reset acts on the third edge at which the pin is low, or on the fourth if the
+       first is not seen, so with four edges it has acted before the pin rises.
 
 Resets and modes
 ----------------
@@ -582,11 +758,13 @@ Resets and modes
      - What the block does
    * - ``rst_core_n`` low
      - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
-       because the raw pin gates them. The filter, the walks and every transfer in flight are lost,
-       and the counters, ERROR_LOG and its read flag are cleared. Transfers accepted before the
-       reset get no response and no completion. The interconnect must treat every snoop accepted
-       before the reset as complete once ``snp_ready`` rises again, because the flush-all after
-       the reset covers them.
+       because the pin gates them, and stay low until the synchronized reset has acted
+       (subsection Reset width). The filter, the walks and every transfer in flight are lost,
+       and the counters, ERROR_LOG and its read flag are cleared. MBIST_FAIL, MBIST_CYCLES and
+       the BIST bits of STATUS are cleared, and a BIST run in progress ends. Transfers accepted
+       before the reset get no response and no completion. The interconnect must treat every
+       snoop accepted before the reset as complete once ``snp_ready`` rises again, because the
+       flush-all after the reset covers them.
    * - ``rst_core_n`` rises
      - Every walk is disarmed, so a CACHE of a walk whose READ came before the reset is retried.
        The block clears all 256 sets of every way (256 cycles), then sends the flush-all to
@@ -612,3 +790,42 @@ Resets and modes
        readable.
    * - ``test_mode`` high
      - Scan test. The ring node runs on ``clk_core`` and the macros are bypassed.
+
+Reset width
+~~~~~~~~~~~
+
+Each reset pin passes a synchronizer of two flops on the clock of its domain, and the synchronized
+reset acts on the domain's registers on the edge after the second flop has taken the pin's low
+level. You may assert a pin at any time, but it must stay low for at least this width:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Pin
+     - Clock that counts the width
+     - Minimum width
+   * - ``rst_core_n``
+     - ``clk_core``
+     - Low at three or more rising edges, with the clock running
+   * - ``rst_ring_n``
+     - ``clk_ring``, or ``clk_core`` while ``test_mode`` is high
+     - Low at three or more rising edges, with the clock running
+
+The first edge can come too soon after the fall of the pin for the synchronizer to see it. With
+three edges, the second flop is low before the pin rises even then. A shorter pulse is not
+allowed. It may reset the whole domain, a part of it or nothing, while inside the block the
+handshakes of the ports go on with the ready and valid signals from before the output gates. A
+held snoop can then be taken twice, or an invalidate counted as sent that never reached its core.
+After a shorter pulse the block is undefined until a reset of full width.
+
+From the fall of ``rst_core_n``, every ready and valid output of the core domain is low until the
+synchronized reset has acted on every register behind the port. The pin and the second flop of
+the synchronizer gate these outputs, so they stay low after the pin rises until the second flop
+has taken its high level. If the pin rises between two rising edges ``e(k-1)`` and ``e(k)``, the
+first flop reads 1 at ``e(k)`` and the second at ``e(k+1)``, and the outputs can follow the logic
+from the cycle after ``e(k+1)``, or one edge later if ``e(k)`` comes too soon after the rise. The
+logic keeps ``snp_ready`` and ``fill_ready`` low until the sweep and the flush-all end, as the
+table above says. ``rst_ring_n`` and the second flop of its synchronizer gate ``ring_out_valid``
+in the same way. With a pulse of the minimum width or longer, no port accepts or offers a transfer
+that the reset then drops.

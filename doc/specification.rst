@@ -15,8 +15,11 @@ document describes how the block produces it, and derives the main sizes and mar
 Release 1.1 adds the first-error log (register ERROR_LOG) to the signed-off release 1.0. It is
 made as a functional ECO on the 1.0 layout, described in sections First-error log and Release 1.1
 ECO. Release 1.2 adds a read flag to the log's clear, so that a clear loses no error, and sets ID
-to 0x75F2. It is made as a second functional ECO on the 1.1 layout (section Release 1.2 ECO). The
-rest of this document holds for all three releases.
+to 0x75F2. It is made as a second functional ECO on the 1.1 layout (section Release 1.2 ECO).
+Release 1.3 resolves the snoops that a flush-all held in completion order, holds the ports low
+through the reset synchronizer and sets ID to 0x75F3. It is made as a third functional ECO on the
+1.2 layout (section Release 1.3 ECO). The rest of this document holds for all four releases,
+except where that section says otherwise.
 
 Normal operation
 ----------------
@@ -216,7 +219,9 @@ matches a busy back-invalidate entry, or if the flush-all is busy. Entries alloc
 cycle count. The entry then also depends on those back-invalidate entries and on the flush-all,
 and is done only when they are free and its own acknowledges have arrived. An older shootdown
 entry of the same line needs no dependency, because the older snoop completes first. When an
-entry is done, its completion slot is resolved with its count and the entry is free again.
+entry is done, its completion slot is resolved with its count and the entry is free again. The
+unit resolves one snoop a cycle, and release 1.3 chooses it by completion order (section Release
+1.3 ECO).
 
 Only 16 entry codes exist, so a snoop that finds every entry busy goes into one of four waiting
 registers, which keep its sharers, count, slot and dependencies exactly as an entry does. The
@@ -359,7 +364,10 @@ Each domain has its own reset synchronizer (``tsf_reset_sync``), and every flop 
 synchronously, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
 synchronizer passes the pin straight through. The ready and valid outputs of the core domain
 are also gated by the raw ``rst_core_n`` pin, so that no port accepts or offers a transfer in
-the two cycles before the synchronized reset takes effect.
+the two cycles before the synchronized reset takes effect. In releases 1.0 to 1.2 that gate holds
+only while the pin is low. Release 1.3 adds the synchronizer's second stage to it, in both
+domains, so that it also holds after a short pulse until the synchronized reset has acted
+(section Release 1.3 ECO).
 
 After the core reset, ``tsf_init_ctrl`` clears every set of every way (256 cycles, all macros in
 parallel), then starts the flush-all, and opens the ports when it is no longer busy. The fall of
@@ -617,8 +625,8 @@ The RTL is frozen at commit ``cc254c7``. Its synthesis gives 45,721 cells, and t
 sets the outline from that area: a die of 201.312 x 134.460 um (27,068 um\ :sup:`2`) with a core
 of 199.152 x 132.300 um, 53.9% utilized over the core less the keep-out. Any later change of the
 RTL needs a reason from a sign-off report, a review finding or a failing test, and the run
-records name it. Releases 1.1 and 1.2 leave the frozen RTL as it is and keep their changes as
-patches (sections Release 1.1 ECO and Release 1.2 ECO).
+records name it. Releases 1.1, 1.2 and 1.3 leave the frozen RTL as it is and keep their changes
+as patches (sections Release 1.1 ECO, Release 1.2 ECO and Release 1.3 ECO).
 
 Release 1.1 ECO
 ---------------
@@ -783,3 +791,166 @@ gates and one flop, reused 131 start nets and removed 79 start cells, and the bo
 it were 162 cells added and 420 nets rerouted. The layout stages added 96 cells, moved none and
 rerouted 367 nets, and the three configurations ended in SIGNOFF PASS, with setup at +27.6 ps
 and hold at +6.7 ps at their worst (``runs/eco_log_clear.rst``).
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is made as a third functional ECO, on the signed-off layout of release 1.2, in the
+way that release 1.2 was made on release 1.1. Releases 1.0, 1.1 and 1.2 stay as they are and still
+build, and their behaviour in the two cases below is listed as errata in the Interlaken-TSF
+interface document (section Releases). The change is kept as two patches under
+``eco/cpl_order``, which apply on top of those of release 1.2. make copies the patched 1.2 sources
+from ``build/log_clear`` into ``build/cpl_order`` and applies the 1.3 patches there, so the four
+layers are applied in turn and nothing under ``rtl/`` or ``tb/`` changes. The 1.3 bench runs every
+case of release 1.2, changes an expectation only where release 1.3 changes the interface, and adds
+the cases of the completion order and the reset width. Synthesis runs on the 1.3 RTL as for the
+earlier releases, and its netlist is the source of the new logic.
+
+Completion order
+~~~~~~~~~~~~~~~~
+
+The interface bounds each completion to 9 cycles after the last acknowledge that it waits for,
+also when one flush-all holds many snoops (Interlaken-TSF interface document, section Snoop and
+completion). Releases 1.0 to 1.2 can miss that bound. When a flush-all ends, every entry and waiting
+register that it held is done in the same cycle, and the unit resolves one of them a cycle, the
+done oldest waiting snoop first and then the lowest-numbered done entry. The completion buffer
+sends in acceptance order, so when the oldest held snoop sits in a high-numbered entry it is
+resolved last and every completion behind it waits. A trace of the ``flush_order`` run of the
+release 1.3 bench on the 1.2 RTL showed it: the oldest of 20 held snoops sat in entry 15 and was
+resolved twentieth, after the four waiting snoops and entries 0 to 14 (testbench run record).
+
+Release 1.3 resolves in completion order. The completion buffer keeps a pointer to the oldest
+slot that it has not yet seen resolved (``pending``) and a register with the slot after it
+(``pending_next``), and gives both to the shootdown engine as ``oldest_slot`` and ``oldest_next``.
+Each cycle the engine resolves, in this order of priority:
+
+#. a done entry whose slot is ``oldest_slot``;
+#. a done entry whose slot is ``oldest_next``;
+#. the done oldest waiting snoop, or else the lowest-numbered done entry, as in release 1.2.
+
+The buffer's head is not used for the compare, because it waits on a resolved slot until that
+completion is due in cycle 36, and the oldest unresolved snoop can then lie two or more slots
+further on. The pointer steps over one resolved slot a cycle, which is as fast as the head can
+send, and stops at the slot that the next snoop will be written to. The second compare is needed
+because the pointer moves one cycle after the resolve of its slot is written. A resolve written in
+cycle d sets the slot's resolved bit at the end of d, and the pointer moves at the end of d+1, so
+in d+1 only the slot after it can match. With the pointer alone, nothing would match in d+1 and
+the last rule would resolve a younger snoop. Eight snoops held in entries 7 down to 0 would then
+leave in d+1, d+3, d+5, d+7 and d+8 to d+11, and 20 held would leave about 10 cycles late.
+
+``pending_next`` is a register of its own (six flops, reset to 1) so that the engine compares the
+entry slots with two registers, and no incrementer and no subtraction of ages lies on its resolve
+path. That path holds the 32 compares of six bits, the select of ``resolve_slot`` and
+``resolve_count`` over the 16 entries and the 4 waiting registers, and the slot write enables of
+the buffer. It was timed at placement before the layout stages went on (run record of the release
+1.3 ECO). When all 48 slots are taken and the pointer stands on the slot that the next snoop will
+be written to, it waits until a slot frees, and for those cycles the last rule decides.
+
+Every entry is older than every waiting snoop, because an entry is loaded from a new snoop only
+while none waits. A done oldest waiting snoop is therefore younger than every busy entry. While an
+entry is busy and one is free, it parks in the free entry with empty masks, where the slot compare
+resolves it in its turn. It neither resolves ahead of the older entries nor holds up the waiting
+snoops behind it. With no entry busy it is the oldest unresolved snoop and resolves in place, as
+in release 1.2. The parking entry is loaded through the same clock gate and the same count and
+slot inputs as an entry that a waiting snoop moves into.
+
+The snoop-to-invalidate path of 7 cycles and the cycle of the snoop's lookup don't change, and the
+invalidate pickers are untouched. Assertions in the RTL check that a done entry at the head, or at
+the slot after it while none is at the head, is never passed over, and that every busy entry is
+older than every waiting snoop.
+
+Ports held through a short reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.2 the ready and valid outputs are gated by the reset pin alone. When the pin
+rises before the synchronized reset has acted, as after a pulse low at two edges, the outputs show
+their values from before the reset until it acts, and a transfer accepted on that edge is
+dropped. Release 1.3 gates every ready and valid output of the core domain with ``rst_core_n`` and
+the second stage of its synchronizer (``settled``), and ``ring_out_valid`` with ``rst_ring_n`` and
+the second stage of the ring synchronizer. ``tsf_reset_sync`` gains an output for ``settled``. The
+outputs are then low from the fall of the pin until the first edge at which the synchronized reset
+has acted on every register behind them.
+
+The first stage (``sample``) keeps its single load, the second stage. A pulse that ends near an
+edge can leave ``sample`` metastable while the pin and ``settled`` are high. Gated by ``sample``,
+the AND gates would pass that level to 26 outputs and into the receivers' flops, and its net
+across the die would take resolution time from the synchronizer. The outputs are gated by the pin
+and by flop outputs only, so no new path leads from an input port to an output port.
+
+The interface sets a minimum width of three rising edges of the domain's clock, with which
+``settled`` is low before the pin rises even if the first edge is missed. It forbids a shorter
+pulse, because the logic behind the gates uses the ungated handshakes. A pulse that resets nothing
+can then take a held snoop twice or lose an invalidate (Interlaken-TSF interface
+document, section Resets and modes). In ``test_mode`` the synchronizer is bypassed and ``settled``
+is an ordinary scan flop, which holds the outputs low for two more ``clk_core`` edges after the
+pin rises.
+
+Layout stages of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start database is the release 1.2 ECO database as it leaves its timing stage, before fill,
+together with its netlist and scan chain file. The stages of ``flow/eco/`` run with the settings
+of release 1.3, and ``make cpl_order-gds`` runs them into ``build/cpl_order/layout``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - Release 1.2
+     - Release 1.3
+   * - Start database
+     - Release 1.1 ECO after its timing stage
+     - Release 1.2 ECO after its timing stage
+   * - Start netlist and chain file
+     - Those of the release 1.1 ECO
+     - Those of the release 1.2 ECO
+   * - Patch folder
+     - ``build/log_clear/layout/patch``
+     - ``build/cpl_order/layout/patch``
+   * - Prefix of new cells and nets
+     - ``eco12_``
+     - ``eco13_``
+   * - Clock leaves that take no new flop
+     - None
+     - ``clknet_leaf_238_clk_core``
+
+The worst hold of release 1.2, +6.7 ps at FF in the shift mode, lies on a 1.0 scan hop whose
+capture leaf, ``clknet_leaf_238_clk_core``, also clocks flops that the earlier ECOs added. That hop
+may not lose margin, so the patch stage skips the leaf when it chooses the nearest ungated leaf
+for a new flop, and it stops with an error if no other leaf is left.
+
+As for release 1.2, the patch stage first releases every don't-touch mark that the start database
+still carries from the 1.2 patch stage, then sets the marks of release 1.3 on the start nets and
+cells that the patch leaves alone. Every 1.2 cell keeps its place, and the gates that the patch
+leaves without a load are removed and listed. The twelve ``pending`` and ``pending_next`` flops
+become scan flops on
+the nearest chain that has room within the limit of 1,000 flops and within 5% of the others.
+Slew, capacitance, setup and hold are repaired on the new and changed nets alone, those nets alone
+are routed again, and fill and the merged GDS follow as before. The bounds on the cells added and
+the nets rerouted are derived from the patch before the layout stages run, by the rule of release
+1.1, and no 1.2 cell may move.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is signed off with ``signoff/tsf_cpl_order.toml`` (``tsf_cpl_order``). It includes the
+specification's locked limits unchanged, has the modes, constraints and exceptions of the 1.2
+configuration with their reasons, and reads the 1.3 RTL and the synthesized 1.3 netlist. Its
+``[frozen]`` table holds against the 1.2 database (``start.def``) and keeps the pins, the pin
+order, the outline and the placement of every 1.2 cell. It lists each 1.2 cell that the patch
+removes, with the reason for its removal. Its goals bound the cells added and the nets rerouted,
+and allow no 1.2 cell to move.
+
+Run from a clean checkout, ``make signoff`` rebuilds releases 1.0 to 1.3 in turn at a fixed thread
+count, runs the whole sign-off of each with its own configuration, followed by the project's own
+checks and its views, and checks that the final DEFs of releases 1.0, 1.1 and 1.2 that it rebuilt
+have the sha256 of their signed-off layouts. A passing run shows four SIGNOFF PASS lines.
+
+The run [TBD: run name] made release 1.3 this way. The patch held [TBD: gates] gates and
+[TBD: flops] flops, reused [TBD: reused nets] start nets and removed [TBD: removed cells] start
+cells, and the bounds derived from it were [TBD: cells-added bound] cells added and
+[TBD: nets-rerouted bound] nets rerouted. The layout stages added [TBD: cells added] cells, moved
+none and rerouted [TBD: nets rerouted] nets. Setup at SS was [TBD: worst setup] and hold at FF
+[TBD: worst hold] at their worst, and the resolve path of the new logic kept
+[TBD: setup slack of the resolve compare and select at SS] (run record of the release 1.3 ECO).
