@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-signoff ci-signoff-log-clear ci-signoff-cpl-order signoff own-checks eco-own-checks model help
+.PHONY: all ci ci-steps ci-signoff ci-signoff-log-clear ci-signoff-cpl-order signoff own-checks eco-own-checks model help
 
 all: place check-floorplan picture
 
@@ -39,9 +39,15 @@ include tools/eco.mk
 include tests/proofs.mk
 
 # checks of every landing
-ci: ci-signoff ci-signoff-log-clear ci-signoff-cpl-order eco-patch-fails place check-floorplan check-floorplan-bad \
-  equivalence early xcheck xcheck-fails
+CI_STEPS := ci-signoff ci-signoff-log-clear ci-signoff-cpl-order eco-patch-fails place check-floorplan \
+  check-floorplan-bad equivalence early xcheck xcheck-fails
+
+ci: $(CI_STEPS)
 	@echo "ci: every step passed"
+
+# the steps of make ci, one a line, for the CI script that runs and times each
+ci-steps:
+	@printf '%s\n' $(CI_STEPS)
 
 ci-signoff:
 	@echo "ci: sign-off of lock, design and bench of release 1.0"
