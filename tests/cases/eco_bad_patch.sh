@@ -92,16 +92,20 @@ grep -q "reuse of _3_ names n1_copy, which is not equal" "$work_dir/bad_reuse.lo
   || fail "the bad reuse entry was not reported"
 echo "eco_bad_patch: the bad reuse fails the self-check as expected"
 
-# swap the gate that drives an output port, which the patch does not cover
+# swap the gate that drives an output port. The patch changes an output port only through a
+# buffer of the start netlist's port chain, and y has none, so the tool must refuse it.
 sed 's/INVx1_ASAP7_75t_R _207_/BUFx2_ASAP7_75t_R _207_/' "$work_dir/small_11.v" > "$work_dir/bad_11.v"
 cmp -s "$work_dir/small_11.v" "$work_dir/bad_11.v" && fail "gate _207_ was not swapped"
 echo "eco_bad_patch: computing a patch against a 1.1 netlist with a swapped output gate"
 python3 "$script" "$work_dir/small_10.v" "$work_dir/bad_11.v" "$work_dir/bad" > "$work_dir/bad_gate.log" 2>&1
 status=$?
 [ $status -eq 1 ] || { cat "$work_dir/bad_gate.log"; fail "exit status $status on the swapped gate, not 1"; }
-grep -q "output port y differs" "$work_dir/bad_gate.log" || fail "the swapped gate did not fail in the self-check"
+grep -q "not proved equal: output port y: the solver finds an input" "$work_dir/bad_gate.log" \
+  || fail "the swapped gate was not found to change output port y"
+grep -q "ERROR: output port y is not driven through a buffer in the start netlist" "$work_dir/bad_gate.log" \
+  || fail "the swapped gate did not stop the patch"
 [ -e "$work_dir/bad/patch.tcl" ] && fail "a patch was written although the self-check failed"
-echo "eco_bad_patch: the swapped gate fails the self-check as expected"
+echo "eco_bad_patch: the swapped gate stops the patch as expected"
 
 # count a register as changed whose next state differs only on a write of its own value to 0x05
 start_case=$root_dir/tests/cases/eco_rare_write_start.v
