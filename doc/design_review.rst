@@ -336,9 +336,9 @@ architecture, so the fixes were worked through the same cases.
      - The shootdown engine compares each done entry's slot with the buffer's pointer to its
        oldest unresolved slot and with the slot after it, each a register of its own. The
        compare, the 20-input select and the slot write enables are timed at placement.
-     - ``test=flush_order`` of release 1.3 (20 held in the reverse of acceptance order, a gap of
+     - the flush_order case of release 1.3, which the directed run ends with (20 held in the reverse of acceptance order, a gap of
        exactly one cycle between completions), the random runs of release 1.3 with parity errors
-       (``test=random`` at seeds 1 to 4), ``slack`` of the 1.3 configuration (setup at SS)
+       (``test=random`` at seeds 1 and 2), ``slack`` of the 1.3 configuration (setup at SS)
    * - G2
      - The plan gated the ports with both synchronizer stages. A pulse that ends near an edge can
        leave the first stage (``sample``) metastable while the pin and ``settled`` are high, and
@@ -348,7 +348,7 @@ architecture, so the fixes were worked through the same cases.
      - The ports are gated by the pin and ``settled`` only, and ``sample`` keeps its single load.
        The minimum width is three rising edges, so that ``settled`` is low before the pin rises
        even if the first edge is missed.
-     - ``test=reset_width`` of release 1.3 (a reset of minimum width in
+     - the reset_width case of release 1.3, which the core_reset run ends with (a reset of minimum width in
        mid-traffic on each domain, with an access in the first cycle after it), ``crossings`` of
        the 1.3 configuration
    * - G3
@@ -361,4 +361,4 @@ architecture, so the fixes were worked through the same cases.
      - The interface forbids a pulse below the minimum and says that the block is undefined until
        a reset of full width, for ``rst_core_n`` and ``rst_ring_n`` alike.
      - The reset width table of the Interlaken-TSF interface document (section Resets and modes),
-       the minimum-width cases of ``test=reset_width`` of release 1.3
+       the minimum-width cases of the reset_width case of release 1.3

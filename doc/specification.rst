@@ -947,10 +947,11 @@ count, runs the whole sign-off of each with its own configuration, followed by t
 checks and its views, and checks that the final DEFs of releases 1.0, 1.1 and 1.2 that it rebuilt
 have the sha256 of their signed-off layouts. A passing run shows four SIGNOFF PASS lines.
 
-The run [TBD: run name] made release 1.3 this way. The patch held [TBD: gates] gates and
-[TBD: flops] flops, reused [TBD: reused nets] start nets and removed [TBD: removed cells] start
-cells, and the bounds derived from it were [TBD: cells-added bound] cells added and
-[TBD: nets-rerouted bound] nets rerouted. The layout stages added [TBD: cells added] cells, moved
-none and rerouted [TBD: nets rerouted] nets. Setup at SS was [TBD: worst setup] and hold at FF
-[TBD: worst hold] at their worst, and the resolve path of the new logic kept
-[TBD: setup slack of the resolve compare and select at SS] (run record of the release 1.3 ECO).
+No such run of all four releases has ended yet. A development build of the same patches (the
+run ``eco13-dev``, on the 1.2 database of the same stages) gave these figures, which the run
+record of the release 1.3 ECO lists with the rest: the patch held 1,093 gates and 12 flops and
+removed 568 start cells, and the bounds derived from it were 2,210 cells added and 3,246 nets
+rerouted. The layout stages added 1,171 cells and moved none. At global route, setup at SS was
++18.0 ps at its worst, on a 1.2 path that now ends in one patch cell, and the resolve path of the
+new logic (slot write enables) kept +35.7 ps. After routing, setup at SS was +22.1 ps and hold at
+FF +8.1 ps at their worst, so the timing stage repaired nothing.

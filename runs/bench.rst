@@ -588,31 +588,31 @@ Cases added
      - Run
      - Stimulus and check
    * - A flush-all holding 1, 2, 8 and 20 snoops, entry order the reverse of acceptance order
-     - flush_order
+     - directed, then flush_order (``+test=flush_order`` alone)
      - As above. The oldest completion within 9 cycles after the last acknowledge, then one a
        cycle, with ``cpl_ready`` high and with it high 40% of the time.
    * - A core going inactive during the flush-all
-     - flush_order
+     - directed, then flush_order
      - With 20 held, core 2 owes the flush-all 250 cycles and goes inactive 20 cycles after the
        first held snoop, and comes back after the last one is accepted. The same checks.
    * - A core reset during the drain
-     - flush_order
+     - directed, then flush_order
      - With 20 held, ``rst_core_n`` falls after the sixth completion, low at three edges. No held
        snoop may complete after the pin fell, and the ports must open after the sweep.
    * - Parity errors among random traffic
-     - random, seeds 1 to 4
+     - random, seeds 1 and 2 (seeds 3 and 4 in the earlier sixteen-run form)
      - Each run has a stuck bit in a set outside the hot sets (``+sram_stuck``), and snoops of
        that set every 40 to 200 cycles start parity flush-alls that hold the traffic's snoops.
        A random run without a parity error fails. Each seed found 42 errors.
    * - ``rst_ring_n`` at the minimum width, with a packet in the node and a read in the first
        ring cycle after
-     - reset_width
+     - core_reset, then reset_width (``+test=reset_width`` alone)
      - Six pulses low at three rising ``clk_ring`` edges. In three of them the pin falls on a
        rising edge, which still samples it high, so the synchronizer sees it low at two edges
        only. No flit may leave in the first three edges after the pin rises.
    * - ``rst_core_n`` at the minimum width in mid-traffic, with a snoop and READs offered in the
        first cycle after
-     - reset_width
+     - core_reset, then reset_width
      - Eight pulses low at three rising edges, half of them falling on a rising edge. Every ready
        and valid output of ``clk_core`` must be low from the pin's fall until the end of the
        sweep. The model checks that every snoop accepted after the pin rose completes and every
@@ -637,64 +637,51 @@ Runs on release 1.3
 ~~~~~~~~~~~~~~~~~~~
 
 The release 1.3 runs are listed in ``eco/cpl_order/bench_runs.mk``. The release 1.2 list is
-written out there, because its two random runs gained a stuck bit, and random seeds 3 and 4,
-flush_order and reset_width follow it. Every run passed on the release 1.3 RTL of
-``build/cpl_order/rtl``, built with the make rule's own options (21 min 49 s to build) from a copy
-under ``build/cpl_order_tb/s13``::
+written out there, because its two random runs gained a stuck bit. The sign-off's design check
+allows at most twelve runs, so the directed run goes on after a new power-up with the
+``flush_order`` case, and the core_reset run with the ``reset_width`` case, each with the traffic
+settings of a run's start; ``+test=flush_order`` and ``+test=reset_width`` still run each case
+alone. An earlier form of the bench had them as runs of their own, with random seeds 3 and 4 as
+two more, sixteen runs in all, which the design check failed (``bench/runs: 16 runs (at most
+12)``, in a CI run of commit ``6afb2b4``). Seeds 3 and 4 were dropped; seeds 1 and 2 keep a
+stuck bit each.
 
-    make bench BENCH_DIR=build/cpl_order_tb/bench13 BENCH_RTL_DIR=build/cpl_order_tb/s13/rtl \
-      BENCH_TB_DIR=build/cpl_order_tb/s13/tb BENCH_RUNS='<the list of eco/cpl_order/bench_runs.mk>'
+Every run passed on the release 1.3 RTL of ``build/cpl_order/rtl`` in the sign-off's own bench
+check, ``signoff run signoff/tsf_cpl_order.toml --only lock,design,bench -j 8 --out
+build/signoff_bench13`` on commit ``9f2b996`` (the same bench and RTL):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Cycles
-     - Time
    * - workload
      - 69,593
-     - 5.85 s
    * - latency
      - 3,663
-     - 0.19 s
    * - mbist
      - 22,383
-     - 0.98 s
    * - mbist_stuck
      - 18,143
-     - 0.67 s
-   * - core_reset
-     - 29,273
-     - 0.87 s
+   * - core_reset, then reset_width
+     - 37,103
    * - ring_reset
      - 35,093
-     - 1.29 s
    * - inactive
      - 6,093
-     - 0.22 s
-   * - directed
-     - 58,113
-     - 3.02 s
+   * - directed, then flush_order
+     - 64,083
    * - backpressure with the stuck bit
      - 30,793
-     - 1.58 s
-   * - random, seeds 1 to 4, each with a stuck bit
+   * - random, seeds 1 and 2, each with a stuck bit
      - 8,253 each
-     - 0.48, 0.56, 0.34 and 0.46 s
    * - error_log
      - 73,793
-     - 2.36 s
-   * - flush_order
-     - 5,973
-     - 0.20 s
-   * - reset_width
-     - 7,833
-     - 0.34 s
 
-The sixteen runs take 19.5 s one after another. With 20 held, the release 1.3 RTL offers the
-oldest completion 5 cycles after the last acknowledge and the other 19 in the 19 cycles after it::
+The check reports 42 s for the twelve runs. With 20 held, the release 1.3 RTL offers the oldest
+completion 5 cycles after the last acknowledge and the other 19 in the 19 cycles after it::
 
-    cycle 1938: flush-all acknowledged last at edge 1913, completions of the 20 held snoops offered in cycles 5 to 24
+    cycle 60048: flush-all acknowledged last at edge 60023, completions of the 20 held snoops offered in cycles 5 to 24
 
 On the release 1.2 RTL every run fails at least the ID check. The random runs with their stuck
 bits also fail the completion bound in every seed, for example seed 1 with ``ERROR cycle 536:
@@ -710,7 +697,7 @@ Hand-made mutants of release 1.3
 Each mutant is a patch ``tests/cases/mutant_co_NAME.patch`` against ``build/cpl_order``. It was
 applied to a copy of ``build/cpl_order/rtl`` under ``build/cpl_order_tb/mutants/NAME`` and built
 with the final bench, with the simulator's C++ optimization turned off to save build time, and
-every copy ran the sixteen runs.
+every copy ran the sixteen runs of the earlier form of the bench, which holds the same checks.
 
 .. list-table::
    :header-rows: 1

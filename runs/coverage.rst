@@ -795,3 +795,131 @@ survivors listed above with its reason.
      - 20 of 20
      - 381 s
      - 11 and 26 (listed as 6/11 and 6/26)
+
+Release 1.3
+-----------
+
+Proofs of the listed survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` (``tests/proofs.mk``) builds, for each survivor, a miter of the unchanged
+RTL of ``rtl/`` and a copy of it with the mutant's change (``tests/cases/mutant_proof_*.patch``),
+both read from the RTL itself, with the 16 macros shared by the two tops and every input shared.
+It merges equal registers by induction and then asks ABC for a proof at the ports, with 900 s of
+wall time for each. The unchanged top against itself must be proved equal, and
+``make mutant-proofs-fails`` must find a counterexample for a variant of 4/90 that changes the
+value read (``tests/cases/mutant_proof_4_90_skid_load_bad.patch``). The figures come from one
+run of the eight cases, two at a time, on 2026-12-22 (``build/proofs``, commit ``6afb2b4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 56
+
+   * - Case
+     - Result
+     - Time
+     - What it shows
+   * - unchanged
+     - equal
+     - 190 s
+     - The miter of a top with itself is proved, so the flow can prove.
+   * - 4/90, bad variant
+     - differ
+     - 192 s
+     - A counterexample in frame 1, so the flow finds a real difference.
+   * - 4/3, ``mbist_mode`` held at 0
+     - equal
+     - 170 s
+     - In the functional mode the mutant is equivalent at the ports.
+   * - 4/3, every input free
+     - differ
+     - 188 s
+     - A counterexample in frame 1 with ``mbist_mode`` free. It was not analysed. The reason
+       listed above rests on ``mbist_mode`` being static, which the proof does not assume.
+   * - 6/11
+     - differ
+     - 222 s
+     - A counterexample in frame 5. It was not analysed, and it may lie in outputs that the
+       interface leaves undefined while their valid is low, or in the reset window, which the
+       miter does not exclude. The survivor stays listed without a proof.
+   * - 3/1
+     - undecided
+     - 1,077 s
+     - No difference in 2 frames before the limit.
+   * - 4/27
+     - undecided
+     - 1,062 s
+     - No difference in 4 frames before the limit.
+   * - 4/90
+     - undecided
+     - 1,062 s
+     - No difference in 19 frames before the limit.
+
+So ``make mutant-proofs`` fails: of the five survivors, only 4/3 is proved, and only in the
+functional mode. 3/1, 4/27 and 4/90 stay listed with their reasons because the proof was not
+closed: this run and earlier runs of the same cases on an earlier build, whose logs are not kept
+(three of them on 4/90), each ended undecided after 700 s or more. 6/11 and the full 4/3 stay listed with an unanalysed counterexample. The target is
+not part of CI. Survivors 4/105 and 6/26 are answered by checks in ``tb/``: the BIST results after
+each reset and the snoop credits before ``snp_ready`` falls, taken from the release 1.3 interface
+sentences, which the bench of 1.0, 1.1 and 1.2 passes.
+
+Draws on release 1.0 with the new checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks that the release 1.3 interface sentences make possible (MBIST_CYCLES and MBIST_FAIL
+after each reset alone, and the number of snoops that ``snp_ready`` takes before it falls) went
+into ``tb/``, and the bench of 1.0, 1.1 and 1.2 passes them. The draws before ran on the bench
+without them (commit ``a0099ef``), and those after on commit ``6afb2b4``, each as
+``signoff run signoff/tsf.toml --only mutants --seed N -j 3 --out build/mutants_after13_seedN``,
+two at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 16 12 48
+
+   * - Seed
+     - All, before / after
+     - Control, before / after
+     - Time after
+     - Survivors after
+   * - 1
+     - 30 / 27 of 30
+     - 20 / 20 of 20
+     - 522 s
+     - 10 ``tsf_mbist_collar.sv:97``, ``bist_cmp_en && mismatch`` stuck at 0 in ``fail`` of bank 3
+       way 1; 11 ``tsf_fill_arb.sv:52``, bit 2 of a constant inverted in ``after_last``; 27
+       ``tsf_shootdown.sv:400``, ``|(waiting_dep[w] & ~dep_clear)`` stuck at 1 in
+       ``waiting_clear``
+   * - 2
+     - 30 / 30 of 30
+     - 20 / 20 of 20
+     - 448 s
+     - none
+   * - 3
+     - 29 / 29 of 30
+     - 20 / 20 of 20
+     - 625 s
+     - 1 (listed as 3/1)
+   * - 4
+     - 28 / 28 of 30
+     - 18 / 19 of 20
+     - 731 s
+     - 3 and 27 (listed as 4/3 and 4/27), and 90 among the control mutants (4/90); 105 is now
+       caught
+   * - 5
+     - 30 / 30 of 30
+     - 20 / 20 of 20
+     - 434 s
+     - none
+   * - 6
+     - 28 / 29 of 30
+     - 20 / 20 of 20
+     - 518 s
+     - 11 (listed as 6/11); 26 is now caught
+
+Every draw passes both bars. Mutants 4/105 and 6/26 are caught by the new checks. The draw at
+seed 1 left three survivors where the draw before left none. The before draw's mutant list is not
+kept, so it is not known whether the two drew the same set; the three were not analysed, and no
+check was added for them. They stay open here: 10 would hide a BIST miscompare of one macro, 11
+changes the fill arbiter's round-robin order after core 4, and 27 clears a waiting register's
+dependences early.

@@ -41,3 +41,8 @@ mutants-seeds-tsf,mutants,,,,,,,signoff/tsf.toml --only mutants at seeds 2 to 6:
 ci-dbeac23,ci,,,,,,,.ci/run on a clean clone of dbeac23 with SIGNOFF_JOBS=4 beside the release sign-off: 11 passed 0 failed; steps took 1026 s
 ci-b2173f8,ci,,,,,,,.ci/run on a clean clone of b2173f8: 11 passed 0 failed; steps took 775 s
 signoff-dbeac23,signoff,0.028,0.000,0.007,,0,15468,make signoff SIGNOFF_FLAGS=--record on a clean clone of dbeac23 in 7137 s: SIGNOFF PASS tsf (28; DEF e7dbc3e8) tsf_error_log (29; DEF 7a15d0bb) and tsf_log_clear (29; DEF 15314ddd); 1.0 and 1.1 DEFs as signed off; 1.2 cells added 96 removed 79 moved 0; nets rerouted 367; own checks of all three pass
+eco13-dev,eco,0.022,0.000,0.008,,0,,make cpl_order-gds on 884c111 in a development build: 1171 cells added 568 removed 0 moved; resolve path +35.7 ps and gated ports +23.3 ps at global route; route 0 violations; figures read from its reports; logs lost with the machine
+ci-6afb2b4,ci,,,,,,,.ci/run on a clean clone of 6afb2b4: 9 passed 2 failed in 1755 s; the 1.3 design check refused 16 bench runs (at most 12) and the patch tool's swapped-gate case met the new port message
+proofs-6afb2b4,proofs,,,,,,,make mutant-proofs cases two at a time: unchanged equal; 4/3 equal with mbist_mode at 0 and differ with it free; 6/11 differ; 3/1 4/27 4/90 undecided at 900 s; 4/90 bad variant differ
+mutants-after13-tsf,mutants,,,,,,,signoff/tsf.toml --only mutants --seed 1 to 6 on 6afb2b4: 27 30 29 28 30 29 of 30 and 20 20 20 19 20 20 of 20; 4/105 and 6/26 caught
+bench13-9f2b996,bench,,,,,,,signoff/tsf_cpl_order.toml --only lock design bench on 9f2b996: 12 runs pass on the 1.3 RTL in 42 s; flush_order in the directed run and reset_width in the core_reset run

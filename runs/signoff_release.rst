@@ -252,3 +252,115 @@ before and 17 new rows for 1.2 to ``runs/signoff.csv``. The ECO and its figures 
 ``runs/eco_log_clear.rst``, and the DRC coverage of all three releases in
 ``runs/drc_coverage.rst``.
 
+
+Figures of releases 1.1 and 1.2
+-------------------------------
+
+The README gives the figures of release 1.0. These are the figures of releases 1.1 and
+1.2 as their runs measured them: 1.1 in ``signoff-c90651f`` and 1.2 in ``signoff-dbeac23``, each
+a clean-checkout ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Target
+     - Specification
+     - Release 1.1 (``signoff-c90651f``)
+     - Release 1.2 (``signoff-dbeac23``)
+   * - Core clock, SS 0.63 V 100 C
+     - 1.0 GHz, setup slack at least 0
+     - +27.6 ps (func and mbist), +4.881 ns (shift)
+     - +27.6 ps (func and mbist), +4.884 ns (shift)
+   * - Hold, every mode and corner
+     - at least 0
+     - +7.0 ps (FF, shift)
+     - +6.7 ps (FF, shift)
+   * - Snoop throughput
+     - 1.0 a cycle
+     - 1.000000
+     - 1.000000
+   * - Fill throughput
+     - 1.0 a cycle
+     - 1.000000
+     - 1.000000
+   * - Snoop to invalidate
+     - at most 8 cycles
+     - 7
+     - 7
+   * - Memory BIST of 16 macros
+     - at most 12,000 cycles
+     - 5,124; a planted stuck-at cell fails its macro only
+     - 5,124; a planted stuck-at cell fails its macro only
+   * - First-error log
+     - as the interface specifies
+     - every case of the error_log run as the reference model
+     - every case of the error_log run, with the read flag, as the reference model; polls in busy traffic
+   * - ID
+     - a value per release
+     - 0x75F1
+     - 0x75F2
+   * - Size
+     - about 50,000 cells (limit 100,000)
+     - 46,020 synthesized; 391 cells added and 113 removed by the ECO
+     - 46,341 synthesized; 96 cells added and 79 removed by the ECO
+   * - ECO bounds
+     - cells moved 0; cells added and nets rerouted within the bounds derived from the patch
+     - 0 moved; 391 added (bound 692); 975 nets rerouted (bound 1,300)
+     - 0 moved; 96 added (bound 162); 367 nets rerouted (bound 420)
+   * - Die area
+     - at most 27,070 um2 (frozen outline)
+     - 27,068 um2; pins, pin order and outline unchanged
+     - 27,068 um2; pins, pin order and outline unchanged
+   * - Utilization
+     - 54% at the start
+     - 53.9% at the 1.0 floorplan, which the ECO keeps
+     - 53.9% at the 1.0 floorplan, which the ECO keeps
+   * - Keep-out
+     - no cells, no routing below M6
+     - 0 cells, 0 shapes below M6
+     - 0 cells, 0 shapes below M6
+   * - SLVT share
+     - at most 28% of cells
+     - 4.1% of 54,472 cells
+     - 4.2% of 54,489 cells
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.65% VDD, 0.54% VSS (estimate)
+     - 0.65% VDD, 0.55% VSS (estimate)
+   * - Power
+     - (no limit)
+     - 85.6 mW (estimate)
+     - 85.6 mW (estimate)
+   * - Scan
+     - chains of at most 1,000, within 5%
+     - 14 chains of 971 to 999 flops (2.8% apart); all shift, 13 patterns as predicted
+     - 14 chains of 971 to 999 flops; all shift, 13 patterns as predicted
+   * - Layers
+     - signals M1 to M7, power M8 and M9
+     - signals up to M7, grid on M8 and M9
+     - signals up to M7, grid on M8 and M9
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - 100% and 100%
+   * - Mutants
+     - 85% and 70% caught
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved, against the synthesized 1.1 netlist and the patched RTL
+     - proved, against the synthesized 1.2 netlist and the patched RTL
+   * - DRC
+     - no marker beyond a stock block's
+     - none (59 sampled windows; 129 of 294, 65.7% of the wire, over three draws)
+     - none (59 sampled windows; 199 of 294, 90.8% of the wire, over ten draws)
+   * - LVS, routing
+     - clean
+     - clean, 0 router violations
+     - clean, 0 router violations
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC
+     - built from the ECO layout and read back, with shift models at SS and FF
+     - built from the 1.2 ECO layout and read back; all five models within 10 ps of flat timing
