@@ -923,3 +923,63 @@ kept, so it is not known whether the two drew the same set; the three were not a
 check was added for them. They stay open here: 10 would hide a BIST miscompare of one macro, 11
 changes the fill arbiter's round-robin order after core 4, and 27 clears a waiting register's
 dependences early.
+
+Draws on release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Each draw ran as ``signoff run signoff/tsf_cpl_order.toml --only mutants --seed N -j 3 --out
+build/mutants_co13_seedN`` on commit ``9f2b996``, two at a time, beside a CI run. The 1.3 bench
+held the new checks of ``tb/`` from its first form, so there is no draw before them on 1.3; the
+draw of the 1.3 configuration in CI (default seed, commit ``6afb2b4``) passed both bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 54
+
+   * - Seed
+     - All modules
+     - Control logic
+     - Time
+     - Survivors
+   * - 1
+     - 26 of 30
+     - 20 of 20
+     - 952 s
+     - 2 ``tsf_fill_port.sv:94``, port 0's ``skid_load`` (as 4/90); 10, 11 and 28 as 10, 11
+       and 27 of the release 1.0 draw at seed 1 above
+   * - 2
+     - 30 of 30
+     - 18 of 20
+     - 901 s
+     - control 90 ``tsf_walk_tracker.sv:48``, ``fill3_valid`` stuck at 1 in ``select3``; control
+       105 ``tsf.sv:339``, ``fill3_valid | bank_fill3_valid[b]`` stuck at 1
+   * - 3
+     - 28 of 30
+     - 20 of 20
+     - 893 s
+     - 1 (as 3/1); 22 ``tsf_bank.sv:341``, ``push_word[27]`` stuck at 0 in bank 1's ``merged``
+   * - 4
+     - 29 of 30
+     - 18 of 20
+     - 1,039 s
+     - 3 (as 4/3); control 90 (as 4/90); control 110 ``tsf_init_ctrl.sv:45``, the ``SWEEP`` case
+       match stuck at 1 in ``sweep_set``
+   * - 5
+     - 28 of 30
+     - 19 of 20
+     - 799 s
+     - 8 ``tsf_fill_port.sv:144``, the reset of port 0's ``fill_rsp_valid`` lost; 21
+       ``tsf_shootdown.sv:417``, ``waiting_move`` stuck at 1 in ``waiting_frees``; control 103
+       ``tsf_fill_port.sv:122``, the reset of port 1's ``fill_ready`` lost
+   * - 6
+     - 29 of 30
+     - 20 of 20
+     - 774 s
+     - 11 (as 6/11)
+
+Every draw passes both bars (85% and 70%). The survivors that are not release 1.0 survivors
+already listed were not analysed here and have no check of their own: 1.3's 2/90, 2/105, 3/22,
+4/110, 5/8, 5/21 and 5/103, and 1.0's 1/10, 1/11 and 1/27. The resets of ``fill_rsp_valid`` and
+``fill_ready`` (5/8, 5/103) sit next to the new port gating, which holds those outputs low while
+the pin or ``settled`` is low, so the lost reset may not show at the ports; that is reasoning, not
+a proof.

@@ -46,3 +46,5 @@ ci-6afb2b4,ci,,,,,,,.ci/run on a clean clone of 6afb2b4: 9 passed 2 failed in 17
 proofs-6afb2b4,proofs,,,,,,,make mutant-proofs cases two at a time: unchanged equal; 4/3 equal with mbist_mode at 0 and differ with it free; 6/11 differ; 3/1 4/27 4/90 undecided at 900 s; 4/90 bad variant differ
 mutants-after13-tsf,mutants,,,,,,,signoff/tsf.toml --only mutants --seed 1 to 6 on 6afb2b4: 27 30 29 28 30 29 of 30 and 20 20 20 19 20 20 of 20; 4/105 and 6/26 caught
 bench13-9f2b996,bench,,,,,,,signoff/tsf_cpl_order.toml --only lock design bench on 9f2b996: 12 runs pass on the 1.3 RTL in 42 s; flush_order in the directed run and reset_width in the core_reset run
+ci-9f2b996,ci,,,,,,,.ci/run on a clean clone of 9f2b996: 11 passed 0 failed in 1886 s; ci-signoff-cpl-order 664 s beside mutant draws
+mutants-co13,mutants,,,,,,,signoff/tsf_cpl_order.toml --only mutants --seed 1 to 6 on 9f2b996: 26 30 28 29 28 29 of 30 and 20 18 20 18 19 20 of 20; every draw passes both bars

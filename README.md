@@ -82,8 +82,9 @@ and out of the macros, power and IR drop) are estimates.
   and 20, 20, 20, 19, 20 and 20 of 20. 4/105 and 6/26 are now caught. Of the listed survivors,
   4/3 is proved equivalent at the ports only with `mbist_mode` held low; 6/11 and the full 4/3
   give counterexamples that were not analysed; 3/1, 4/27 and 4/90 stayed undecided. The draw at
-  seed 1 left three survivors (10, 11, 27) that were not analysed. The 1.3 draws are in
-  `runs/coverage.rst`.
+  seed 1 left three survivors (10, 11, 27) that were not analysed. On release 1.3, seeds 1 to 6
+  caught 26, 30, 28, 29, 28 and 29 of 30 and 20, 18, 20, 18, 19 and 20 of 20, passing both bars;
+  seven of its survivors are new and not analysed (`runs/coverage.rst`).
 - The DRC deck runs on 59 of the die's 294 windows, and the SRAMs are black boxes there, taken as
   their LEF pins. On 1.2, ten seeded draws reached 199 windows holding 90.8% of the signal wire,
   all clean, short of the 95% sought; on 1.0 five draws reached 77.2%, on 1.1 three reached
