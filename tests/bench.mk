@@ -10,6 +10,7 @@ BENCH_RUNS    := +test=workload \
                  +test=latency \
                  +test=mbist \
                  "+test=mbist_stuck +sram_stuck=6,77,13,1" \
+                 "+test=mbist_stuck +sram_stuck=0,7,13,0:1,22,20,1:2,37,27,0:3,52,0,1:4,67,7,0:5,82,14,1:6,97,21,0:7,112,28,1:8,127,1,0:9,142,8,1:10,157,15,0:11,172,22,1:12,187,29,0:13,202,2,1:14,217,9,0:15,232,16,1" \
                  +test=core_reset \
                  +test=ring_reset \
                  +test=inactive \
