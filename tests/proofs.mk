@@ -9,6 +9,8 @@ PROOF_FAIL_CASES := 4_90_skid_load_bad
 
 # Prove every mutated top equal to the unchanged one, and the unchanged top equal to itself.
 # Mutant 4/3 is also proved with mbist_mode held low, which covers the functional mode alone.
+# Mutant 6/11 is also proved with each data output compared only while its valid is high, because
+# a transfer takes its data only then.
 mutant-proofs:
 	@status=0; \
 	  $(PROOF_RUN) unchanged none equal $(PROOF_DIR)/unchanged || status=1; \
@@ -17,12 +19,18 @@ mutant-proofs:
 	  done; \
 	  $(PROOF_RUN) 4_3_collar_read_enable_mbist_low tests/cases/mutant_proof_4_3_collar_read_enable.patch equal \
 	    $(PROOF_DIR)/4_3_collar_read_enable_mbist_low --mbist-mode 0 || status=1; \
+	  $(PROOF_RUN) 6_11_entry_clock_valid_data tests/cases/mutant_proof_6_11_entry_clock.patch equal \
+	    $(PROOF_DIR)/6_11_entry_clock_valid_data --valid-data || status=1; \
 	  exit $$status
 
 # See each bad variant give a counterexample
+# The ring variant flips a bit of every data flit that passes, so it must differ also when data is
+# compared only under its valid.
 mutant-proofs-fails:
 	@status=0; \
 	  for case in $(PROOF_FAIL_CASES); do \
 	    $(PROOF_RUN) $$case tests/cases/mutant_proof_$$case.patch differ $(PROOF_DIR)/$$case || status=1; \
 	  done; \
+	  $(PROOF_RUN) ring_data_bad_valid_data tests/cases/mutant_proof_ring_data_bad.patch differ \
+	    $(PROOF_DIR)/ring_data_bad_valid_data --valid-data || status=1; \
 	  exit $$status

@@ -200,6 +200,7 @@ def main():
     parser.add_argument("--patch", type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--mbist-mode", choices=["0", "1"], help="hold mbist_mode at this value, else either")
+    parser.add_argument("--valid-data", action="store_true", help="compare data outputs only while their valid is high")
     args = parser.parse_args()
 
     out = args.out.resolve()
@@ -212,6 +213,9 @@ def main():
     if args.mbist_mode:
         harness = harness.replace("(* anyconst *) reg mbist_mode;", f"wire mbist_mode = 1'b{args.mbist_mode};")
         log(f"mbist_mode held at {args.mbist_mode}")
+    if args.valid_data:
+        harness = "`define VALID_DATA\n" + harness
+        log("data outputs compared only while their valid is high")
     (out / "miter.v").write_text(harness)
 
     # read both tops and flatten them
@@ -268,7 +272,7 @@ def main():
         "aigmap",
         "opt_clean",
         "stat",
-        f"write_aiger -I -B -zinit -map {out / 'miter.aim'} {out / 'miter.aig'}",
+        f"write_aiger -I -B -zinit -vmap {out / 'miter.aim'} {out / 'miter.aig'}",
     ]) + "\n", out, "aiger")
     log(f"wrote {out / 'miter.aig'}")
 

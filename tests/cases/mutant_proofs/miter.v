@@ -155,7 +155,29 @@ module miter (
   assign golden_out[449:422] = '0;
   assign mutant_out[449:422] = '0;
 
+`ifdef VALID_DATA
+  // compare each data output only while its valid is high
+  // A transfer happens only with the valid high, so the data outputs are free in other cycles.
+  // The valid and ready outputs are still compared in every step.
+  reg [449:0] care;
+  integer     core;
+
+  always @* begin
+    care = {450{1'b1}};
+    care[13:2] = {12{golden_out[1]}};
+    for (core = 0; core < 8; core = core + 1) begin
+      care[30 + core] = golden_out[22 + core];
+      care[38 + 3 * core +: 3] = {3{golden_out[22 + core]}};
+      care[70 + 40 * core +: 40] = {40{golden_out[62 + core]}};
+    end
+    care[407:391] = {17{golden_out[390]}};
+  end
+
+  always @*
+    assert ((golden_out & care) == (mutant_out & care));
+`else
   // compare every output in every step
   always @*
     assert (golden_out == mutant_out);
+`endif
 endmodule

@@ -22,7 +22,7 @@ if ! python3 "$here/make_miter.py" --rtl rtl "${patch_option[@]}" --out "$out" "
   echo "proof $name: FAIL, the miter could not be built"
   exit 1
 fi
-grep "start alike\|shared by\|held at" "$out/make_miter.log"
+grep "start alike\|shared by\|held at\|valid is high" "$out/make_miter.log"
 
 # merge the registers that match by induction, then prove what is left
 # A difference is looked for by bounded model checking alone.
@@ -31,6 +31,8 @@ if [ "$expect" = equal ]; then
 else
   commands="read_aiger $out/miter.aig; bmc3 -F 200 -T $((wall / 2))"
 fi
+rm -f "$out/cex.txt"
+commands="$commands; write_cex -n $out/cex.txt"
 echo "proof $name: running abc, at most $wall s"
 timeout "$wall" yosys-abc -c "$commands" > "$out/abc.log" 2>&1
 status=$?
@@ -48,6 +50,16 @@ else
 fi
 
 echo "proof $name: $result after $seconds s"
+
+# replay a counterexample to show the inputs and what differs
+if [ "$result" = differ ]; then
+  if [ -s "$out/cex.txt" ] && python3 "$here/show_trace.py" "$out" > "$out/trace.txt" 2>&1; then
+    echo "proof $name: trace in $out/trace.txt"
+    grep -E "^ *[0-9]+ |properties hit|port |macro " "$out/trace.txt" | tail -12
+  else
+    echo "proof $name: no trace of the counterexample, see $out/trace.txt"
+  fi
+fi
 if [ "$result" = "$expect" ]; then
   echo "proof $name: PASS"
   exit 0
