@@ -262,7 +262,9 @@ back:
        the output stage full
      - Cycle 2 counted from ``x``
 
-The block resolves one snoop per cycle, so when several held snoops become free in the same cycle,
+A credit that comes back alone comes back in exactly the cycle that the table gives, whether its
+snoop waits in a shootdown entry or in a waiting register. The block resolves one snoop per cycle,
+so when several held snoops become free in the same cycle,
 their shootdown credits come back one per cycle and the later ones come back later than the table
 shows. Note that a snoop that misses holds a credit for six edges. While 19 credits are held,
 snoops that miss are therefore accepted one every seven cycles.
@@ -332,8 +334,11 @@ Outcomes where requests meet
      - Every register can be read and written. BIST results are kept until the next start or
        core reset.
    * - Snoop and CACHE in one bank in one cycle
-     - The snoop is looked up first and the CACHE one cycle later. The order of CACHEs from
-       different cores is otherwise free.
+     - The snoop is looked up first and the CACHE one cycle later.
+   * - CACHEs of several cores in one cycle
+     - The block takes one a cycle, in round-robin order of the core number, starting after the
+       core that it took last. Eight cores that send CACHEs back to back are therefore answered
+       once each in every eight responses.
 
 Configuration ring
 ------------------
@@ -448,8 +453,9 @@ ignore writes.
 BIST results
 ^^^^^^^^^^^^
 
-MBIST_FAIL and MBIST_CYCLES belong to the ``clk_core`` domain. They hold the result of the last
-BIST run until the next start or the next core reset:
+A BIST run fails every macro that holds a cell stuck at 0 or at 1, so one stuck cell sets its
+macro's bit of MBIST_FAIL and no other. MBIST_FAIL and MBIST_CYCLES belong to the ``clk_core``
+domain. They hold the result of the last BIST run until the next start or the next core reset:
 
 .. list-table::
    :header-rows: 1
