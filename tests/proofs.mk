@@ -34,3 +34,34 @@ mutant-proofs-fails:
 	  $(PROOF_RUN) ring_data_bad_valid_data tests/cases/mutant_proof_ring_data_bad.patch differ \
 	    $(PROOF_DIR)/ring_data_bad_valid_data --valid-data || status=1; \
 	  exit $$status
+
+# Release 1.3 survivors proved on a pair top of the module that each one changes, read from the
+# copy that make cpl_order-sources writes. The fill port pair holds each reset pin low at two or
+# more seen edges, as the rule of three edges does when its first edge is missed.
+PAIR_RUN := tests/cases/port_pair_proofs/run_pair.sh
+PAIR_CASES := co13_4_110:init_ctrl_pair:tsf_init_ctrl:sweep_count \
+              co13_5_8:fill_port_pair:tsf_fill_port:response_reset \
+              co13_5_103:fill_port_pair:tsf_fill_port:ready_reset
+PAIR_FAIL_CASES := co13_4_110:init_ctrl_pair:tsf_init_ctrl:sweep_count_bad \
+                   co13_5_8:fill_port_pair:tsf_fill_port:response_reset_bad \
+                   co13_5_103:fill_port_pair:tsf_fill_port:ready_reset_bad
+
+.PHONY: mutant-pair-proofs mutant-pair-proofs-fails
+
+# Prove each mutated module equal to the unchanged one where the rest of the block reads it
+mutant-pair-proofs: cpl_order-sources
+	@status=0; \
+	  for case in $(PAIR_CASES); do \
+	    set -- $$(echo $$case | tr : ' '); \
+	    $(PAIR_RUN) $$1 $$2 $$3 tests/cases/mutant_proof_$$1_$$4.patch proved $(PROOF_DIR)/$$1 || status=1; \
+	  done; \
+	  exit $$status
+
+# See each bad variant give a counterexample
+mutant-pair-proofs-fails: cpl_order-sources
+	@status=0; \
+	  for case in $(PAIR_FAIL_CASES); do \
+	    set -- $$(echo $$case | tr : ' '); \
+	    $(PAIR_RUN) $$1_bad $$2 $$3 tests/cases/mutant_proof_$$1_$$4.patch failed $(PROOF_DIR)/$$1_bad || status=1; \
+	  done; \
+	  exit $$status
