@@ -752,5 +752,32 @@ What stays open
   before a completion that waited only for it, where two cycles of synchronization and the
   9-cycle bound give 11.
 - The open cases of the interface (MBIST_CYCLES and MBIST_FAIL after a reset, and how many snoops
-  ``snp_ready`` takes before it falls) have no check in this bench.
-- The bench ran on the RTL only.
+  ``snp_ready`` takes before it falls) are checked in ``tb/`` from the release 1.3 interface
+  sentences, so the benches of 1.0 to 1.3 all check them.
+- The record above is of the RTL. The sign-off's gate simulation runs the same twelve runs on the
+  synthesized and the final 1.3 netlists in ``make signoff``.
+
+Checks for the mutant survivors of the seed draws
+-------------------------------------------------
+
+Three checks went into ``tb/`` and one phase into the release 1.3 bench patch, each taken from a
+rule of the interface and each seen to fail on the mutant that it answers (``runs/coverage.rst``,
+section Answers to the new survivors):
+
+- A twelfth 1.0 run, ``+test=mbist_stuck`` with one stuck bit in each of the 16 macros, expects
+  all of MBIST_FAIL set after both BIST runs. The macro model reads several faults joined by
+  colons, and a single fault reads as before. The ECO run lists keep their twelve runs and the
+  single fault in macro 6.
+- The directed run sends six CACHEs from each of the eight cores back to back, and every eight
+  responses must come from eight different cores (round-robin order).
+- The back-pressure run holds 16 entries with snoops of core 2 and puts the oldest waiting snoop
+  in each of the four waiting registers in turn; ``snp_ready`` must rise in cycle 5 after the
+  last acknowledge of the back-invalidate that held it.
+- The release 1.3 directed run adds, in each way of each bank, a CACHE that adds a sharer to the
+  way that the replacement counter names, followed at once by a CACHE that evicts it, and the
+  CACHE stream's tags now spread over all 24 bits.
+
+``signoff run signoff/tsf.toml --only lock,design,bench`` passed with the twelve 1.0 runs in about
+34 s of runs, and the same for the 1.1, 1.2 and 1.3 configurations after their
+``make NAME-sources``. The sign-off notes that the 1.3 runs took 40 to 42 s together on a loaded
+machine, at its guide of 40 s.
