@@ -48,3 +48,6 @@ mutants-after13-tsf,mutants,,,,,,,signoff/tsf.toml --only mutants --seed 1 to 6 
 bench13-9f2b996,bench,,,,,,,signoff/tsf_cpl_order.toml --only lock design bench on 9f2b996: 12 runs pass on the 1.3 RTL in 42 s; flush_order in the directed run and reset_width in the core_reset run
 ci-9f2b996,ci,,,,,,,.ci/run on a clean clone of 9f2b996: 11 passed 0 failed in 1886 s; ci-signoff-cpl-order 664 s beside mutant draws
 mutants-co13,mutants,,,,,,,signoff/tsf_cpl_order.toml --only mutants --seed 1 to 6 on 9f2b996: 26 30 28 29 28 29 of 30 and 20 18 20 18 19 20 of 20; every draw passes both bars
+mutants-answers,mutants,,,,,,,seed draws after the survivor answers: tsf.toml seed 1 on 9586613 30 of 30 and 20 of 20; tsf_cpl_order.toml seeds 1 2 on 77f9833 28 and 30 of 30 and 20 and 18 of 20; seeds 3 4 5 on the bench patch 237d70a 29 29 28 of 30 and 20 18 19 of 20
+drc13-seeds,drc,,,,,0,,signoff/tsf_cpl_order.toml --only drc --seed 1 to 10 on the 1.3 DEF 917b70c7: every draw 0 judged markers; 201 of 294 windows hold 91.48% of the signal wire; window 10 0 with 134 ECO cells not reached
+ci-77f9833,ci,,,,,,,.ci/run on a clean clone of 77f9833: 11 passed 0 failed in 1839 s beside the clean-checkout signoff run and mutant and DRC draws
