@@ -214,6 +214,70 @@ Window   Box (um)                          Wire (um)   Cells
 
 Each of these nine cells lies wholly inside its window.
 
+Release 1.3
+-----------
+
+The draws ran on ``build/cpl_order/layout/tsf_final.def`` (sha256
+``917b70c7b74836eae395d497647b932bf9eb711496880704be556baf2c046018``) with its GDS (sha256
+``0eea905107b22d4270622d6dcfd6a5ebc5744c047b738d9cdba1ab83359c4aa9``), built by ``make
+cpl_order-gds`` at commit ``ad3dba2`` on 2026-12-22 in the working build. The clean-checkout
+``make signoff`` of the same commit (run ``signoff-ad3dba2``) built the same DEF. Its GDS has
+another sha256 (``86edb53e...``); the two GDS files were not compared further. Each draw was
+``signoff run signoff/tsf_cpl_order.toml --only drc --seed N -j 4 --out build/drc13_seedN``, for
+seeds 1 to 10, one or two at a time beside that run at lower priority, and took 1,220 to 1,438 s.
+The block holds 510,259.032 um of signal wire:
+
+======  ====  =======  ===  =======  ======  ====================
+Seed    Runs  Windows  New  Covered  Wire    Markers (stock rules)
+======  ====  =======  ===  =======  ======  ====================
+1       1     59       59   59       31.95%  50,656
+2       1     59       37   96       49.08%  50,210
+3       1     59       34   130      65.99%  51,706
+4       1     59       14   144      72.48%  51,276
+5       1     59       13   157      77.17%  49,818
+6       1     59       13   170      81.88%  51,042
+7       1     59       8    178      84.26%  50,558
+8       1     59       9    187      86.63%  48,440
+9       1     59       6    193      88.50%  52,181
+10      1     59       8    201      91.48%  53,296
+======  ====  =======  ===  =======  ======  ====================
+
+Every draw passed, with 3 of 3 DRC items and 0 judged markers (``drc_violations``). The ten
+draws cover 201 of the 294 windows (68.4%), which hold 466,787.148 of the 510,259.032 um of
+signal wire (91.48%). The goal of 95% was not reached within ten draws. The map, north at the
+top::
+
+    ..#.##.##..###..#....
+    ..#.#..##.######.....
+    ....##.##.##.####....
+    ...#.#...###.######..
+    .#####.############.#
+    #####.####.########E#
+    ######.##############
+    #####################
+    #####################
+    ###.###.############.
+    .#.####.######.##.#..
+    ...###.#######.##....
+    ....##..######..##..#
+    .....#..##E###..#.#..
+
+The 1,171 cells that the 1.3 ECO adds reach into 33 windows. No draw reached 2 of them, which
+hold 135 of the cells:
+
+=======  ================================  ==========  =========================================
+Window   Box (um)                          Wire (um)   Cells
+=======  ================================  ==========  =========================================
+10,0     95.863 0.000 105.449 9.604        2,604.927   134, from ``eco13_053314`` to
+                                                       ``eco13_inv_038688``, with
+                                                       ``rebuffer11337`` and ``rebuffer11340``
+19,8     182.139 76.834 191.726 86.439     1,306.942   ``rebuffer11300``
+=======  ================================  ==========  =========================================
+
+Window 10,0 on the south edge holds the largest group of the patch's cells, 134 of 1,171, so a
+DRC fault among them would not have been seen by the draws. Which logic they build was not read.
+Draws from seed 11 on were not run.
+
 Open points
 -----------
 
