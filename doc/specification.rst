@@ -944,14 +944,15 @@ and allow no 1.2 cell to move.
 
 Run from a clean checkout, ``make signoff`` rebuilds releases 1.0 to 1.3 in turn at a fixed thread
 count, runs the whole sign-off of each with its own configuration, followed by the project's own
-checks and its views, and checks that the final DEFs of releases 1.0, 1.1 and 1.2 that it rebuilt
-have the sha256 of their signed-off layouts. A passing run shows four SIGNOFF PASS lines.
+checks and its views, and checks that the final DEFs of releases 1.0 to 1.3 that it rebuilt
+have the sha256 of their signed-off layouts. The 1.3 DEF joined that list once ``signoff-ad3dba2``
+had signed it off. A passing run shows four SIGNOFF PASS lines.
 
-No such run of all four releases has ended yet. A development build of the same patches (the
-run ``eco13-dev``, on the 1.2 database of the same stages) gave these figures, which the run
-record of the release 1.3 ECO lists with the rest: the patch held 1,093 gates and 12 flops and
-removed 568 start cells, and the bounds derived from it were 2,210 cells added and 3,246 nets
-rerouted. The layout stages added 1,171 cells and moved none. At global route, setup at SS was
-+18.0 ps at its worst, on a 1.2 path that now ends in one patch cell, and the resolve path of the
-new logic (slot write enables) kept +35.7 ps. After routing, setup at SS was +22.1 ps and hold at
-FF +8.1 ps at their worst, so the timing stage repaired nothing.
+The run ``signoff-ad3dba2`` of commit ``ad3dba2`` was such a run: SIGNOFF PASS for ``tsf``, ``tsf_error_log``, ``tsf_log_clear`` and ``tsf_cpl_order``. In it the 1.3
+patch held 1,093 gates and 12 flops and removed 568 start cells, and the bounds derived from it
+were 2,210 cells added and 3,246 nets rerouted. The layout stages added 1,171 cells and moved
+none. At global route, setup at SS was +18.0 ps at its worst, on a 1.2 path that now ends in one
+patch cell, and the resolve path of the new logic (slot write enables) kept +35.7 ps. After
+routing, the timing stage read setup at SS of +22.1 ps and hold at FF of +8.1 ps at their worst
+and repaired nothing, and the sign-off read +30.2 ps of setup and +6.774 ps of hold. The run
+record of the release 1.3 ECO lists the rest.

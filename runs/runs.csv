@@ -51,3 +51,4 @@ mutants-co13,mutants,,,,,,,signoff/tsf_cpl_order.toml --only mutants --seed 1 to
 mutants-answers,mutants,,,,,,,seed draws after the survivor answers: tsf.toml seed 1 on 9586613 30 of 30 and 20 of 20; tsf_cpl_order.toml seeds 1 2 on 77f9833 28 and 30 of 30 and 20 and 18 of 20; seeds 3 4 5 on the bench patch 237d70a 29 29 28 of 30 and 20 18 19 of 20
 drc13-seeds,drc,,,,,0,,signoff/tsf_cpl_order.toml --only drc --seed 1 to 10 on the 1.3 DEF 917b70c7: every draw 0 judged markers; 201 of 294 windows hold 91.48% of the signal wire; window 10 0 with 134 ECO cells not reached
 ci-77f9833,ci,,,,,,,.ci/run on a clean clone of 77f9833: 11 passed 0 failed in 1839 s beside the clean-checkout signoff run and mutant and DRC draws
+signoff-ad3dba2,signoff,0.030,0.000,0.00677,,0,9395.5,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of ad3dba2 in 18702 s: SIGNOFF PASS tsf tsf_error_log tsf_log_clear tsf_cpl_order; own checks pass on each; final DEFs of 1.0 1.1 1.2 signed-off; 1.3 DEF 917b70c7; figures are those of tsf_cpl_order

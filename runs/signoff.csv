@@ -16,6 +16,23 @@ tsf,setup_slack_ns,0.027866
 tsf,synth_cells,45721
 tsf,timed_endpoints,97275
 tsf,wire_length_um,490762
+tsf_cpl_order,bench_fills_per_cycle,1
+tsf_cpl_order,bench_mbist_cycles,5124
+tsf_cpl_order,bench_snoop_to_invalidate_cycles,7
+tsf_cpl_order,bench_snoops_per_cycle,1
+tsf_cpl_order,cell_area_um2,9395.54
+tsf_cpl_order,core_area_um2,26347.8
+tsf_cpl_order,die_area_um2,27068.4
+tsf_cpl_order,excepted_endpoints,572
+tsf_cpl_order,exceptions,20
+tsf_cpl_order,hold_slack_ns,0.006774
+tsf_cpl_order,max_delays_ns,11
+tsf_cpl_order,period_ns,1
+tsf_cpl_order,power_mw,85.78
+tsf_cpl_order,setup_slack_ns,0.030211
+tsf_cpl_order,synth_cells,46345
+tsf_cpl_order,timed_endpoints,97786
+tsf_cpl_order,wire_length_um,510259
 tsf_error_log,bench_fills_per_cycle,1
 tsf_error_log,bench_mbist_cycles,5124
 tsf_error_log,bench_snoop_to_invalidate_cycles,7

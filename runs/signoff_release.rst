@@ -364,3 +364,22 @@ a clean-checkout ``make signoff``.
      - GDS, LEF, Liberty, netlist, SPEF, SDC
      - built from the ECO layout and read back, with shift models at SS and FF
      - built from the 1.2 ECO layout and read back; all five models within 10 ps of flat timing
+
+Releases 1.0 to 1.3 in one run
+------------------------------
+
+The clean-checkout run ``signoff-ad3dba2`` (``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+on commit ``ad3dba2``, 18,702 s, beside DRC and mutant draws and a CI run) rebuilt all four
+releases and ended::
+
+    SIGNOFF PASS tsf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_error_log: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_log_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_cpl_order: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: the final DEFs of releases 1.0, 1.1 and 1.2 are the signed-off ones
+
+The scan shift and capture simulations, the four-state simulation, the target checks and the
+views with their check passed on each release. Its slack figures for 1.0 to 1.2 equal those of
+their own runs to within 0.1 ps, except the shift mode's worst setup, which now reads +1,410 ps
+on the path from ``rst_core_n`` to ``fill_rsp_valid[3]`` (``runs/eco_cpl_order.rst``, section
+Timing). The release 1.3 figures are in the README and in the run record of its ECO.
