@@ -96,12 +96,12 @@ cpl_order-own-checks:
 
 eco-own-checks: error_log-own-checks
 
-# Final DEFs of the signed-off releases 1.0, 1.1 and 1.2
+# Final DEFs of the signed-off releases 1.0 to 1.3
 RELEASED_DEFS := signoff/released_defs.sha256
 
 # Whole sign-off of release 1.0, then of the ECOs of releases 1.1, 1.2 and 1.3, each built on the
 # one before, each followed by the own checks of its final netlist and layout and by its
-# hand-off views. The final DEFs of 1.0, 1.1 and 1.2 must be the signed-off ones. Every step runs
+# hand-off views. The final DEFs of 1.0 to 1.3 must be the signed-off ones. Every step runs
 # even when an earlier one fails.
 signoff: gds
 	@status=0; \
@@ -117,9 +117,9 @@ signoff: gds
 	    fi; \
 	  done; \
 	  if sha256sum --strict -c $(RELEASED_DEFS); then \
-	    echo "signoff: the final DEFs of releases 1.0, 1.1 and 1.2 are the signed-off ones"; \
+	    echo "signoff: the final DEFs of releases 1.0 to 1.3 are the signed-off ones"; \
 	  else \
-	    echo "signoff: FAIL, a final DEF of release 1.0, 1.1 or 1.2 differs from the signed-off one"; status=1; \
+	    echo "signoff: FAIL, a final DEF of release 1.0 to 1.3 differs from the signed-off one"; status=1; \
 	  fi; \
 	  exit $$status
 
