@@ -956,3 +956,146 @@ patch cell, and the resolve path of the new logic (slot write enables) kept +35.
 routing, the timing stage read setup at SS of +22.1 ps and hold at FF of +8.1 ps at their worst
 and repaired nothing, and the sign-off read +30.2 ps of setup and +6.774 ps of hold. The run
 record of the release 1.3 ECO lists the rest.
+
+Release 1.3C compact layout
+---------------------------
+
+Release 1.3C is the RTL of release 1.3 in a smaller outline, for the SoC's cost-reduced
+floorplan, where the two instances of the block take twice its area. It has the ports, timing,
+function and ID (0x75F3) of release 1.3. The ID names the RTL release, so software cannot tell
+1.3 from 1.3C, and the SoC tells the two layouts apart by their views. The layout is new: it
+starts from the synthesized netlist of release 1.3, and the floorplan, pins, power grid,
+placement, scan order, clock tree and routing are built again by the stage scripts of release
+1.0 with the settings of layout release ``1.3C`` (``LAYOUT_RELEASE=1.3C``). With their default
+settings the same scripts build releases 1.0 to 1.3 as before, to their signed-off final DEFs.
+The targets are those of release 1.0, with a die area of at most 24,360 um\ :sup:`2`, 10% below
+27,068 um\ :sup:`2`.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script fits the largest 3:2 die of 24,360 um\ :sup:`2` onto the row grid: a core
+of 188.946 x 125.010 um (3,499 sites by 463 rows) with the margin of 1.08 um, and a die of
+191.106 x 127.170 um (24,303 um\ :sup:`2`, 10.2% below release 1.0). The monitor does not shrink
+with the block, so the keep-out keeps its release 1.0 size of 40.262 x 33.615 um at the
+north-east corner, 21% of the new width and 26% of the new height. Snapped outward to the rows it
+starts at (150.822, 93.420) um. The cells and macros of release 1.3 (7,594 and 6,001
+um\ :sup:`2`) fill 60.85% of the core less the keep-out (22,339 um\ :sup:`2`) at the floorplan,
+against 53.9% in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 to 1.3
+     - Release 1.3C
+   * - Die (um)
+     - 201.312 x 134.460
+     - 191.106 x 127.170
+   * - Die area (um\ :sup:`2`)
+     - 27,068
+     - 24,303
+   * - Core (um)
+     - 199.152 x 132.300
+     - 188.946 x 125.010
+   * - Keep-out as laid (um)
+     - 40.284 x 33.750
+     - 40.284 x 33.750
+   * - Band between the macro rows (um)
+     - 48.3
+     - 41.0
+   * - Horizontal M4 and M6 tracks across the band
+     - 1,761
+     - 1,495
+   * - Utilization at the floorplan
+     - 53.9%
+     - 60.85%
+
+Macros and band
+~~~~~~~~~~~~~~~
+
+The macro plan of release 1.0 fits unchanged. A facing pair is 29.86 um wide (two macros of
+8.93 um and a collar channel of 12 um) and a bank 60.26 um (two pairs 0.54 um apart). Banks 0 and
+1 stand along the north edge from the west corner to x = 122.14 um, which leaves 28.7 um before
+the keep-out for the north pins. Banks 2 and 3 stand in the south-west and south-east corners,
+and the 68.4 um between them (x = 61.34 to 129.77 um) take the snoop and completion pins with
+the logic that serves them.
+
+The band between the macro rows falls from 48.3 to 41.0 um (y = 43.08 to 84.09 um), so it has
+15% fewer horizontal tracks for the same east-west nets. In release 1.0 it held the tightest
+routing of the block and most of the gcell edges over the global router's reserve. Two changes
+take load off it:
+
+- The 752 per-core port nets no longer all enter the band. Their pins spread over the whole
+  edge below the keep-out (next section), so that the nets of the southern cores cross the
+  south banks on M6 and M7, above the macros' obstructions on M1 to M4.
+- The units that the band feeds keep to their sides of it, as the table below shows.
+
+The region of each unit is where the first placement of release 1.3C put it (``4_place`` of the
+first trial, the 10th to the 90th percentile of its cells' positions). Cells whose names carry no
+unit are counted with the unit that most of their neighbours belong to. Areas are those of the
+placed cells, scan flops and repair buffers included (8,926 um\ :sup:`2` in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Unit
+     - Area (um\ :sup:`2`)
+     - Share
+     - Region (x, y in um)
+   * - Bank logic (queues, slots, compare)
+     - 3,393
+     - 38.0%
+     - 14 to 133, 33 to 99: the band and the collar channels of both rows
+   * - Shootdown engine
+     - 2,171
+     - 24.3%
+     - 119 to 177, 47 to 99: the east of the band, under the keep-out
+   * - Walk tracker
+     - 1,145
+     - 12.8%
+     - 51 to 97, 7 to 42: south middle, west of the snoop pins
+   * - Collars
+     - 785
+     - 8.8%
+     - in the channel of each pair
+   * - Fill ports and arbiter
+     - 634
+     - 7.1%
+     - 43 to 184, 28 to 65: the south half of the band
+   * - Completion buffer
+     - 410
+     - 4.6%
+     - 106 to 123, 4 to 33: south middle, above the completion pins
+   * - Registers, ring and BIST controller
+     - 286
+     - 3.2%
+     - 103 to 140, 83 to 125: north, between bank 1 and the keep-out
+   * - Snoop pipeline and the rest
+     - 102
+     - 1.1%
+     - 68 to 91, 2 to 58: above the snoop pins
+
+Pins
+~~~~
+
+The pins keep the edges and the order of release 1.0. Each core's fill, response, invalidate,
+acknowledge and ``core_active`` pins (94) take a quarter of their edge's span, cores 0 to 3 from
+the north down the west edge and 4 to 7 down the east edge. The east span runs from 2 um above
+the core's south edge to 2 um below the keep-out, 88.3 um for 376 pins (0.235 um a pin on average,
+on M4 and M6). The west edge takes the same span, so both edges have one pitch and each core
+meets its pins at the same height on either side. In release 1.0 the pins stood between the
+macro rows, 44.3 um on the west and 53.6 um on the east. The 66 south pins lie between the south
+banks (x = 63.3 to 127.8 um) and the 69 north pins between bank 1 and the keep-out (x = 124.1 to
+148.8 um).
+
+Power grid, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script of release 1.0 finds the channels, the row segments and the macros by query and
+places 19 M9 pairs (12 over macro columns, 6 over row segments and 1 to close a gap) and 432 M8
+strap pieces. The 14 scan chains are ordered from the placement, and the clock tree is built as
+in release 1.0. The run record of the compact layout gives the static drop, the chain lengths
+and the skew and insertion delay beside release 1.3.
