@@ -781,3 +781,47 @@ section Answers to the new survivors):
 34 s of runs, and the same for the 1.1, 1.2 and 1.3 configurations after their
 ``make NAME-sources``. The sign-off notes that the 1.3 runs took 40 to 42 s together on a loaded
 machine, at its guide of 40 s.
+
+Known miss: the error_log run at another core period
+----------------------------------------------------
+
+The error_log run of release 1.1 (``+test=error_log +sram_stuck=9,150,20,1``, added by
+``eco/error_log/bench.patch``) passes with a 1.0 ns ``clk_core`` and fails at 0.833 ns. Its task
+``timed_access`` takes the header of a ring access to enter the node ten ``clk_core`` cycles
+after the ring step that queued it (``start = cyc + 10``), and the core reset case sets its
+target the same way. ``clk_ring`` runs at 10 ns, asynchronous to ``clk_core``, so a ring step
+is ten core cycles only at 1.0 ns. At 0.833 ns it is 12 cycles, every timed access enters two
+cycles later than the bench expects, and the run fails its own placement check.
+
+The sources and the bench were built as ``make error_log-bench`` builds them, and the run was
+then started once at each period:
+
+.. code-block:: sh
+
+    make error_log-sources
+    make build/error_log/bench/obj/bench BENCH_DIR=build/error_log/bench \
+      BENCH_RTL_DIR=build/error_log/rtl BENCH_TB_DIR=build/error_log/tb
+    build/error_log/bench/obj/bench +test=error_log +sram_stuck=9,150,20,1 +period_ns=1.0
+    build/error_log/bench/obj/bench +test=error_log +sram_stuck=9,150,20,1 +period_ns=0.833
+
+At 1.0 ns the run passed in 35,243 cycles. It placed both accesses 38 cycles after the header
+entered, as in the release 1.2 record above, and compared 141 reads. At 0.833 ns every timed
+access failed, the sweeps then missed the offsets between two steps and placed the accesses
+at 46 cycles::
+
+    ERROR cycle 591: bench: header of ring packet 1 entered in cycle 483, not 481
+    ERROR cycle 843: bench: header of ring packet 3 entered in cycle 735, not 733
+    ERROR cycle 5135: the read sweep left offsets 44..45 untried
+    a read samples ERROR_LOG 46 cycles after its header enters the node
+    ERROR cycle 13924: the write-back sweep left offsets 44..45 untried
+    BENCH FAIL 61 errors in error_log
+
+Note that 61 is the bench's stop limit. The run ends at the first check after more than 60
+errors, here at cycle 31,431 before the reset phases, so the true count is higher. The model
+prints the first 40 errors, and all of them are of the placement check (38) and the two sweeps
+(2). None of them is a read or write of the log that differed from the model.
+
+The benches of releases 1.2 and 1.3 are built on this one and keep the same task. They were
+not run at 0.833 ns. The fix is to count the ring step from ``clk_ring`` edges rather than as
+ten core cycles, and it can go in only once the bench is no longer locked. Until then, run the
+ECO benches at ``+period_ns=1.0`` only, as ``make bench`` and the sign-off do.

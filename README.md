@@ -78,6 +78,10 @@ the macros, power and IR drop) are estimates. The shift-mode setup of 1.0 reads 
 - Release 1.3's bench fits the sign-off's limit of twelve runs: the completion-order and
   reset-width cases run inside the directed and core_reset runs after a new power-up, and random
   seeds 3 and 4, which an earlier 1.3 bench had, were dropped (`runs/bench.rst`).
+- The error_log run of the 1.1 to 1.3 benches takes a ring step as ten `clk_core` cycles, which
+  holds at 1.0 ns only. At 0.833 ns the 1.1 run fails its own check of when a ring header enters
+  the node (61 errors). The fix waits until the bench is no longer locked (`runs/bench.rst`,
+  section Known miss).
 - 1.3 weaknesses found by reasoning: the oldest-slot pointer waits when all 48 slots are full; no
   directed case holds a resolved head that is not yet ripe; the random runs' stuck bits lie
   outside the hot sets; of the random runs, only the flush-order case catches a resolve order that
