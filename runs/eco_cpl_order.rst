@@ -180,12 +180,62 @@ Worst slack of each mode and corner in ps, from the slack check of ``signoff-ad3
      - +6.7
      - +6.8
 
-In this run the shift mode's worst setup reads +1,410 ps on 1.0 and 1.2, on the path from
-``rst_core_n`` to ``fill_rsp_valid[3]``, where the runs of 1.0 to 1.2 had recorded about
-+4,880 ps. On 1.3 it reads +1,346 ps from ``rst_core_n`` to ``fill_ready[1]``, through the new
-gate of the pin on the port. The layouts of 1.0 to 1.2 are the signed-off ones and the constraints have not changed
-since, so the change lies in the installed sign-off command (``signoff 1.6d`` in this run) and its
-timing of that port pair. The cause was not read further; the slack stays far above 0.
+Shift-mode setup
+~~~~~~~~~~~~~~~~
+
+In this run the shift mode's worst setup reads +1,410 ps on 1.0 and 1.2, where their own runs
+had recorded +4,879 to +4,884 ps. The layouts are the signed-off ones, and the constraints and
+the sign-off configuration have not changed since ``b02e878``. The difference is the kind of path
+counted, not the design.
+
+The worst 1.0 path (``timing/shift/SS/setup.rpt`` of the ``tsf`` configuration) runs from
+``rst_core_n`` to ``fill_rsp_valid[3]`` through the gate of the output with the raw reset pin
+(the ``assign`` of ``fill_rsp_valid`` in ``tsf.sv``), an input buffer, two
+rebuffers, one NOR2 and the output buffer. It does not pass the reset bypass. Both ends carry the
+tester's budgets of ``constraints/tsf_shift.sdc``, and both count from the clock pin of
+``gen_port[2].u_port.skid[28]``, the register nearest the mean clock arrival (``-reference_pin``).
+The report shows that pin at 0.2666 ns on the launch and on the capture edge, with no
+reconvergence credit, so the latency cancels:
+
+=================================  ==========  ==========
+Term (ns)                          1.0         1.3
+=================================  ==========  ==========
+Clock period                       10.0000     10.0000
+Reference pin latency, launch      +0.2666     +0.2686
+Input delay (max)                  +4.0000     +4.0000
+Data path                          +0.2897     +0.3537
+Data arrival                       4.5563      4.6223
+Reference pin latency, capture     +0.2666     +0.2686
+Setup uncertainty                  -0.3000     -0.3000
+Output delay (max)                 -4.0000     -4.0000
+Data required                      5.9666      5.9686
+Slack                              +1.4103     +1.3463
+=================================  ==========  ==========
+
+The slack is therefore 10 - 4 - 4 - 0.3 less the data path. The data path holds the late
+delays under the 5% derates of ``constraints/tsf_clocks.sdc``. A register path keeps
+10 - 4 = 6 ns between the input budget and the next edge, and the same report holds exactly the
+earlier figures there. From ``rst_core_n`` to ``u_shootdown.entry_send[26]`` (pin D), an input
+to a register, it reads +4.879 ns at SS, +5.136 ns at TT and +5.278 ns at FF, the shift figures
+of ``signoff-b02e878`` to the picosecond. The 1.1 and 1.2 configurations read +4.881 and
++4.884 ns there, their own runs' figures. Setup in shift is worse than that only on 27
+input-to-output paths, 26 from ``rst_core_n`` to the gated valid and ready outputs and one from
+``rst_ring_n`` to ``ring_out_valid`` (+1.572 ns). Hold in shift is the same as in the earlier
+runs.
+
+The change therefore comes from the sign-off command. ``signoff 1.6d`` times the port-to-port
+paths with the shift budget at both ends, and the command of the earlier runs did not count
+them in the worst setup. Its reports are not kept, so it cannot be told whether it left those
+paths untimed or gave them one budget only, which would read about +5.41 ns. Note that the
+first whole sign-off, on an earlier layout, read +1.439 ns in shift at SS, which fits the same
+2 ns window, but its path was not recorded.
+
+On 1.3 the worst path is ``rst_core_n`` to ``fill_ready[1]``, 64 ps worse than 1.0. Its budgets
+and uncertainty are the same, and the latency of its reference pin (``u_shootdown.victim_send[22]``)
+again cancels. The path passes the two AND2 cells of the 1.3 gate of the pin and ``settled``
+(``eco13_046787``, ``eco13_046816``), two hold buffers, a rebuffer and a slew buffer, where 1.0
+has one NOR2, so its data path is 0.3537 ns against 0.2897 ns. The 1.3 register path from ``rst_core_n`` to ``entry_send[26]`` reads
++4.926 ns.
 
 Sign-off
 --------

@@ -39,7 +39,12 @@ The figures of release 1.0 come from its sign-off run `signoff-b02e878`, and tho
 1.3 from `signoff-ad3dba2`; those of 1.1 and 1.2, each from its own clean-checkout run, are in
 `runs/signoff_release.rst`. Figures that rest on the abstract SRAM views (timing into and out of
 the macros, power and IR drop) are estimates. The shift-mode setup of 1.0 reads +1.410 ns in
-`signoff-ad3dba2` on the same layout, with the installed sign-off command (`runs/eco_cpl_order.rst`).
+`signoff-ad3dba2` on the same layout, on the input-to-output path from `rst_core_n` to
+`fill_rsp_valid[3]`, which has 2 ns between the two 4 ns tester budgets. The +4.879 ns of
+`signoff-b02e878` is the worst path into a register (`rst_core_n` to
+`u_shootdown.entry_send[26]`), which `signoff-ad3dba2` reads at the same figure. The earlier
+sign-off command did not count the port-to-port paths in its worst setup, and the design did not
+change (`runs/eco_cpl_order.rst`, section Shift-mode setup).
 
 | Target | Specification | Release 1.0 (`signoff-b02e878`) | Release 1.3 (`signoff-ad3dba2`) | Where |
 |---|---|---|---|---|
