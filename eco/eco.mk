@@ -76,9 +76,10 @@ eco-bench: error_log-bench
 eco-synth: error_log-synth
 
 # The netlist patch's self-check must fail on a reuse of an unequal net, on a swapped gate and on
-# a register whose change only a rare input shows
+# a register whose change only a rare input shows, and the patch must stop on a proof that its
+# time limit leaves undecided
 .PHONY: eco-patch-fails
-eco-patch-fails: flow/eco/patch_netlist.py tests/cases/eco_bad_patch.sh
+eco-patch-fails: flow/eco/patch_netlist.py tests/cases/eco_bad_patch.sh tests/cases/eco_hard_miter.py
 	@bash tests/cases/eco_bad_patch.sh build/eco_patch_case
 
 # Picture of an ECO's changed region: the added cells, the macros and the rerouted nets

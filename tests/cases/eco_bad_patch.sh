@@ -148,4 +148,41 @@ status=$?
 grep -qF 'register \z_reg$_DFF_P_ is not proved equal to the new netlist' "$work_dir/rare_dropped.log" \
   || { cat "$work_dir/rare_dropped.log"; fail "the dropped reconnection was not reported"; }
 echo "eco_bad_patch: the dropped reconnection fails the self-check as expected"
+
+# hold a proof undecided: the product registers of two array multipliers that add their rows in
+# another order are equal, but the miter of a middle bit takes z3 about a second, far beyond a
+# limit of 20 ms. The patch must stop with an error that names the pair and the limit, and must
+# not count the register as changed.
+hard_case=$root_dir/tests/cases/eco_hard_miter.py
+[ -f "$hard_case" ] || fail "$hard_case is missing"
+python3 "$hard_case" 7 "$work_dir/hard_start.v" "$work_dir/hard_new.v" || fail "the hard-miter netlists were not written"
+echo "eco_bad_patch: computing the hard-miter patch with a limit of 20 ms a proof"
+python3 "$script" --timeout-ms 20 "$work_dir/hard_start.v" "$work_dir/hard_new.v" "$work_dir/hard_short" \
+  > "$work_dir/hard_short.log" 2>&1
+status=$?
+[ $status -eq 1 ] || { cat "$work_dir/hard_short.log"; fail "exit status $status on an undecided proof, not 1"; }
+grep -qE "ERROR: proof undecided within the time limit of 20 ms: .*new net w[0-9]+ against start net w[0-9]+" \
+  "$work_dir/hard_short.log" || { cat "$work_dir/hard_short.log"; fail "the undecided proof was not reported"; }
+grep -q "changed" "$work_dir/hard_short.log" && { cat "$work_dir/hard_short.log"; fail "an undecided proof counted as a change"; }
+[ -e "$work_dir/hard_short/patch.tcl" ] && fail "a patch was written although a proof was undecided"
+echo "eco_bad_patch: the undecided proof stops the patch as expected"
+
+# the same pair with the default limit: every proof is decided and every register is equal
+echo "eco_bad_patch: computing the hard-miter patch with the default limit"
+python3 "$script" "$work_dir/hard_start.v" "$work_dir/hard_new.v" "$work_dir/hard" > "$work_dir/hard.log" 2>&1 \
+  || { cat "$work_dir/hard.log"; fail "the hard-miter case does not pass with the default limit"; }
+grep -q "of 14 others 2 are equal by structure, 12 by proof, 0 by signature alone, 0 changed" "$work_dir/hard.log" \
+  || { cat "$work_dir/hard.log"; fail "the hard-miter registers are not all equal by proof"; }
+grep -q "every miter decided within" "$work_dir/hard.log" || fail "the hard-miter run does not report its proofs decided"
+echo "eco_bad_patch: with the default limit the same registers are equal by proof"
+
+# the self-check stops too: the empty patch, checked with 20 ms a proof
+echo "eco_bad_patch: checking the hard-miter patch with a limit of 20 ms a proof"
+python3 "$script" --timeout-ms 20 --check-patch "$work_dir/hard/patch.tcl" "$work_dir/hard_start.v" \
+  "$work_dir/hard_new.v" > "$work_dir/hard_check_short.log" 2>&1
+status=$?
+[ $status -eq 1 ] || { cat "$work_dir/hard_check_short.log"; fail "exit status $status on an undecided self-check, not 1"; }
+grep -q "ERROR: proof undecided within the time limit of 20 ms: .*self-check" "$work_dir/hard_check_short.log" \
+  || { cat "$work_dir/hard_check_short.log"; fail "the undecided self-check proof was not reported"; }
+echo "eco_bad_patch: the undecided self-check proof stops the check as expected"
 echo "eco_bad_patch: PASS"
