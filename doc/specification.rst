@@ -729,7 +729,14 @@ A register counts as changed when any of these holds:
 * the cone of its next state in the 1.2 netlist differs in structure from its cone in the start
   netlist;
 * its cone reads a register that the start netlist does not have;
-* a solver can't prove its next-state functions in the two netlists equal.
+* a solver finds an input on which its next-state functions in the two netlists differ.
+
+Every proof must be decided. A proof that the solver leaves undecided within its time limit
+(60,000 ms a miter, about a hundred times the slowest proof of releases 1.1 to 1.3 on a loaded
+machine) stops the patch with an error that names the pair of nets and the limit; it never
+counts the register as changed, so that the patch, and the layout built from it, cannot depend
+on the load of the machine that computes it. The solver's seeds and thread counts are fixed, so
+a decided proof gives the same answer under any load and any limit.
 
 Random signatures only propose pairs of nets for reuse and decide nothing about a register
 alone. The 16 log bits show why. Their next state in release 1.2 differs from release 1.1 only
@@ -738,7 +745,7 @@ clear, which random vectors practically never produce. Judged by signature, the 
 as unchanged, the patch would hold only the flag and the ID bits, and the bounds derived from it
 would be too small. The log's cone reads the new flag, so it counts as changed by the first two
 rules before any proof is tried. The failing cases of ``make eco-patch-fails`` include a
-register whose change only such a rare input shows.
+register whose change only such a rare input shows, and a proof held undecided by a short limit.
 
 Hold on change
 ~~~~~~~~~~~~~~

@@ -30,7 +30,8 @@ and the scan multiplexer of a start-netlist scan flop stays inside the cell. A r
 next-state function has the same node in both netlists is equal by structure. A register whose
 new cone reads a new register is changed. Every other register is proved with z3, with a limit
 of 5,000 ms per miter. An unsat miter counts the register as unchanged, and a sat or undecided
-one as changed. Signatures only choose the candidate pairs for the proofs. The self-check holds
+one as changed. (An undecided miter now stops the patch, with a limit of 60,000 ms:
+``runs/patch_proofs.rst``.) Signatures only choose the candidate pairs for the proofs. The self-check holds
 every register input, macro and clock-gate input and output port of the patched netlist to the
 same rule.
 

@@ -117,9 +117,10 @@ change (`runs/eco_cpl_order.rst`, section Shift-mode setup).
   netlist (`runs/scan_bist.rst`).
 - The hand-off SDCs give port budgets from the clock pin: time setup at SS and hold at FF with
   them. The Liberty models carry no on-chip variation (`doc/integration.rst`).
-- The netlist patch gives each proof 5,000 ms; an undecided proof under load counts a register as
-  changed and changes the patch, which `make signoff` sees for 1.1 and 1.2 through their DEFs but
-  for 1.3 only through its bounds.
+- The netlist patch gives each proof 60,000 ms, about a hundred times its slowest proof of 1.1 to
+  1.3 on a loaded machine (0.56 s), and stops with an error on a proof left undecided, which
+  until then counted a register as changed and changed the patch. A machine slowed beyond the
+  limit now fails the patch instead of giving another one (`runs/patch_proofs.rst`).
 - The protocol models run at a reduced size (`runs/model_checks.rst`). The Makefile's content
   stamps do not hash the PDK files or the tool versions (`runs/flow_stamps.rst`).
 
