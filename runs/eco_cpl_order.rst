@@ -294,6 +294,30 @@ Total               406
 
 The working build took 292, 195, 101, 73, 5 and 18 s under a heavier load.
 
+Proofs of the patch and two rebuilds
+------------------------------------
+
+The patch tool now stops on a miter that z3 leaves undecided, where it used to count the
+register as changed, and gives each miter 60,000 ms instead of 5,000 ms (``runs/patch_proofs.rst``).
+Of the 41,943 miters of the 1.3 patch (28,505 in the register sweep, 11,205 reuse proofs and
+2,233 in the self-check) none was undecided, and the slowest took 282 ms at a load of about 10
+on the machine's 15 CPUs; over releases 1.1 to 1.3 the slowest took 560 ms, a 1.1 sweep proof.
+Two rebuilds of 1.3 from the 1.2 database, each after removing ``build/cpl_order/layout`` and
+each running ``make cpl_order-gds`` at eight threads on four CPUs, gave the signed-off patch and
+final DEF:
+
+======================  ===================  ==========  ====================================
+Run                     Load (start, end)    Time        Final DEF sha256
+======================  ===================  ==========  ====================================
+``h4-rebuild13-1``      10.31, 10.05         785 s       ``917b70c7b74836eae395d497647b932b``
+                                                         ``f9eb711496880704be556baf2c046018``
+``h4-rebuild13-2``      9.24, 16.00          964 s       ``917b70c7b74836eae395d497647b932b``
+                                                         ``f9eb711496880704be556baf2c046018``
+======================  ===================  ==========  ====================================
+
+The second ran beside other layout runs that raised the load to 22.7 during its ``1_patch``
+stage. The times are those of the 1.3 steps, patch to GDS.
+
 What stays open
 ---------------
 
