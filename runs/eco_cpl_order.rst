@@ -301,7 +301,7 @@ The patch tool now stops on a miter that z3 leaves undecided, where it used to c
 register as changed, and gives each miter 60,000 ms instead of 5,000 ms (``runs/patch_proofs.rst``).
 Of the 41,943 miters of the 1.3 patch (28,505 in the register sweep, 11,205 reuse proofs and
 2,233 in the self-check) none was undecided, and the slowest took 282 ms at a load of about 10
-on the machine's 15 CPUs; over releases 1.1 to 1.3 the slowest took 560 ms, a 1.1 sweep proof.
+on the machine's 15 CPUs; over releases 1.1 to 1.3 the slowest took 659 ms, a 1.1 sweep proof.
 Two rebuilds of 1.3 from the 1.2 database, each after removing ``build/cpl_order/layout`` and
 each running ``make cpl_order-gds`` at eight threads on four CPUs, gave the signed-off patch and
 final DEF:
@@ -316,7 +316,9 @@ Run                     Load (start, end)    Time        Final DEF sha256
 ======================  ===================  ==========  ====================================
 
 The second ran beside other layout runs that raised the load to 22.7 during its ``1_patch``
-stage. The times are those of the 1.3 steps, patch to GDS.
+stage. The times are those of the 1.3 steps, patch to GDS. A third run rebuilt 1.1 and 1.2 to
+their signed-off DEFs, and ``sha256sum -c signoff/released_defs.sha256`` then passed for all
+four releases.
 
 What stays open
 ---------------

@@ -83,9 +83,10 @@ CPUs), at commit ``1014b79``'s rule and limit:
      - 45, 0
      - 226 ms (sweep, ``_045100_`` against ``_044475_`` complemented, proved)
 
-No miter was undecided. The slowest proof, that of 1.1, took 559 ms again in the rebuild below,
-on the same pair, so it is a slow miter and not a pause of the machine. The old limit of 5,000 ms
-left a factor of about nine over it; the new one leaves a factor of about 107. The patch tool
+No miter was undecided. The slowest proof, that of 1.1, took 559 ms again when the first rebuild
+below computed the 1.1 patch again, and 659 ms in the third rebuild at a load of about 18, each
+time on the same pair, so it is a slow miter and not a pause of the machine. The old limit of
+5,000 ms left a factor of 7.6 over the 659 ms; the new one leaves a factor of 91. The patch tool
 ran 209, 202 and 326 s on the three releases in this measurement.
 
 Bad input: a proof held undecided
@@ -151,6 +152,23 @@ within four CPUs of the shared machine, make and everything under it ran under
        ``4_finish`` 8 s, GDS 35 s
      - 242 ms, 218 ms, 217 ms
      - 1.3 ``917b70c7b74836eae395d497647b932bf9eb711496880704be556baf2c046018``
+   * - ``h4-rebuild11-12``
+     - ``build/error_log/layout``, then ``build/log_clear/layout``;
+       ``make error_log-gds log_clear-gds cpl_order-gds``
+     - 16.13, 14.91
+     - 1,491 s: 1.1 771 s (patch 208 s, ``1_patch`` 300 s, ``2_route`` 136 s, ``3_timing``
+       95 s, ``4_finish`` 5 s, GDS 27 s), 1.2 700 s (193, 271, 108, 97, 6 and 25 s); no 1.3
+       step ran, because the rebuilt 1.2 database, netlist and chain file left its stamps
+       unchanged
+     - (1.1: 659 ms, 178 ms, 159 ms; 1.2: 273 ms, 80 ms, 58 ms)
+     - 1.1 ``7a15d0bbbc04914917cdcb7860a37ad4a6c814d9c40c591605149182150fc6c8``,
+       1.2 ``15314dddb14fb0aed87466477cab9d5d9d9b274f512be94c274221796aff750c``
 
 Both 1.3 patches are byte-identical to the signed-off one, and so are the 1.1 and 1.2 patches
-computed again in the first run.
+of the first and third runs. After the third run ``sha256sum -c signoff/released_defs.sha256``
+gave::
+
+    build/layout/tsf_final.def: OK
+    build/error_log/layout/tsf_final.def: OK
+    build/log_clear/layout/tsf_final.def: OK
+    build/cpl_order/layout/tsf_final.def: OK

@@ -52,7 +52,8 @@ mutants-answers,mutants,,,,,,,seed draws after the survivor answers: tsf.toml se
 drc13-seeds,drc,,,,,0,,signoff/tsf_cpl_order.toml --only drc --seed 1 to 10 on the 1.3 DEF 917b70c7: every draw 0 judged markers; 201 of 294 windows hold 91.48% of the signal wire; window 10 0 with 134 ECO cells not reached
 ci-77f9833,ci,,,,,,,.ci/run on a clean clone of 77f9833: 11 passed 0 failed in 1839 s beside the clean-checkout signoff run and mutant and DRC draws
 signoff-ad3dba2,signoff,0.030,0.000,0.00677,,0,9395.5,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of ad3dba2 in 18702 s: SIGNOFF PASS tsf tsf_error_log tsf_log_clear tsf_cpl_order; own checks pass on each; final DEFs of 1.0 1.1 1.2 signed-off; 1.3 DEF 917b70c7; figures are those of tsf_cpl_order
-patch-proofs-1014b79,proofs,,,,,,,patch_netlist.py --proof-times on the built 1.1 1.2 1.3 netlists at load 6.5 to 12: 31780 31218 41943 miters with none undecided; slowest 560 203 226 ms; limit raised from 5000 to 60000 ms; patches byte-identical to the signed-off ones
+patch-proofs-1014b79,proofs,,,,,,,patch_netlist.py --proof-times on the built 1.1 1.2 1.3 netlists at load 6.5 to 12: 31780 31218 41943 miters with none undecided; slowest 560 203 226 ms (1.1 659 ms at load 18 in h4-rebuild11-12); limit raised from 5000 to 60000 ms; patches byte-identical to the signed-off ones
 eco-patch-fails-e5499ef,proofs,,,,,,,make eco-patch-fails with the hard-miter case: 7-bit multipliers stop the patch and the self-check at 20 ms a proof and prove 12 registers equal at the default limit; PASS in 118 and 120 s; the case fails on the tool of ec5bba8 which counts 9 registers as changed
 h4-rebuild13-1,eco,,,,,0,,rm build/cpl_order/layout then make cpl_order-gds at 8 threads under taskset -c 0-3 on 1014b79: load 10.31 to 10.05; 1.3 steps 785 s; slowest proof 282 ms; patch byte-identical; final DEF 917b70c7 signed-off
 h4-rebuild13-2,eco,,,,,0,,rm build/cpl_order/layout then make cpl_order-gds beside other layout runs: load 9.24 to 16.00 and 22.7 during 1_patch; 1.3 steps 964 s; slowest proof 242 ms; patch byte-identical; final DEF 917b70c7 signed-off
+h4-rebuild11-12,eco,,,,,0,,rm build/error_log/layout then build/log_clear/layout then make error_log-gds log_clear-gds cpl_order-gds under taskset -c 0-3: load 16.13 to 14.91; 1.1 771 s and 1.2 700 s; no 1.3 step ran; slowest proof 659 ms; DEFs 7a15d0bb and 15314ddd; sha256sum -c of all four releases OK
