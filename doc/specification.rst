@@ -732,7 +732,7 @@ A register counts as changed when any of these holds:
 * a solver finds an input on which its next-state functions in the two netlists differ.
 
 Every proof must be decided. A proof that the solver leaves undecided within its time limit
-(60,000 ms a miter, about a hundred times the slowest proof of releases 1.1 to 1.3 on a loaded
+(60,000 ms a miter, about ninety times the slowest proof of releases 1.1 to 1.3 on a loaded
 machine) stops the patch with an error that names the pair of nets and the limit; it never
 counts the register as changed, so that the patch, and the layout built from it, cannot depend
 on the load of the machine that computes it. The solver's seeds and thread counts are fixed, so

@@ -117,8 +117,8 @@ change (`runs/eco_cpl_order.rst`, section Shift-mode setup).
   netlist (`runs/scan_bist.rst`).
 - The hand-off SDCs give port budgets from the clock pin: time setup at SS and hold at FF with
   them. The Liberty models carry no on-chip variation (`doc/integration.rst`).
-- The netlist patch gives each proof 60,000 ms, about a hundred times its slowest proof of 1.1 to
-  1.3 on a loaded machine (0.56 s), and stops with an error on a proof left undecided, which
+- The netlist patch gives each proof 60,000 ms, about ninety times its slowest proof of 1.1 to
+  1.3 on a loaded machine (0.66 s at a load of 18), and stops with an error on a proof left undecided, which
   until then counted a register as changed and changed the patch. A machine slowed beyond the
   limit now fails the patch instead of giving another one (`runs/patch_proofs.rst`).
 - The protocol models run at a reduced size (`runs/model_checks.rst`). The Makefile's content
