@@ -4,7 +4,9 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/tsf.v
 LAYOUT_SDC ?= constraints/tsf_func.sdc
 LAYOUT_THREADS := 8
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS
+# 1.0 for releases 1.0 to 1.3, 1.3C for the compact layout (flow/settings.tcl)
+LAYOUT_RELEASE ?= 1.0
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS LAYOUT_RELEASE
 
 ROUTER := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -24,7 +26,7 @@ endef
 # Stages rerun when the content of their inputs changes, not their dates. Every stage reads the
 # settings and its own script, and the thread count can change a placement.
 LAYOUT_INPUTS := $(LAYOUT_DIR)/inputs
-LAYOUT_VARIABLES := FLOW_HOME LAYOUT_SDC LAYOUT_THREADS
+LAYOUT_VARIABLES := FLOW_HOME LAYOUT_SDC LAYOUT_THREADS LAYOUT_RELEASE
 # Stitching and the final stage each write several results in one session
 LAYOUT_PLACED := $(addprefix $(LAYOUT_DIR)/,5_place.odb tsf_placed.def tsf_placed.v scan_chains.txt)
 LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/,tsf_final.odb tsf_final.def tsf_final.v)
