@@ -48,26 +48,33 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-proc usable_core_area {height} {
-  set width [expr {$height * $::aspect_ratio}]
-  set core [expr {($width - 2 * $::core_margin) * ($height - 2 * $::core_margin)}]
-  set keepout [expr {($width * $::keepout_width_fraction - $::core_margin) \
-                     * ($height * $::keepout_height_fraction - $::core_margin)}]
-  return [expr {$core - $keepout}]
-}
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set middle [expr {($low + $high) / 2}]
-  if {[usable_core_area $middle] < $needed} {
-    set low $middle
-  } else {
-    set high $middle
+if {$die_area eq ""} {
+  set needed [expr {($cell_area + $macro_area) / $utilization}]
+  proc usable_core_area {height} {
+    set width [expr {$height * $::aspect_ratio}]
+    set core [expr {($width - 2 * $::core_margin) * ($height - 2 * $::core_margin)}]
+    set keepout [expr {([keepout_width $width] - $::core_margin) \
+                       * ([keepout_height $height] - $::core_margin)}]
+    return [expr {$core - $keepout}]
   }
+  set low 10.0
+  set high 2000.0
+  while {$high - $low > 0.001} {
+    set middle [expr {($low + $high) / 2}]
+    if {[usable_core_area $middle] < $needed} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  set core_width [snap_up [expr {$high * $aspect_ratio - 2 * $core_margin}] $site_width]
+  set core_height [snap_up [expr {$high - 2 * $core_margin}] $row_height]
+} else {
+  # Fit the largest 3:2 die of the given area onto the row grid
+  set height [expr {sqrt($die_area / $aspect_ratio)}]
+  set core_width [snap_down [expr {$height * $aspect_ratio - 2 * $core_margin}] $site_width]
+  set core_height [snap_down [expr {$height - 2 * $core_margin}] $row_height]
 }
-set core_width [snap_up [expr {$high * $aspect_ratio - 2 * $core_margin}] $site_width]
-set core_height [snap_up [expr {$high - 2 * $core_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_llx $core_margin
@@ -84,9 +91,9 @@ puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
 
 # Keep-out in the north-east corner, snapped outward to the row grid
 set keepout_llx [expr {$core_llx + [snap_down \
-  [expr {$die_width * (1 - $keepout_width_fraction) - $core_llx}] $site_width]}]
+  [expr {$die_width - [keepout_width $die_width] - $core_llx}] $site_width]}]
 set keepout_lly [expr {$core_lly + [snap_down \
-  [expr {$die_height * (1 - $keepout_height_fraction) - $core_lly}] $row_height]}]
+  [expr {$die_height - [keepout_height $die_height] - $core_lly}] $row_height]}]
 puts [format "Floorplan: keep-out from (%.3f, %.3f) to the north-east corner" \
   $keepout_llx $keepout_lly]
 
@@ -225,9 +232,14 @@ foreach bterm [$block getBTerms] {
 
 # Keep the ports of each core together, cores 0 to 3 from the north-west down
 # the west edge and 4 to 7 down the east edge below the keep-out.
-set west_top [expr {$north_y - $pin_corner_clearance}]
-set west_bottom [expr {$south_macros_ury + $pin_corner_clearance}]
 set east_top [expr {$keepout_lly - $pin_corner_clearance}]
+if {$core_pin_span eq "band"} {
+  set west_top [expr {$north_y - $pin_corner_clearance}]
+  set west_bottom [expr {$south_macros_ury + $pin_corner_clearance}]
+} else {
+  set west_top $east_top
+  set west_bottom [expr {$core_lly + $pin_corner_clearance}]
+}
 set east_bottom $west_bottom
 foreach core {0 1 2 3 4 5 6 7} {
   if {$core < 4} {

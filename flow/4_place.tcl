@@ -13,6 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routing estimate the placer packs the channel mouths between macros and the
 # logic beside the M9 strap groups, where global routing then ran over the
 # reserve on the horizontal layers.
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+set routability {}
+if {$place_routability_target ne ""} {
+  set routability [list -routability_target_rc_metric $place_routability_target]
+}
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
+  {*}$routability
 
 write_db $layout_dir/4_gpl.odb

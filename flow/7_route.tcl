@@ -42,11 +42,16 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental
+tee -variable route_messages {global_route -end_incremental}
 global_connect
 check_supply_pins
 estimate_parasitics -global_routing
 set worst_setup [report_scene_slacks 7_groute]
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/7_groute_paths.rpt
+
+# Stop before detailed routing on congestion away from the straps
+check_route_congestion $report_dir/7_congestion.rpt $route_messages
 
 # Stop before detailed routing if timing is far from met on the global routes
 if {$worst_setup eq "" || $worst_setup < -$route_setup_limit} {

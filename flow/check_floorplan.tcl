@@ -34,11 +34,15 @@ puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" \
 # Outline
 set ratio [expr {$die_width / $die_height}]
 result outline_aspect [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "%.3f (target %.3f)" $ratio $aspect_ratio]
+if {$die_area ne ""} {
+  result outline_area [expr {$die_width * $die_height <= $die_area}] \
+    [format "%.0f um2 (limit %.0f)" [expr {$die_width * $die_height}] $die_area]
+}
 
 # Keep-out: a placement blockage and M1 to M5 obstructions that cover the
 # required corner
-set keepout_x [expr {[$die xMax] - round($die_width * $keepout_width_fraction * $dbu)}]
-set keepout_y [expr {[$die yMax] - round($die_height * $keepout_height_fraction * $dbu)}]
+set keepout_x [expr {[$die xMax] - round([keepout_width $die_width] * $dbu)}]
+set keepout_y [expr {[$die yMax] - round([keepout_height $die_height] * $dbu)}]
 set keepout {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

@@ -57,8 +57,8 @@ result slvt_share [expr {$slvt_share <= $slvt_limit}] \
 
 # Keep-out corner of the die
 set die [$block getDieArea]
-set kx1 [expr {[$die xMax] - round([$die dx] * $keepout_width_fraction)}]
-set ky1 [expr {[$die yMax] - round([$die dy] * $keepout_height_fraction)}]
+set kx1 [expr {[$die xMax] - round([keepout_width [expr {double([$die dx]) / $dbu}]] * $dbu)}]
+set ky1 [expr {[$die yMax] - round([keepout_height [expr {double([$die dy]) / $dbu}]] * $dbu)}]
 set kx2 [$die xMax]
 set ky2 [$die yMax]
 puts [format "INFO keepout: (%.3f, %.3f) to (%.3f, %.3f) um" \

@@ -30,4 +30,4 @@ gui::set_heatmap Placement GridY 2
 gui::set_heatmap Placement rebuild
 file mkdir $root_dir/doc/images
 save_image -width 600 -display_option {{Heat Maps/Placement Density} true} \
-  $root_dir/doc/images/tsf_placed.png
+  [setting_from_env LAYOUT_PICTURE $root_dir/doc/images/tsf_placed.png]

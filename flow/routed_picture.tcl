@@ -34,4 +34,4 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 600 $root_dir/doc/images/tsf_routed.png
+save_image -width 600 [setting_from_env LAYOUT_PICTURE $root_dir/doc/images/tsf_routed.png]

@@ -131,6 +131,12 @@ set core_margin 1.08
 set site_name asap7sc7p5t
 set keepout_width_fraction 0.2
 set keepout_height_fraction 0.25
+# Release 1.0 sizes the die for its utilization, pins the cores between the
+# macro rows and sizes the keep-out by fractions of the die.
+set die_area ""
+set keepout_size ""
+set core_pin_span band
+set place_routability_target ""
 set keepout_layers {M1 M2 M3 M4 M5}
 # Rows stop two sites short of the keep-out, so that no rail end meets its M2 blockage
 set keepout_row_gap 0.108
@@ -144,6 +150,39 @@ set macro_back_gap 0.54
 set banks_north {0 1}
 set banks_south_west {2}
 set banks_south_east {3}
+
+# Release 1.3C, the compact layout, takes a fixed die of at most 24,360 um2 with
+# the monitor keep-out at its release 1.0 size. The cores' pins spread from the
+# south corner to the keep-out, at one pitch on both edges, since the band
+# between the macro rows is 7 um narrower.
+set layout_release [setting_from_env LAYOUT_RELEASE 1.0]
+switch -- $layout_release {
+  1.0 {}
+  1.3C {
+    set die_area 24360
+    set keepout_size {40.262 33.615}
+    set core_pin_span band
+    set utilization 0.61
+    set place_routability_target 0.7
+  }
+  default {
+    error "Floorplan: no settings for layout release $layout_release"
+  }
+}
+
+# Keep-out size on a die of the given size
+proc keepout_width {die_width} {
+  if {$::keepout_size ne ""} {
+    return [lindex $::keepout_size 0]
+  }
+  return [expr {$die_width * $::keepout_width_fraction}]
+}
+proc keepout_height {die_height} {
+  if {$::keepout_size ne ""} {
+    return [lindex $::keepout_size 1]
+  }
+  return [expr {$die_height * $::keepout_height_fraction}]
+}
 
 # Pins
 set pin_layers_horizontal {M4 M6}
@@ -416,4 +455,74 @@ proc check_scan_chains {chain_file} {
     error "Scan: no flop found in $chain_file"
   }
   puts "Scan: $chains chains of $flops flops run in order from scan_in to scan_out"
+}
+
+# Stop before detailed routing unless every gcell edge over the global
+# router's reserve lies under an M9 strap group, whose via stacks take tracks
+# on every layer below, and the router reports no edge short of real tracks.
+# A group is a VDD and VSS pair with its gap, since the gcell between the two
+# stacks keeps only the tracks that they leave.
+proc check_route_congestion {report messages} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+          lappend straps [list [expr {double([$sbox xMin]) / $dbu}] [expr {double([$sbox xMax]) / $dbu}]]
+        }
+      }
+    }
+  }
+  set groups {}
+  foreach strap [lsort -real -index 0 -unique $straps] {
+    lassign [lindex $groups end] group_x1 group_x2
+    if {[llength $groups] && [lindex $strap 0] - $group_x2 <= $::strap_pair_gap + 0.001} {
+      lset groups end [list $group_x1 [expr {max($group_x2, [lindex $strap 1])}]]
+    } else {
+      lappend groups $strap
+    }
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set entries [regexp -all -inline \
+    {congestion:\d+\s+bbox = \(([\d.]+), [\d.]+\) - \(([\d.]+), [\d.]+\)} $text]
+  set count [expr {[llength $entries] / 3}]
+  if {$count != [regexp -all {violation type:} $text]} {
+    error "Routing: [regexp -all {violation type:} $text] entries in [file tail $report], $count read"
+  }
+
+  # Read the router's count of edges short of real tracks
+  if {[regexp {GRT-9010\][^\n]*all have free tracks} $messages]} {
+    set short 0
+  } elseif {[regexp {(\d+) edges short of tracks} $messages -> short]} {
+  } elseif {$count == 0 && ![regexp {GRT-9010} $messages]} {
+    set short 0
+  } else {
+    error "Routing: no count of edges short of tracks in the router's messages"
+  }
+
+  set under_straps 0
+  set elsewhere {}
+  foreach {match x1 x2} $entries {
+    set covered 0
+    foreach group $groups {
+      if {[lindex $group 0] < $x2 && [lindex $group 1] > $x1} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      incr under_straps
+    } else {
+      lappend elsewhere [format "%.1f" $x1]
+    }
+  }
+  puts "Routing: $count edges over the reserve, $under_straps under M9 strap groups, $short short of real tracks"
+  if {$short > 0 || [llength $elsewhere] > 0} {
+    set places [expr {[llength $elsewhere] ? " (x [lrange [lsort -unique -real $elsewhere] 0 9] um)" : ""}]
+    error "Routing: [llength $elsewhere] edges over the reserve away from the strap groups$places, $short short of real tracks; detailed routing not started"
+  }
 }

@@ -6,8 +6,8 @@ read_db $layout_dir/5_place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set keepout_x [expr {[$die xMax] * (1 - $keepout_width_fraction) / $dbu}]
-set keepout_y [expr {[$die yMax] * (1 - $keepout_height_fraction) / $dbu}]
+set keepout_x [expr {[$die xMax] / $dbu - [keepout_width [expr {[$die dx] / double($dbu)}]]}]
+set keepout_y [expr {[$die yMax] / $dbu - [keepout_height [expr {[$die dy] / double($dbu)}]]}]
 set failures 0
 
 # Run a check that must pass, then one that must stop with its message
@@ -35,6 +35,18 @@ proc expect_stop {name pattern script} {
 expect_pass constraints {read_constraints $sdc_file}
 expect_pass macros {check_macros $keepout_x $keepout_y}
 expect_pass supply {check_supply_pins}
+
+# Give the routing gate an edge under a strap, one away from the straps,
+# edges short of real tracks and messages without a count
+set free_tracks {[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.}
+expect_pass congestion {check_route_congestion tests/cases/congestion_under_strap.rpt $free_tracks}
+expect_stop congestion_off_strap "Routing: 1 edges over the reserve away from the strap groups*" \
+  {check_route_congestion tests/cases/congestion_off_strap.rpt $free_tracks}
+expect_stop congestion_short "Routing:*2 short of real tracks*" \
+  {check_route_congestion tests/cases/congestion_under_strap.rpt \
+    {[INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 2 edges short of tracks.}}
+expect_stop congestion_unread "Routing: no count of edges short of tracks*" \
+  {check_route_congestion tests/cases/congestion_under_strap.rpt {}}
 
 # Read an exception on a port that does not exist
 expect_stop constraints_unmatched "Constraints:*snp_parity*" \
