@@ -9,7 +9,8 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-steps ci-signoff ci-signoff-log-clear ci-signoff-cpl-order signoff own-checks eco-own-checks model help
+.PHONY: all ci ci-steps ci-signoff ci-signoff-log-clear ci-signoff-cpl-order ci-signoff-compact signoff signoff-earlier \
+  own-checks eco-own-checks model help
 
 all: place check-floorplan picture
 
@@ -35,12 +36,13 @@ include tools/simulation.mk
 include tools/final_checks.mk
 include tools/views.mk
 include eco/eco.mk
+include flow/compact.mk
 include tools/eco.mk
 include tests/proofs.mk
 
 # checks of every landing
-CI_STEPS := ci-signoff ci-signoff-log-clear ci-signoff-cpl-order eco-patch-fails place check-floorplan \
-  check-floorplan-bad equivalence early xcheck xcheck-fails
+CI_STEPS := ci-signoff ci-signoff-log-clear ci-signoff-cpl-order ci-signoff-compact eco-patch-fails place \
+  check-floorplan check-floorplan-bad equivalence early compact-place xcheck xcheck-fails
 
 ci: $(CI_STEPS)
 	@echo "ci: every step passed"
@@ -61,6 +63,10 @@ ci-signoff-cpl-order: cpl_order-sources
 	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.3"
 	signoff run signoff/tsf_cpl_order.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff_ci_cpl_order
+
+ci-signoff-compact: cpl_order-sources
+	@echo "ci: sign-off of lock and design of release 1.3C"
+	signoff run signoff/tsf_compact.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff_ci_compact
 
 # Own checks of a final netlist and layout, and its hand-off views
 OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
@@ -99,28 +105,47 @@ eco-own-checks: error_log-own-checks
 # Final DEFs of the signed-off releases 1.0 to 1.3
 RELEASED_DEFS := signoff/released_defs.sha256
 
-# Whole sign-off of release 1.0, then of the ECOs of releases 1.1, 1.2 and 1.3, each built on the
-# one before, each followed by the own checks of its final netlist and layout and by its
-# hand-off views. The final DEFs of 1.0 to 1.3 must be the signed-off ones. Every step runs
-# even when an earlier one fails.
+# The release run. Releases 1.0 to 1.3 are rebuilt in turn, each ECO on the database of the
+# release before it, their final DEFs are held to the signed-off sha256 and their benches run in
+# the sign-off's bench check. Then release 1.3 and the compact layout of release 1.3C get the whole
+# sign-off, each followed by the own checks of its final netlist and layout and by its hand-off
+# views. Every step runs even when an earlier one fails.
 signoff: gds
 	@status=0; \
-	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  for release in error_log:1.1 log_clear:1.2 cpl_order:1.3; do \
-	    name=$${release%%:*}; number=$${release##*:}; \
-	    if $(MAKE) --no-print-directory $$name-gds; then \
-	      signoff run signoff/tsf_$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	      $(MAKE) --no-print-directory $$name-own-checks || status=1; \
-	    else \
-	      echo "signoff: FAIL, the release $$number ECO layout was not built"; status=1; \
-	    fi; \
+	    $(MAKE) --no-print-directory $${release%%:*}-gds \
+	      || { echo "signoff: FAIL, the release $${release##*:} ECO layout was not built"; status=1; }; \
 	  done; \
 	  if sha256sum --strict -c $(RELEASED_DEFS); then \
 	    echo "signoff: the final DEFs of releases 1.0 to 1.3 are the signed-off ones"; \
 	  else \
 	    echo "signoff: FAIL, a final DEF of release 1.0 to 1.3 differs from the signed-off one"; status=1; \
 	  fi; \
+	  $(MAKE) --no-print-directory error_log-sources log_clear-sources || status=1; \
+	  for name in tsf tsf_error_log tsf_log_clear; do \
+	    signoff run signoff/$$name.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench/$$name \
+	      || status=1; \
+	  done; \
+	  signoff run signoff/tsf_cpl_order.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory cpl_order-own-checks || status=1; \
+	  $(MAKE) --no-print-directory compact-signoff || status=1; \
+	  exit $$status
+
+# Whole sign-off of releases 1.0, 1.1 and 1.2, each followed by its own checks and views. The
+# release run leaves it out to keep within its time, so it runs once for each new release.
+signoff-earlier: gds
+	@status=0; \
+	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  for release in error_log:1.1 log_clear:1.2; do \
+	    name=$${release%%:*}; number=$${release##*:}; \
+	    if $(MAKE) --no-print-directory $$name-gds; then \
+	      signoff run signoff/tsf_$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	      $(MAKE) --no-print-directory $$name-own-checks || status=1; \
+	    else \
+	      echo "signoff-earlier: FAIL, the release $$number ECO layout was not built"; status=1; \
+	    fi; \
+	  done; \
 	  exit $$status
 
 help:
