@@ -152,9 +152,11 @@ set banks_south_west {2}
 set banks_south_east {3}
 
 # Release 1.3C, the compact layout, takes a fixed die of at most 24,360 um2 with
-# the monitor keep-out at its release 1.0 size. The cores' pins spread from the
-# south corner to the keep-out, at one pitch on both edges, since the band
-# between the macro rows is 7 um narrower.
+# the monitor keep-out at its release 1.0 size. Its cores' pins stay between the
+# macro rows: spread down to the south edge, the southern cores' nets crossed
+# the south banks on M6 alone and overflowed at the strap groups over them.
+# Placement aims at 65% of the routing capacity, below the router's reserve,
+# to spread the bank logic in the narrower band.
 set layout_release [setting_from_env LAYOUT_RELEASE 1.0]
 switch -- $layout_release {
   1.0 {}
@@ -163,7 +165,7 @@ switch -- $layout_release {
     set keepout_size {40.262 33.615}
     set core_pin_span band
     set utilization 0.61
-    set place_routability_target 0.7
+    set place_routability_target 0.65
   }
   default {
     error "Floorplan: no settings for layout release $layout_release"
