@@ -5,8 +5,9 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 Each row below is a failing case that the review showed, with the fix that the specification
 now contains and the test or run that covers it. Rows R1 to R18 come from the first review of
 the plan, rows C1 to C6 from a second one, rows E1 to E5 from the review of the release 1.1
-ECO plan, rows F1 to F5 from the review of the release 1.2 ECO plan and rows G1 to G3 from the
-review of the release 1.3 ECO plan. No requirement was eased.
+ECO plan, rows F1 to F5 from the review of the release 1.2 ECO plan, rows G1 to G3 from the
+review of the release 1.3 ECO plan and rows H1 to H5 from the review of the plan of the compact
+layout, release 1.3C. No requirement was eased.
 
 Bench runs are named as in ``design.json`` (for example ``test=directed``), those of release
 1.1 as in ``eco/error_log/design.json``, those of release 1.2 as in
@@ -362,3 +363,53 @@ architecture, so the fixes were worked through the same cases.
        a reset of full width, for ``rst_core_n`` and ``rst_ring_n`` alike.
      - The reset width table of the Interlaken-TSF interface document (section Resets and modes),
        the minimum-width cases of the reset_width case of release 1.3
+   * - H1
+     - At 23,000 um\ :sup:`2` (15% smaller) the band between the macro rows falls from 48.3 to
+       37.7 um, 22% fewer horizontal tracks for the same east-west nets, and the cells fill about
+       62% of the core less the keep-out and macros. Release 1.0's tightest routing and five in
+       six of its edges over the reserve lay in that band.
+     - high
+     - The outline is at most 24,360 um\ :sup:`2` (band 41.0 um). The band, the pin spans and the
+       unit regions are sized from their nets in the specification (section Release 1.3C compact
+       layout), and a smaller outline is taken only where the first trial's map shows room.
+     - The trials T1 to T5 of the compact layout record, with the congestion map by direction
+       after each, and ``routing`` of ``tsf_compact``
+   * - H2
+     - The gate "no global-route overflow" before detailed routing would have stopped release 1.0,
+       which closed with 14 tracks over the 25% reserve, all under M9 via stacks. 1.3C keeps that
+       grid, so every run would stop or the gate would be waived without a record.
+     - high
+     - ``7_route`` starts detailed routing only when the router reports no edge short of real
+       tracks, every edge over the reserve lies under an M9 strap group (counted in the log), and
+       setup misses by at most 50 ps. The detailed router's violations then judge.
+     - ``make check-stages-fail`` (an edge away from the groups, edges short of tracks and an
+       unread count each stop the gate), the trials of the compact layout record, 0 violations in
+       ``routing`` of ``tsf_compact``
+   * - H3
+     - Checking 1.0 to 1.3 by DEF hash alone drops their sign-off on a figure (18,702 s for four
+       releases) taken beside other runs, while the installed command's shift-setup reading of
+       the unchanged 1.0 layout moved from +4.879 to +1.410 ns.
+     - high
+     - The release run (``make signoff``) rebuilds releases 1.0 to 1.3 to their signed-off DEFs
+       with their benches and signs off 1.3 and 1.3C in full with the own checks.
+       ``make signoff-earlier`` signs off 1.0 to 1.2 in full once a release. The shift reading is
+       explained from the report (release 1.3 record, section Shift-mode setup).
+     - The release run and the run of ``make signoff-earlier`` in the table of runs, the README's
+       table of releases
+   * - H4
+     - The netlist patch of 1.1 to 1.3 gave each proof 5,000 ms and counted an undecided register
+       as changed, so under load a proof time-out gave another patch and another 1.3 DEF.
+     - high
+     - An undecided proof stops the patch with an error, with a limit of 60,000 ms a proof. The
+       signed-off patches and DEFs still come out.
+     - ``make eco-patch-fails`` (a miter held undecided stops the patch), two rebuilds of 1.3 to
+       the signed-off DEF in the record of the patch proofs
+   * - H5
+     - Release 1.3C keeps 1.3's ID 0x75F3 while the targets table reads "ID: a value per release",
+       so the claim that it meets every target is false, and a new ID would need an RTL and bench
+       change that the plan rules out.
+     - medium
+     - 1.3C is a layout variant of 1.3. The ID names the RTL release, and the SoC tells the layouts
+       apart by their views. The targets table's ID row says so.
+     - The Interlaken-TSF interface document (section Releases), the README's targets and releases
+       tables

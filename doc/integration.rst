@@ -55,6 +55,49 @@ names, and its views are built and read back with::
     make views-check VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/error_log/views
     make views-check-fails VIEWS_LAYOUT=build/error_log/layout VIEWS_DIR=build/error_log/views
 
+Release 1.3C
+------------
+
+Release 1.3C has the ports, timing constraints, function and ID (0x75F3) of release 1.3 in a
+smaller outline, for the SoC's cost-reduced floorplan. The ID names the RTL release, so software
+reads the same ID on both, and you tell the two layouts apart by their views. Each port is on the
+same edge and in the same order, but at another position, so the parent's routing to the block
+must follow the 1.3C LEF. Its layout stands in ``build/compact/layout``, and
+``make compact-own-checks`` builds its views into ``build/compact/views`` and reads them back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Releases 1.0 to 1.3
+     - Release 1.3C
+   * - Die (um)
+     - 201.312 x 134.460
+     - 191.106 x 127.170
+   * - Die area (um\ :sup:`2`)
+     - 27,068
+     - 24,303
+   * - Keep-out (north-east corner, as laid)
+     - from (161.028, 100.710) um
+     - from (150.822, 93.420) um
+   * - West pins (y, um)
+     - 45.1 to 89.4
+     - 45.1 to 82.1
+   * - East pins (y, um)
+     - 45.1 to 96.5
+     - 45.1 to 85.8
+   * - South pins (x, um)
+     - 63.4 to 131.0
+     - 63.4 to 127.6
+   * - North pins (x, um)
+     - 124.2 to 159.0
+     - 124.2 to 148.8
+
+The keep-out keeps its size of 40.284 x 33.750 um as laid. The rest of these notes gives the
+figures of release 1.0. The compact layout record lists the 1.3C figures that differ: slack,
+clock latency and skew, static drop and the scan chains.
+
 Outline and pins
 ----------------
 

@@ -691,7 +691,10 @@ cases that releases 1.0 to 1.2 have as errata (subsection Errata of releases 1.0
      - As in release 1.0
      - Gated by the reset pin and the second stage of its synchronizer
 
-A block whose ID reads 0x75F3 is release 1.3, and every rule of this document holds for it. A
+A block whose ID reads 0x75F3 is release 1.3, and every rule of this document holds for it.
+Release 1.3C is the RTL of release 1.3 in a smaller layout, so it also reads 0x75F3 and behaves
+exactly as release 1.3 at its ports and registers. The ID names the RTL release. The SoC tells the
+two layouts apart by their views, not by software. A
 block that reads 0x75F2 is release 1.2, which has the same log and clear and the errata below. A
 block that reads 0x75F1 is release 1.0 or 1.1. Until a lookup has found a parity error, no register
 tells these two apart, because release 1.1 reads 0 at address 0x05 as release 1.0 does. Once an

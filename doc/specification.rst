@@ -1032,12 +1032,9 @@ the logic that serves them.
 The band between the macro rows falls from 48.3 to 41.0 um (y = 43.08 to 84.09 um), so it has
 15% fewer horizontal tracks for the same east-west nets. In release 1.0 it held the tightest
 routing of the block and most of the gcell edges over the global router's reserve. Two changes
-take load off it:
-
-- The 752 per-core port nets no longer all enter the band. Their pins spread over the whole
-  edge below the keep-out (next section), so that the nets of the southern cores cross the
-  south banks on M6 and M7, above the macros' obstructions on M1 to M4.
-- The units that the band feeds keep to their sides of it, as the table below shows.
+were planned to take load off it. The first, pins spread along the whole edge, overloaded the
+M6 over the south banks and was dropped (next section). The second, placement that spreads the
+logic of the north banks against the router's reserve, is kept (section Placement).
 
 The region of each unit is where the first placement of release 1.3C put it (``4_place`` of the
 first trial, the 10th to the 90th percentile of its cells' positions). Cells whose names carry no
@@ -1090,13 +1087,25 @@ Pins
 
 The pins keep the edges and the order of release 1.0. Each core's fill, response, invalidate,
 acknowledge and ``core_active`` pins (94) take a quarter of their edge's span, cores 0 to 3 from
-the north down the west edge and 4 to 7 down the east edge. The east span runs from 2 um above
-the core's south edge to 2 um below the keep-out, 88.3 um for 376 pins (0.235 um a pin on average,
-on M4 and M6). The west edge takes the same span, so both edges have one pitch and each core
-meets its pins at the same height on either side. In release 1.0 the pins stood between the
-macro rows, 44.3 um on the west and 53.6 um on the east. The 66 south pins lie between the south
-banks (x = 63.3 to 127.8 um) and the 69 north pins between bank 1 and the keep-out (x = 124.1 to
-148.8 um).
+the north down the west edge and 4 to 7 down the east edge. The plan spread both spans from 2 um
+above the core's south edge to 2 um below the keep-out (88.3 um for 376 pins), to keep the port
+nets of the southern cores out of the band. The first trial showed the cost: those nets crossed
+the south banks on M6, the only horizontal layer above the macros' obstructions, and overflowed
+at the strap groups over them (compact layout record, trial T1). The spans are therefore those of
+release 1.0, between the macro rows: 2 um inside the rows on the west (45.1 to 82.1 um as placed)
+and from 2 um above the south row to 2 um below the keep-out on the east (45.1 to 85.8 um as
+placed). The 66 south pins lie between the south banks (x = 63.4 to 127.6 um) and the 69 north
+pins between bank 1 and the keep-out (x = 124.2 to 148.8 um).
+
+Placement
+~~~~~~~~~
+
+The cells fill more of the band than in release 1.0, and the placer judged routing demand against
+the whole capacity of each layer while the global router keeps a quarter of it in reserve. The
+bank logic then stayed packed below the back-to-back macros of each north bank, where the strap
+groups drop their stacks on every rail. Placement of release 1.3C therefore swells cells in
+congested areas until the estimated demand is 65% of the capacity
+(``place_routability_target``). Release 1.0 keeps the placer's default.
 
 Power grid, scan and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
