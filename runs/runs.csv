@@ -57,3 +57,9 @@ eco-patch-fails-e5499ef,proofs,,,,,,,make eco-patch-fails with the hard-miter ca
 h4-rebuild13-1,eco,,,,,0,,rm build/cpl_order/layout then make cpl_order-gds at 8 threads under taskset -c 0-3 on 1014b79: load 10.31 to 10.05; 1.3 steps 785 s; slowest proof 282 ms; patch byte-identical; final DEF 917b70c7 signed-off
 h4-rebuild13-2,eco,,,,,0,,rm build/cpl_order/layout then make cpl_order-gds beside other layout runs: load 9.24 to 16.00 and 22.7 during 1_patch; 1.3 steps 964 s; slowest proof 242 ms; patch byte-identical; final DEF 917b70c7 signed-off
 h4-rebuild11-12,eco,,,,,0,,rm build/error_log/layout then build/log_clear/layout then make error_log-gds log_clear-gds cpl_order-gds under taskset -c 0-3: load 16.13 to 14.91; 1.1 771 s and 1.2 700 s; no 1.3 step ran; slowest proof 659 ms; DEFs 7a15d0bb and 15314ddd; sha256sum -c of all four releases OK
+compact-t1,7_groute,0.0343,0.000,0.0104,667,,,1.3C with the plan's core pins from the south edge to the keep-out: 534 report edges over the reserve (517 horizontal) over bank 2 and in the band; 45 away from the straps; 0 short of real tracks; stopped before detailed routing
+compact-t2,7_groute,0.0428,0.000,0.0110,192,,,1.3C with core pins between the macro rows: 162 report edges; bank 1 logic packed in the band at x 85 to 96 um; stopped before detailed routing
+compact-t3,7_groute,0.0252,0.000,0.0106,41,,,1.3C with placement aiming at 75% of the routing capacity: 38 report edges; 6 away from the strap groups; stopped before detailed routing
+compact-t4,7_groute,0.0327,0.000,0.0105,18,,,1.3C at 70%: 17 report edges; 1 beside the group at 87.28 um; stopped before detailed routing
+compact-t5,9_eco,0.0337,0.000,0.0074,63,0,,1.3C at 65% (commit dcabe9f): 63 edges all under strap groups; detailed routing 0 violations; extracted SS setup +33.7 ps FF hold +7.4 ps; ECO stage repaired nothing; final DEF d1df8e23
+rebuild-dcabe9f,finish,,,,,,,working build of 1.0 to 1.3 with the layout-release settings and the new patch tool: sha256sum -c of all four final DEFs OK beside the compact trials

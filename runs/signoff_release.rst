@@ -383,3 +383,109 @@ views with their check passed on each release. Its slack figures for 1.0 to 1.2 
 their own runs to within 0.1 ps, except the shift mode's worst setup, which now reads +1,410 ps
 on the path from ``rst_core_n`` to ``fill_rsp_valid[3]`` (``runs/eco_cpl_order.rst``, section
 Timing). The release 1.3 figures are in the README and in the run record of its ECO.
+
+
+Release 1.0 against the targets
+-------------------------------
+
+The figures of release 1.0 from its sign-off run ``signoff-b02e878``, as the README gave them
+until release 1.3C took the column. The shift-mode setup of 1.0 reads +1.410 ns in
+``signoff-ad3dba2`` on the same layout, on an input-to-output path (release 1.3 record, section
+Shift-mode setup). Figures that rest on the abstract SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 34 24
+
+   * - Target
+     - Specification
+     - Release 1.0 (``signoff-b02e878``)
+     - Where
+   * - Core clock, SS 0.63 V 100 C
+     - 1.0 GHz, setup slack at least 0
+     - +27.9 ps (func and mbist), +4.879 ns (shift at 100 MHz)
+     - slack
+   * - Hold, every mode and corner
+     - at least 0
+     - +8.9 ps (FF)
+     - slack
+   * - Snoop throughput
+     - 1.0 a cycle
+     - 1.000000
+     - bench, workload run
+   * - Fill throughput
+     - 1.0 a cycle
+     - 1.000000
+     - bench, workload run
+   * - Snoop to invalidate
+     - at most 8 cycles
+     - 7
+     - bench, latency run
+   * - Memory BIST of 16 macros
+     - at most 12,000 cycles
+     - 5,124; a planted stuck-at cell fails its macro only (MBIST_FAIL bit 6)
+     - bench, gatesim
+   * - ID
+     - a value per release
+     - 0x75F1
+     - bench
+   * - Size
+     - about 50,000 cells (limit 100,000)
+     - 45,721 synthesized, 54,194 routed without fill and taps
+     - size, frozen
+   * - Die area
+     - at most 27,070 um2 (frozen outline)
+     - 27,068 um2
+     - goals, frozen
+   * - Utilization
+     - 54% at the start
+     - 53.9% at the floorplan
+     - ``make check-targets``
+   * - Keep-out
+     - no cells, no routing below M6
+     - 0 cells, 0 shapes below M6
+     - ``make check-targets``
+   * - SLVT share
+     - at most 28% of cells
+     - 4.1%
+     - ``make check-targets``
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.65% VDD, 0.53% VSS (estimate)
+     - ir
+   * - Power
+     - (no limit)
+     - 85.5 mW at TT on the workload (estimate)
+     - power
+   * - Scan
+     - chains of at most 1,000, within 5%
+     - 14 chains of 971 to 972 flops; all shift, and 13 capture patterns unload as predicted
+     - ``make check-targets``, ``make scan-sim``, ``make scan-capture``
+   * - Layers
+     - signals M1 to M7, power M8 and M9
+     - signals up to M7, grid on M8 and M9
+     - routing, ``make check-targets``
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - coverage
+   * - Mutants
+     - 85% and 70% caught
+     - 30 of 30 and 20 of 20
+     - mutants
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved
+     - equiv, rtl
+   * - DRC
+     - no marker beyond a stock block's
+     - none (59 sampled windows; 155 of 294, 77.2% of the signal wire, over five draws)
+     - drc
+   * - LVS, routing
+     - clean
+     - clean, 0 router violations
+     - lvs, routing
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC
+     - built from the final layout and read back
+     - ``make views``, ``make views-check``
