@@ -157,7 +157,8 @@ Figure                              Release 1.3           Release 1.3C
 ==================================  ====================  ====================
 Die area                            27,068 um2            24,303 um2
 Utilization at the floorplan        53.90%                60.85%
-Utilization as placed               58.9%                 66.71%
+Utilization as placed, own check    \-                    66.71%
+Utilization, sign-off's figure      58.93%                65.70%
 Final cells and macros over the     \-                    68.90% (cells 9,395
 core less the keep-out                                    um2, macros 6,001)
 Setup, SS, func and mbist           +30.2 ps              +33.6 ps
