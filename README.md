@@ -6,74 +6,79 @@ coherent interconnect against that record and against the page-table walks in fl
 invalidates to the cores that hold the line, and returns a completion when they have all
 acknowledged. It is one flat block in ASAP7 at 1.0 GHz with 16 SRAM macros, memory BIST, full
 scan and a configuration ring. Releases 1.1 to 1.3 are functional ECOs, each on the routed
-database of the release before it; their RTL and bench changes are patches in `eco/`, and their
-records, with pictures of the changed regions, are in `runs/`.
+database of the release before it, with their RTL and bench changes as patches in `eco/`.
+Release 1.3C is the RTL of release 1.3 in a new layout of 24,303 um2, 10.2% smaller, for the
+SoC's cost-reduced floorplan (`runs/compact.rst`).
 
-<img src="doc/images/tsf_routed.png" alt="Routed layout: banks 0 and 1 along the north edge, banks 2 and 3 in the south corners, the keep-out at the north-east" width="400">
+<img src="doc/images/tsf_compact_routed.png" alt="Routed layout of release 1.3C: banks 0 and 1 along the north edge, banks 2 and 3 in the south corners, the keep-out at the north-east" width="400">
 
 ## Releases
 
 Software tells the releases apart by ID and, for 1.0 and 1.1, by ERROR_LOG
-(`doc/interface.rst`, section Releases). Only the `signoff` command's SIGNOFF PASS signs a
-release off.
+(`doc/interface.rst`, section Releases). The ID names the RTL release, so 1.3 and 1.3C both
+read 0x75F3, and the SoC tells those two layouts apart by their views. Only the `signoff`
+command's SIGNOFF PASS signs a release off.
 
 | Release | ID | What changed | Sign-off run | Commit | Verdict |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | 0x75F1 | the block | `signoff-b02e878` | `b02e878` | SIGNOFF PASS (`tsf`) |
 | 1.1 | 0x75F1 | ERROR_LOG, the first-error log at ring address 0x05 (`runs/eco_error_log.rst`) | `signoff-c90651f` | `c90651f` | SIGNOFF PASS (`tsf_error_log`) |
 | 1.2 | 0x75F2 | a log clear that loses no error, by a read flag (`runs/eco_log_clear.rst`) | `signoff-dbeac23` | `dbeac23` | SIGNOFF PASS (`tsf_log_clear`) |
 | 1.3 | 0x75F3 | completions in acceptance order after a flush-all, ports held through a short reset (`runs/eco_cpl_order.rst`) | `signoff-ad3dba2` | `ad3dba2` | SIGNOFF PASS (`tsf_cpl_order`) |
+| 1.3C | 0x75F3 | the RTL of 1.3 in the compact outline, a new layout from its netlist (`runs/compact.rst`) | `signoff-compact-dcabe9f` (working build) | `dcabe9f` | not signed off: 28 checks pass, `record` waits for the release run's `--record` |
 
-Each signed-off run is a clean-checkout `make signoff SIGNOFF_FLAGS=--record`, which rebuilt every
-earlier release with its signed-off final DEF (`signoff/released_defs.sha256`). The run
-`signoff-ad3dba2` rebuilt all four releases in 18,702 s at eight threads and gave SIGNOFF PASS
-for `tsf`, `tsf_error_log`, `tsf_log_clear` and `tsf_cpl_order`, with the own checks passing on
-each and the final DEFs of 1.0, 1.1 and 1.2 equal to the signed-off ones. The commits after
-`ad3dba2` add bench checks (a twelfth 1.0 run among them, with a macro model that takes several
-stuck bits), proofs and records; they change no RTL, constraint or layout script, and CI passed on
-`77f9833` with them.
+`make signoff` is the release run. It rebuilds releases 1.0 to 1.3 to their signed-off final DEFs
+(`signoff/released_defs.sha256`), runs their benches, and signs off 1.3 and 1.3C in full with the
+own checks and views. `make signoff-earlier` signs off 1.0 to 1.2 in full, once for each new
+release. The run `signoff-ad3dba2` of four whole sign-offs took 18,702 s, beyond the 4.5 hours
+that a release run may take, so the whole five-configuration run was split this way.
 
 ## Targets and results
 
-The figures of release 1.0 come from its sign-off run `signoff-b02e878`, and those of release
-1.3 from `signoff-ad3dba2`; those of 1.1 and 1.2, each from its own clean-checkout run, are in
-`runs/signoff_release.rst`. Figures that rest on the abstract SRAM views (timing into and out of
-the macros, power and IR drop) are estimates. The shift-mode setup of 1.0 reads +1.410 ns in
-`signoff-ad3dba2` on the same layout, on the input-to-output path from `rst_core_n` to
-`fill_rsp_valid[3]`, which has 2 ns between the two 4 ns tester budgets. The +4.879 ns of
-`signoff-b02e878` is the worst path into a register (`rst_core_n` to
-`u_shootdown.entry_send[26]`), which `signoff-ad3dba2` reads at the same figure. The earlier
-sign-off command did not count the port-to-port paths in its worst setup, and the design did not
-change (`runs/eco_cpl_order.rst`, section Shift-mode setup).
+The figures of release 1.3 come from `signoff-ad3dba2` and those of 1.3C from the working run
+`signoff-compact-dcabe9f`; those of 1.0 to 1.2 are in `runs/signoff_release.rst`. Figures that
+rest on the abstract SRAM views (timing into and out of the macros, power and IR drop) are
+estimates. Shift setup is read on an input-to-output path between the two 4 ns tester budgets
+(`runs/eco_cpl_order.rst`, section Shift-mode setup).
 
-| Target | Specification | Release 1.0 (`signoff-b02e878`) | Release 1.3 (`signoff-ad3dba2`) | Where |
+| Target | Specification | Release 1.3 (`signoff-ad3dba2`) | Release 1.3C (`signoff-compact-dcabe9f`) | Where |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack at least 0 | +27.9 ps (func and mbist), +4.879 ns (shift at 100 MHz) | +30.2 ps (func and mbist), +1.346 ns (shift at 100 MHz) | slack |
-| Hold, every mode and corner | at least 0 | +8.9 ps (FF) | +6.8 ps (FF) | slack |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack at least 0 | +30.2 ps (func and mbist), +1.346 ns (shift at 100 MHz) | +33.6 ps (func and mbist), +1.415 ns (shift at 100 MHz) | slack |
+| Hold, every mode and corner | at least 0 | +6.8 ps (FF) | +9.7 ps (FF) | slack |
 | Snoop throughput | 1.0 a cycle | 1.000000 | 1.000000 | bench, workload run |
 | Fill throughput | 1.0 a cycle | 1.000000 | 1.000000 | bench, workload run |
 | Snoop to invalidate | at most 8 cycles | 7 | 7 | bench, latency run |
-| Memory BIST of 16 macros | at most 12,000 cycles | 5,124; a planted stuck-at cell fails its macro only (MBIST_FAIL bit 6) | 5,124; a planted stuck-at cell fails its macro only (MBIST_FAIL bit 6) | bench, gatesim |
-| ID | a value per release | 0x75F1 | 0x75F3 | bench |
-| Size | about 50,000 cells (limit 100,000) | 45,721 synthesized, 54,194 routed without fill and taps | 46,345 synthesized, 55,092 routed without fill and taps | size, frozen |
-| Die area | at most 27,070 um2 (frozen outline) | 27,068 um2 | 27,068 um2 | goals, frozen |
-| Utilization | 54% at the start | 53.9% at the floorplan | 53.90% at the floorplan | `make check-targets` |
-| Keep-out | no cells, no routing below M6 | 0 cells, 0 shapes below M6 | 0 cells, 0 shapes below M6 | `make check-targets` |
-| SLVT share | at most 28% of cells | 4.1% | 4.4% | `make check-targets` |
-| Static IR drop | at most 3% per rail | 0.65% VDD, 0.53% VSS (estimate) | 0.65% (estimate) | ir |
-| Power | (no limit) | 85.5 mW at TT on the workload (estimate) | 85.8 mW at TT on the workload (estimate) | power |
-| Scan | chains of at most 1,000, within 5% | 14 chains of 971 to 972 flops; all shift, and 13 capture patterns unload as predicted | 14 chains of 971 to 999 flops; shift and capture as predicted | `make check-targets`, `make scan-sim`, `make scan-capture` |
-| Layers | signals M1 to M7, power M8 and M9 | signals up to M7, grid on M8 and M9 | signals up to M7, grid on M8 and M9 | routing, `make check-targets` |
+| Memory BIST of 16 macros | at most 12,000 cycles | 5,124; a planted stuck-at cell fails its macro only | 5,124, the same on the final netlist | bench, gatesim |
+| ID | a value per RTL release | 0x75F3 | 0x75F3, the RTL of 1.3 | bench |
+| Size | about 50,000 cells (limit 100,000) | 46,345 synthesized, 55,092 routed without fill and taps | 46,345 synthesized, 55,326 routed | size, placement |
+| Die area | 1.3: at most 27,070 um2 (frozen outline); 1.3C: at most 24,360 um2 | 27,068 um2 | 24,303 um2 | goals |
+| Utilization | 1.3: 54% at the start; 1.3C: about 61% (plan) | 53.90% at the floorplan | 60.85% at the floorplan, 66.71% as placed | `make check-targets`, `make compact-place` |
+| Keep-out | 40.262 x 33.615 um, no cells, no routing below M6 | 0 cells, 0 shapes below M6 | 0 cells, 0 shapes below M6 | `make check-targets` |
+| SLVT share | at most 28% of cells | 4.4% | 5.1% | `make check-targets` |
+| Static IR drop | at most 3% per rail | 0.65% (estimate) | 0.80% (estimate) | ir |
+| Clock tree | (beside 1.3) | 249 ps insertion, 21.6 ps skew | 246 ps insertion, 29.0 ps skew | clocks |
+| Power | (no limit) | 85.8 mW at TT on the workload (estimate) | 85.4 mW (estimate) | power |
+| Scan | chains of at most 1,000, within 5% | 14 chains of 971 to 999 flops; shift and capture as predicted | 14 chains of 976 to 977 flops; shift and 13 capture patterns as predicted | `make check-targets`, `make scan-sim`, `make scan-capture` |
+| Layers | signals M1 to M7, power M8 and M9 | signals up to M7, grid on M8 and M9 | the same | routing, `make check-targets` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | coverage |
 | Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | mutants |
 | Equivalence | final netlist equal to the RTL | proved | proved | equiv, rtl |
-| DRC | no marker beyond a stock block's | none (59 sampled windows; 155 of 294, 77.2% of the signal wire, over five draws) | none (59 windows a draw; 201 of 294, 91.5% of the signal wire, over ten draws) | drc |
+| DRC | no marker beyond a stock block's | none (201 of 294 windows, 91.5% of the signal wire, over ten draws) | none (59 windows, one draw) | drc |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | lvs, routing |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final layout and read back | built from the 1.3 ECO layout and read back | `make views`, `make views-check` |
-
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the 1.3 ECO layout and read back | built from the 1.3C layout and read back | `make views`, `make views-check` |
 
 ## Open items, skipped checks and known weaknesses
 
+- Release 1.3C is not signed off yet. Its working run passed every check but `record`, which
+  needs the row that the clean-checkout release run writes with `--record`.
+- The whole `make signoff` of five configurations was not timed on an idle machine. The split
+  into the release run and `make signoff-earlier` rests on the 18,702 s that four whole
+  sign-offs took beside other runs. `make signoff-earlier` has not run for this release.
+- One DRC draw (59 windows) ran on the 1.3C layout, short of the draws up to 95% of the signal
+  wire or ten that the release calls for (`runs/drc_coverage.rst` shows how they are counted).
+- The 1.3C trials kept the pins of each side's cores between the macro rows, where the plan
+  spread them along the whole edge, because the first trial overflowed the M6 over the south
+  banks. The first trial's unit regions in the specification come from that trial.
 - Release 1.3 is signed off by `signoff-ad3dba2`. Its ECO added 1,171 cells, removed 568, moved
   none and rerouted 2,446 nets (bounds 2,210 and 3,246), which is large for a change of
   placement and metal: 96 cells for release 1.2. The worst hold hop of 1.2 (+6.699 ps at FF in
@@ -142,13 +147,16 @@ change (`runs/eco_cpl_order.rst`, section Shift-mode setup).
 | `make mutant-proofs` | Proofs at the ports that the listed mutant survivors are equivalent (outside CI; `make mutant-proofs-fails` sees a bad variant give a counterexample) |
 | `make mutant-pair-proofs` | Proofs on pair tops of one module for release 1.3 survivors 4/110, 5/8 and 5/103 (outside CI; `make mutant-pair-proofs-fails` sees a bad variant of each fail) |
 | `make views` | The hand-off views of the final layout into `build/views` (`make views-check` reads them back) |
-| `make signoff` | The whole sign-off of release 1.0, then the scan shift and capture simulations, the four-state simulation, the checks of the targets that sign-off does not measure, and the views with their check; then the same for the ECOs of releases 1.1, 1.2 and 1.3, with the final DEFs of 1.0 to 1.3 checked against `signoff/released_defs.sha256` |
+| `make compact-place`, `make compact-gds` | The compact layout of release 1.3C from the 1.3 netlist into `build/compact/layout/` (`make compact-own-checks` runs the own checks and views on it) |
+| `make signoff` | The release run: releases 1.0 to 1.3 rebuilt to their signed-off DEFs and their benches run, then the whole sign-off of 1.3 and of 1.3C, each with the scan shift and capture simulations, the four-state simulation, the target checks and the views with their check |
+| `make signoff-earlier` | The whole sign-off of releases 1.0, 1.1 and 1.2 with their own checks, once for each new release |
 
 A stage of the flow runs again only when the content of one of its inputs changes. The sign-off
 is the installed `signoff` command, configured in `signoff/tsf.toml` for release 1.0, in
 `signoff/tsf_error_log.toml`, `signoff/tsf_log_clear.toml` and `signoff/tsf_cpl_order.toml` for
 releases 1.1, 1.2 and 1.3, which all include the specification's limits in
-`signoff/tsf.limits.toml` unchanged. Only its verdict SIGNOFF PASS signs the
+`signoff/tsf.limits.toml` unchanged, and in `signoff/tsf_compact.toml` for release 1.3C, which
+includes `signoff/tsf_compact.limits.toml` unchanged. Only its verdict SIGNOFF PASS signs the
 block off. The implementation tools, their versions and the step that each runs are listed in
 `tools/README.rst`. `build/` may be a link to a folder elsewhere, because `make` rebuilds every
 result in it from the committed files.
