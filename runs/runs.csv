@@ -63,3 +63,5 @@ compact-t3,7_groute,0.0252,0.000,0.0106,41,,,1.3C with placement aiming at 75% o
 compact-t4,7_groute,0.0327,0.000,0.0105,18,,,1.3C at 70%: 17 report edges; 1 beside the group at 87.28 um; stopped before detailed routing
 compact-t5,9_eco,0.0337,0.000,0.0074,63,0,,1.3C at 65% (commit dcabe9f): 63 edges all under strap groups; detailed routing 0 violations; extracted SS setup +33.7 ps FF hold +7.4 ps; ECO stage repaired nothing; final DEF d1df8e23
 rebuild-dcabe9f,finish,,,,,,,working build of 1.0 to 1.3 with the layout-release settings and the new patch tool: sha256sum -c of all four final DEFs OK beside the compact trials
+ci-29d95e4,ci,,,,,,,.ci/run on a clean clone of 29d95e4: 13 passed 0 failed in 2638 s beside the clean-checkout release run; ci-signoff-compact 19 s and compact-place 80 s
+signoff-compact-dcabe9f,signoff,0.0336,0.000,0.0097,,0,9395.2,signoff run signoff/tsf_compact.toml -j 8 on the working 1.3C layout of dcabe9f: 28 passed and record failed for want of a row in runs/signoff.csv; IR 0.80%; skew 29.0 ps; own checks pass
