@@ -278,6 +278,33 @@ Window 10,0 on the south edge holds the largest group of the patch's cells, 134 
 DRC fault among them would not have been seen by the draws. Which logic they build was not read.
 Draws from seed 11 on were not run.
 
+Release 1.3C
+------------
+
+The compact die has 260 windows of 9.555 x 9.782 um (20 by 13). The draws ran on the 1.3C final
+DEF of the working build (sha256 ``d1df8e23``): the draw of the working sign-off
+``signoff-compact-dcabe9f`` and ``signoff run signoff/tsf_compact.toml --only drc --seed N -j 3``
+for the seeds below, beside the release run. Each drew 52 windows inside the die, and every one
+passed with no judged marker::
+
+    python3 flow/drc_windows.py --def build/compact/layout/tsf_final.def \
+      --lef ... build/signoff/tsf_compact/drc build/drc_compact_seed{2,3,4,5}/drc
+
+==============================  ====  =======  ======  ======  =====================  ==========
+Draw folder                     Seed  Windows  New     So far  Share of signal wire   Markers
+==============================  ====  =======  ======  ======  =====================  ==========
+``signoff/tsf_compact/drc``     1     52       52      52      25.16%                 44,093
+``drc_compact_seed2/drc``       2     52       36      88      43.16%                 43,239
+``drc_compact_seed3/drc``       3     52       28      116     56.29%                 41,875
+``drc_compact_seed4/drc``       4     52       17      133     64.31%                 43,163
+``drc_compact_seed5/drc``       5     52       11      144     69.47%                 43,539
+==============================  ====  =======  ======  ======  =====================  ==========
+
+The five draws cover 144 of the 260 windows, holding 69.47% of the signal wire, short of the 95%
+or ten draws that the release calls for. Each draw took about 25 minutes at three jobs, and draws
+from seed 6 on were not run for want of time. The release run rebuilt the same DEF (``d1df8e23``),
+so the draws hold for its layout.
+
 Open points
 -----------
 

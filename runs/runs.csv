@@ -65,3 +65,4 @@ compact-t5,9_eco,0.0337,0.000,0.0074,63,0,,1.3C at 65% (commit dcabe9f): 63 edge
 rebuild-dcabe9f,finish,,,,,,,working build of 1.0 to 1.3 with the layout-release settings and the new patch tool: sha256sum -c of all four final DEFs OK beside the compact trials
 ci-29d95e4,ci,,,,,,,.ci/run on a clean clone of 29d95e4: 13 passed 0 failed in 2638 s beside the clean-checkout release run; ci-signoff-compact 19 s and compact-place 80 s
 signoff-compact-dcabe9f,signoff,0.0336,0.000,0.0097,,0,9395.2,signoff run signoff/tsf_compact.toml -j 8 on the working 1.3C layout of dcabe9f: 28 passed and record failed for want of a row in runs/signoff.csv; IR 0.80%; skew 29.0 ps; own checks pass
+drc-compact-seeds,drc,,,,,0,,signoff/tsf_compact.toml --only drc with the working sign-off's draw and seeds 2 to 5 on the 1.3C DEF d1df8e23: every draw 0 judged markers; 144 of 260 windows hold 69.47% of the signal wire; seeds from 6 not run

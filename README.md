@@ -63,7 +63,7 @@ estimates. Shift setup is read on an input-to-output path between the two 4 ns t
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | coverage |
 | Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | mutants |
 | Equivalence | final netlist equal to the RTL | proved | proved | equiv, rtl |
-| DRC | no marker beyond a stock block's | none (201 of 294 windows, 91.5% of the signal wire, over ten draws) | none (59 windows, one draw) | drc |
+| DRC | no marker beyond a stock block's | none (201 of 294 windows, 91.5% of the signal wire, over ten draws) | none (144 of 260 windows, 69.5% of the signal wire, over five draws) | drc |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | lvs, routing |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the 1.3 ECO layout and read back | built from the 1.3C layout and read back | `make views`, `make views-check` |
 
@@ -74,8 +74,11 @@ estimates. Shift setup is read on an input-to-output path between the two 4 ns t
 - The whole `make signoff` of five configurations was not timed on an idle machine. The split
   into the release run and `make signoff-earlier` rests on the 18,702 s that four whole
   sign-offs took beside other runs. `make signoff-earlier` has not run for this release.
-- One DRC draw (59 windows) ran on the 1.3C layout, short of the draws up to 95% of the signal
-  wire or ten that the release calls for (`runs/drc_coverage.rst` shows how they are counted).
+- Five DRC draws ran on the 1.3C layout, all clean. They cover 144 of its 260 windows and 69.47%
+  of the signal wire, short of the 95% or ten draws that the release calls for. Draws from seed 6
+  on were not run (`runs/drc_coverage.rst`, section Release 1.3C).
+- CI passed on `29d95e4` (13 steps) in 2,638 s, beside the release run. Its new steps took 19 s
+  (lock and design of 1.3C) and 80 s (1.3C placement); it was not timed on an idle machine.
 - The 1.3C trials kept the pins of each side's cores between the macro rows, where the plan
   spread them along the whole edge, because the first trial overflowed the M6 over the south
   banks. The first trial's unit regions in the specification come from that trial.
