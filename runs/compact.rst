@@ -187,3 +187,21 @@ The own checks (``make compact-own-checks``) passed on the same layout: the scan
 all 14 chains, 13 capture patterns, the four-state run (every control output known in 654
 cycles), the target checks (outline 24,303 of 24,360 um2, keep-out clear of cells and of wires
 below M6, SLVT 5.1%, chains 976 to 977 flops, spread 0.1%) and the views with their read-back.
+
+Release run
+-----------
+
+The release run ``signoff-50893b7`` (``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of ``50893b7``, with an empty build folder and home) rebuilt releases 1.0 to 1.3,
+and each final DEF had its signed-off sha256. The benches of 1.0, 1.1 and 1.2 passed in the
+sign-off's bench check, ``tsf_cpl_order`` gave SIGNOFF PASS with 29 checks and its own checks
+passed. It then built the compact layout to the same final DEF as the working build
+(``d1df8e23``), and ``tsf_compact`` gave, 12527 s after the run began::
+
+    SIGNOFF PASS tsf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the working run above (setup +33.6 ps, hold +9.7 ps, static drop
+0.80%, clock skew 29.0 ps). It wrote the rows of ``runs/signoff.csv``, which are committed as
+written. The run shared the machine with CI and four DRC draws, so its time is no idle figure.
+The session ended while the run was in the own checks of 1.3C, which therefore did not finish in
+it. They had passed on the working build of the same DEF and netlist.

@@ -16,6 +16,23 @@ tsf,setup_slack_ns,0.027866
 tsf,synth_cells,45721
 tsf,timed_endpoints,97275
 tsf,wire_length_um,490762
+tsf_compact,bench_fills_per_cycle,1
+tsf_compact,bench_mbist_cycles,5124
+tsf_compact,bench_snoop_to_invalidate_cycles,7
+tsf_compact,bench_snoops_per_cycle,1
+tsf_compact,cell_area_um2,9395.21
+tsf_compact,core_area_um2,23620.1
+tsf_compact,die_area_um2,24303
+tsf_compact,excepted_endpoints,520
+tsf_compact,exceptions,20
+tsf_compact,hold_slack_ns,0.009668
+tsf_compact,max_delays_ns,11
+tsf_compact,period_ns,1
+tsf_compact,power_mw,85.4453
+tsf_compact,setup_slack_ns,0.033607
+tsf_compact,synth_cells,46345
+tsf_compact,timed_endpoints,97774
+tsf_compact,wire_length_um,535312
 tsf_cpl_order,bench_fills_per_cycle,1
 tsf_cpl_order,bench_mbist_cycles,5124
 tsf_cpl_order,bench_snoop_to_invalidate_cycles,7

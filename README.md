@@ -25,9 +25,12 @@ command's SIGNOFF PASS signs a release off.
 | 1.1 | 0x75F1 | ERROR_LOG, the first-error log at ring address 0x05 (`runs/eco_error_log.rst`) | `signoff-c90651f` | `c90651f` | SIGNOFF PASS (`tsf_error_log`) |
 | 1.2 | 0x75F2 | a log clear that loses no error, by a read flag (`runs/eco_log_clear.rst`) | `signoff-dbeac23` | `dbeac23` | SIGNOFF PASS (`tsf_log_clear`) |
 | 1.3 | 0x75F3 | completions in acceptance order after a flush-all, ports held through a short reset (`runs/eco_cpl_order.rst`) | `signoff-ad3dba2` | `ad3dba2` | SIGNOFF PASS (`tsf_cpl_order`) |
-| 1.3C | 0x75F3 | the RTL of 1.3 in the compact outline, a new layout from its netlist (`runs/compact.rst`) | `signoff-compact-dcabe9f` (working build) | `dcabe9f` | not signed off: 28 checks pass, `record` waits for the release run's `--record` |
+| 1.3C | 0x75F3 | the RTL of 1.3 in the compact outline, a new layout from its netlist (`runs/compact.rst`) | `signoff-50893b7` | `50893b7` | SIGNOFF PASS (`tsf_compact`) |
 
-`make signoff` is the release run. It rebuilds releases 1.0 to 1.3 to their signed-off final DEFs
+The release run `signoff-50893b7` (a clean checkout of `50893b7`, beside CI and DRC draws)
+rebuilt 1.0 to 1.3 to their signed-off DEFs, passed their benches, and gave SIGNOFF PASS for
+`tsf_cpl_order` and `tsf_compact`, the latter 12527 s after the run began. `make signoff` is the
+release run. It rebuilds releases 1.0 to 1.3 to their signed-off final DEFs
 (`signoff/released_defs.sha256`), runs their benches, and signs off 1.3 and 1.3C in full with the
 own checks and views. `make signoff-earlier` signs off 1.0 to 1.2 in full, once for each new
 release. The run `signoff-ad3dba2` of four whole sign-offs took 18,702 s, beyond the 4.5 hours
@@ -35,13 +38,14 @@ that a release run may take, so the whole five-configuration run was split this 
 
 ## Targets and results
 
-The figures of release 1.3 come from `signoff-ad3dba2` and those of 1.3C from the working run
+The figures of release 1.3 come from `signoff-ad3dba2` and those of 1.3C from the release run
+`signoff-50893b7`, whose 1.3C layout and figures equal those of the working run
 `signoff-compact-dcabe9f`; those of 1.0 to 1.2 are in `runs/signoff_release.rst`. Figures that
 rest on the abstract SRAM views (timing into and out of the macros, power and IR drop) are
 estimates. Shift setup is read on an input-to-output path between the two 4 ns tester budgets
 (`runs/eco_cpl_order.rst`, section Shift-mode setup).
 
-| Target | Specification | Release 1.3 (`signoff-ad3dba2`) | Release 1.3C (`signoff-compact-dcabe9f`) | Where |
+| Target | Specification | Release 1.3 (`signoff-ad3dba2`) | Release 1.3C (`signoff-50893b7`) | Where |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack at least 0 | +30.2 ps (func and mbist), +1.346 ns (shift at 100 MHz) | +33.6 ps (func and mbist), +1.415 ns (shift at 100 MHz) | slack |
 | Hold, every mode and corner | at least 0 | +6.8 ps (FF) | +9.7 ps (FF) | slack |
@@ -69,8 +73,10 @@ estimates. Shift setup is read on an input-to-output path between the two 4 ns t
 
 ## Open items, skipped checks and known weaknesses
 
-- Release 1.3C is not signed off yet. Its working run passed every check but `record`, which
-  needs the row that the clean-checkout release run writes with `--record`.
+- In the release run `signoff-50893b7` the session ended during the own checks of release
+  1.3C, after its SIGNOFF PASS. The same checks passed on the working build, whose final DEF
+  and netlist are identical (sha256 `d1df8e23`), and the own checks of release 1.3 passed in
+  the release run itself.
 - The whole `make signoff` of five configurations was not timed on an idle machine. The split
   into the release run and `make signoff-earlier` rests on the 18,702 s that four whole
   sign-offs took beside other runs. `make signoff-earlier` has not run for this release.
