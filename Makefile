@@ -102,24 +102,25 @@ cpl_order-own-checks:
 
 eco-own-checks: error_log-own-checks
 
-# Final DEFs of the signed-off releases 1.0 to 1.3
+# Final DEFs of the signed-off releases 1.0 to 1.3 and of the compact layout of 1.3C
 RELEASED_DEFS := signoff/released_defs.sha256
 
 # The release run. Releases 1.0 to 1.3 are rebuilt in turn, each ECO on the database of the
-# release before it, their final DEFs are held to the signed-off sha256 and their benches run in
-# the sign-off's bench check. Then release 1.3 and the compact layout of release 1.3C get the whole
-# sign-off, each followed by the own checks of its final netlist and layout and by its hand-off
-# views. Every step runs even when an earlier one fails.
+# release before it, and the compact layout of 1.3C from the netlist of 1.3; their final DEFs are
+# held to the signed-off sha256, and the benches of 1.0 to 1.2 run in the sign-off's bench check.
+# Then release 1.3 and the compact layout of release 1.3C get the whole sign-off, each followed by
+# the own checks of its final netlist and layout and by its hand-off views. Every step runs even
+# when an earlier one fails.
 signoff: gds
 	@status=0; \
-	  for release in error_log:1.1 log_clear:1.2 cpl_order:1.3; do \
+	  for release in error_log:1.1 log_clear:1.2 cpl_order:1.3 compact:1.3C; do \
 	    $(MAKE) --no-print-directory $${release%%:*}-gds \
-	      || { echo "signoff: FAIL, the release $${release##*:} ECO layout was not built"; status=1; }; \
+	      || { echo "signoff: FAIL, the layout of release $${release##*:} was not built"; status=1; }; \
 	  done; \
 	  if sha256sum --strict -c $(RELEASED_DEFS); then \
-	    echo "signoff: the final DEFs of releases 1.0 to 1.3 are the signed-off ones"; \
+	    echo "signoff: the final DEFs of releases 1.0 to 1.3 and 1.3C are the signed-off ones"; \
 	  else \
-	    echo "signoff: FAIL, a final DEF of release 1.0 to 1.3 differs from the signed-off one"; status=1; \
+	    echo "signoff: FAIL, a final DEF of release 1.0 to 1.3 or 1.3C differs from the signed-off one"; status=1; \
 	  fi; \
 	  $(MAKE) --no-print-directory error_log-sources log_clear-sources || status=1; \
 	  for name in tsf tsf_error_log tsf_log_clear; do \
