@@ -284,11 +284,13 @@ Release 1.3C
 The compact die has 260 windows of 9.555 x 9.782 um (20 by 13). The draws ran on the 1.3C final
 DEF of the working build (sha256 ``d1df8e23``): the draw of the working sign-off
 ``signoff-compact-dcabe9f`` and ``signoff run signoff/tsf_compact.toml --only drc --seed N -j 3``
-for the seeds below, beside the release run. Each drew 52 windows inside the die, and every one
-passed with no judged marker::
+for the seeds below, seeds 2 to 5 beside the release run ``signoff-50893b7`` and seeds 6 to 10
+beside the release run ``signoff-90c4e81`` and ``make signoff-earlier``. Each drew 52 windows
+inside the die, and every one passed with no judged marker. The share after each draw is the
+script's last line for the folders up to that draw::
 
     python3 flow/drc_windows.py --def build/compact/layout/tsf_final.def \
-      --lef ... build/signoff/tsf_compact/drc build/drc_compact_seed{2,3,4,5}/drc
+      --lef ... build/signoff/tsf_compact/drc build/drc_compact_seed{2,3,4,5,6,7,8,9,10}/drc
 
 ==============================  ====  =======  ======  ======  =====================  ==========
 Draw folder                     Seed  Windows  New     So far  Share of signal wire   Markers
@@ -298,12 +300,20 @@ Draw folder                     Seed  Windows  New     So far  Share of signal w
 ``drc_compact_seed3/drc``       3     52       28      116     56.29%                 41,875
 ``drc_compact_seed4/drc``       4     52       17      133     64.31%                 43,163
 ``drc_compact_seed5/drc``       5     52       11      144     69.47%                 43,539
+``drc_compact_seed6/drc``       6     52       11      155     74.06%                 41,892
+``drc_compact_seed7/drc``       7     52       11      166     77.94%                 40,355
+``drc_compact_seed8/drc``       8     52       14      180     83.11%                 40,678
+``drc_compact_seed9/drc``       9     52       7       187     86.05%                 42,233
+``drc_compact_seed10/drc``      10    52       9       196     89.89%                 42,738
 ==============================  ====  =======  ======  ======  =====================  ==========
 
-The five draws cover 144 of the 260 windows, holding 69.47% of the signal wire, short of the 95%
-or ten draws that the release calls for. Each draw took about 25 minutes at three jobs, and draws
-from seed 6 on were not run for want of time. The release run rebuilt the same DEF (``d1df8e23``),
-so the draws hold for its layout.
+The ten draws cover 196 of the 260 windows, holding 481,207 of the 535,312 um of signal wire
+(89.89%), all clean. The release asks for 95% of the signal wire or ten draws, and the draws
+stopped at ten, so 10.11% of the wire, in 64 windows, was not drawn. Twelve of those windows
+make up the keep-out at the north-east corner, which holds no wire below M6; the others are
+spread over the die, eight of them in the west column (the script's map, north at the top). Each
+draw took 1,313 to 1,550 s at three jobs. The release run ``signoff-90c4e81`` rebuilt the same
+DEF (``d1df8e23``, its ``sha256sum -c`` line), so the draws hold for its layout.
 
 Open points
 -----------
