@@ -153,7 +153,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set placed_area [expr {$placed_area + $area}]
   }
 }
@@ -169,7 +169,7 @@ if {$property eq "NULL"} {
     [format "%.2f%% (target %.0f%% +- %.0f)" [expr {100 * $utilization_floorplan}] \
       [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 }
-puts [format "INFO utilization_placed: %.2f%% of %.0f um2" \
+puts [format "INFO utilization_placed: %.2f%% of %.0f um2, macros and cells less taps, fill and decap" \
   [expr {100 * ($placed_area + $macro_area) / $usable}] $usable]
 
 # Macros: orientation, facing pairs and bank positions
