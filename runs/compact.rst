@@ -188,20 +188,76 @@ all 14 chains, 13 capture patterns, the four-state run (every control output kno
 cycles), the target checks (outline 24,303 of 24,360 um2, keep-out clear of cells and of wires
 below M6, SLVT 5.1%, chains 976 to 977 flops, spread 0.1%) and the views with their read-back.
 
-Release run
------------
+Release runs
+------------
 
-The release run ``signoff-50893b7`` (``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on a
-clean checkout of ``50893b7``, with an empty build folder and home) rebuilt releases 1.0 to 1.3,
-and each final DEF had its signed-off sha256. The benches of 1.0, 1.1 and 1.2 passed in the
+The first release run ``signoff-50893b7`` (``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+on a clean checkout of ``50893b7``, with an empty build folder and home) rebuilt releases 1.0 to
+1.3, and each final DEF had its signed-off sha256. The benches of 1.0, 1.1 and 1.2 passed in the
 sign-off's bench check, ``tsf_cpl_order`` gave SIGNOFF PASS with 29 checks and its own checks
 passed. It then built the compact layout to the same final DEF as the working build
-(``d1df8e23``), and ``tsf_compact`` gave, 12527 s after the run began::
+(``d1df8e23``), and ``tsf_compact`` gave SIGNOFF PASS with 28 checks 12,527 s after the run
+began, beside CI and four DRC draws. It wrote the rows of ``runs/signoff.csv``. The session
+ended during the own checks of 1.3C, which therefore did not finish in that run.
 
+The release run ``signoff-90c4e81`` (the same command on a clean checkout of ``90c4e81``, with an
+empty build folder and home) is the run of record. That commit builds the compact layout before
+the DEF check and holds its final DEF to ``d1df8e23`` as well. The run ended with exit 0 after
+11,848 s, beside ``make signoff-earlier`` at four jobs throughout and DRC draws 6 to 10 until
+about 09:35, so its time is no idle figure::
+
+    signoff: the final DEFs of releases 1.0 to 1.3 and 1.3C are the signed-off ones
+    SIGNOFF PARTIAL tsf (not signed off): 3 passed; not run: coverage, ...          (bench passes)
+    SIGNOFF PARTIAL tsf_error_log (not signed off): 3 passed; not run: coverage, ... (bench passes)
+    SIGNOFF PARTIAL tsf_log_clear (not signed off): 3 passed; not run: coverage, ... (bench passes)
+    SIGNOFF PASS tsf_cpl_order: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tsf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures equal those of the working run above (setup +33.6 ps, hold +9.7 ps, static drop
-0.80%, clock skew 29.0 ps). It wrote the rows of ``runs/signoff.csv``, which are committed as
-written. The run shared the machine with CI and four DRC draws, so its time is no idle figure.
-The session ended while the run was in the own checks of 1.3C, which therefore did not finish in
-it. They had passed on the working build of the same DEF and netlist.
+The own checks passed after each of the two whole sign-offs: the scan shift through all 14
+chains, 13 capture patterns, the four-state run (every control output known in 654 cycles), the
+target checks and the views with their read-back. For 1.3C the target checks read the outline
+24,303 of 24,360 um2 (aspect 1.503), utilization 60.85% at the floorplan, the keep-out clear of
+cells and of wires below M6, 16 macros in 8 facing pairs, SLVT 5.1% (2,844 cells) and chains of
+976 to 977 flops (spread 0.1%). Their information line "utilization_placed" read 96.38% on the
+final database, because it counted fill and decap cells; it leaves them out since ``0db2a15``
+and reads 68.92% on the same database, beside the final figure of 68.90% in the same check. As
+placed, before the clock tree, the figure is 66.71% (the run's ``compact-place`` log).
+``--record`` rewrote ``runs/signoff.csv`` unchanged: every recorded figure equals that of
+``signoff-50893b7``.
+
+Time of each part, from the files' times: synthesis and the 1.0 layout 9 min, the three ECOs
+27 min, the compact layout 10 min, the three benches 9 min, the sign-off of 1.3 66 min and its
+own checks 8 min, the sign-off of 1.3C 53 min and its own checks 7 min.
+
+Setup and hold by mode and corner
+---------------------------------
+
+From the ``report.json`` of ``tsf_cpl_order`` and ``tsf_compact`` in ``signoff-90c4e81``. Shift
+setup is the worst of the register and the port-to-port paths; the register paths of shift read
++4.9 ns or more in both::
+
+======  ======  ==============  ==============  ==============  ==============
+Mode    Corner  Setup 1.3       Setup 1.3C      Hold 1.3        Hold 1.3C
+======  ======  ==============  ==============  ==============  ==============
+func    SS      +30.2 ps        +33.6 ps        +26.4 ps        +28.6 ps
+func    TT      +160.3 ps       +154.1 ps       +16.4 ps        +18.9 ps
+func    FF      +225.5 ps       +216.9 ps       +7.9 ps         +9.7 ps
+mbist   SS      +30.2 ps        +33.6 ps        +26.4 ps        +28.6 ps
+mbist   TT      +160.3 ps       +154.1 ps       +16.4 ps        +18.9 ps
+mbist   FF      +225.5 ps       +216.9 ps       +7.9 ps         +9.7 ps
+shift   SS      +1.346 ns       +1.415 ns       +22.2 ps        +16.6 ps
+shift   TT      +1.446 ns       +1.495 ns       +13.7 ps        +14.7 ps
+shift   FF      +1.504 ns       +1.540 ns       +6.8 ps         +9.7 ps
+======  ======  ==============  ==============  ==============  ==============
+
+* Setup at SS, func and mbist. 1.3C: ``inv_ready[5]`` into ``gen_inv[5].u_inv.store_fill[1]``,
+  +33.6 ps; 1.3: ``inv_ready[1]`` into ``gen_inv[1].u_inv.store_fill[1]``, +30.2 ps. Both start
+  on the 550 ps input budget of ``inv_ready``, the core's ready for an invalidate, so the port
+  budget bounds them, not the outline. At TT and FF the worst path of
+  1.3C is ``fill_valid[0]`` into the clock gate of its port.
+* Setup in shift. ``rst_core_n`` to ``fill_rsp_valid[1]`` (1.3C) between the two 4 ns tester
+  budgets, as in 1.3 (release 1.3 record, section Shift-mode setup).
+* Hold. 1.3C's worst is +9.7 ps at FF in every mode, from ``u_shootdown.credit_count[21]`` to
+  the scan input of ``u_shootdown.choice_valid[7]``, a scan hop; 1.3's is +6.8 ps at FF in shift
+  on the scan hop from ``u_ring.stage_data[5][0]`` to ``u_regs.command_addr[5]``. Both are scan
+  hops between flops of one unit, which hold repair closes with a few picoseconds to spare.

@@ -68,3 +68,4 @@ signoff-compact-dcabe9f,signoff,0.0336,0.000,0.0097,,0,9395.2,signoff run signof
 drc-compact-seeds,drc,,,,,0,,signoff/tsf_compact.toml --only drc with the working sign-off's draw and seeds 2 to 5 on the 1.3C DEF d1df8e23: every draw 0 judged markers; 144 of 260 windows hold 69.47% of the signal wire; seeds from 6 not run
 signoff-50893b7,signoff,0.0336,0.000,0.00967,,0,9395.2,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 50893b7 beside CI and DRC draws: DEFs of 1.0 to 1.3 signed-off; benches of 1.0 1.1 1.2 pass; SIGNOFF PASS tsf_cpl_order (29) and tsf_compact (28) after 12527 s; 1.3 own checks pass; 1.3C DEF d1df8e23 as the working build; the run was ended during the 1.3C own checks
 drc-compact-seeds-6-10,drc,,,,,0,,signoff/tsf_compact.toml --only drc --seed 6 to 10 -j 3 on the 1.3C DEF d1df8e23 beside the release run signoff-90c4e81: every draw 0 judged markers; with draws 1 to 5 196 of 260 windows hold 89.89% of the signal wire; stopped at ten draws
+signoff-90c4e81,signoff,0.0336,0.000,0.00967,,0,9395.2,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 90c4e81 in 11848 s beside make signoff-earlier at four jobs and DRC draws: final DEFs of 1.0 to 1.3 and 1.3C signed-off; benches of 1.0 1.1 1.2 pass; SIGNOFF PASS tsf_cpl_order (29) and tsf_compact (28); own checks of both pass; runs/signoff.csv rewritten unchanged
