@@ -394,8 +394,10 @@ architecture, so the fixes were worked through the same cases.
        with their benches and signs off 1.3 and 1.3C in full with the own checks.
        ``make signoff-earlier`` signs off 1.0 to 1.2 in full once a release. The shift reading is
        explained from the report (release 1.3 record, section Shift-mode setup).
-     - The release run and the run of ``make signoff-earlier`` in the table of runs, the README's
-       table of releases
+     - The release run ``signoff-90c4e81`` (every final DEF to its hash, the benches of 1.0 to
+       1.2, SIGNOFF PASS for 1.3 and 1.3C with their own checks, 11,848 s) and the run
+       ``signoff-earlier-90c4e81`` of ``make signoff-earlier`` in the table of runs, the README's
+       table of releases. The whole five-configuration run was not timed on an idle machine.
    * - H4
      - The netlist patch of 1.1 to 1.3 gave each proof 5,000 ms and counted an undecided register
        as changed, so under load a proof time-out gave another patch and another 1.3 DEF.

@@ -69,3 +69,5 @@ drc-compact-seeds,drc,,,,,0,,signoff/tsf_compact.toml --only drc with the workin
 signoff-50893b7,signoff,0.0336,0.000,0.00967,,0,9395.2,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 50893b7 beside CI and DRC draws: DEFs of 1.0 to 1.3 signed-off; benches of 1.0 1.1 1.2 pass; SIGNOFF PASS tsf_cpl_order (29) and tsf_compact (28) after 12527 s; 1.3 own checks pass; 1.3C DEF d1df8e23 as the working build; the run was ended during the 1.3C own checks
 drc-compact-seeds-6-10,drc,,,,,0,,signoff/tsf_compact.toml --only drc --seed 6 to 10 -j 3 on the 1.3C DEF d1df8e23 beside the release run signoff-90c4e81: every draw 0 judged markers; with draws 1 to 5 196 of 260 windows hold 89.89% of the signal wire; stopped at ten draws
 signoff-90c4e81,signoff,0.0336,0.000,0.00967,,0,9395.2,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 90c4e81 in 11848 s beside make signoff-earlier at four jobs and DRC draws: final DEFs of 1.0 to 1.3 and 1.3C signed-off; benches of 1.0 1.1 1.2 pass; SIGNOFF PASS tsf_cpl_order (29) and tsf_compact (28); own checks of both pass; runs/signoff.csv rewritten unchanged
+ci-f3a3b72,ci,,,,,,,.ci/run on a clean clone of f3a3b72: 13 passed 0 failed in 1426 s beside make signoff-earlier at four jobs; ci-signoff-compact 12 s and compact-place 49 s
+signoff-earlier-90c4e81,signoff,0.0276,0.000,0.0067,,0,,make signoff-earlier SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record on a clean clone of 90c4e81 with the 1.0 to 1.2 layouts copied from the working build, in 18770 s beside the release run signoff-90c4e81: SIGNOFF PASS tsf (28) tsf_error_log (29) tsf_log_clear (29); own checks and views pass on each; final DEFs signed-off; runs/signoff.csv rewritten unchanged; figures are the worst of the three

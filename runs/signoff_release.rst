@@ -385,6 +385,37 @@ on the path from ``rst_core_n`` to ``fill_rsp_valid[3]`` (``runs/eco_cpl_order.r
 Timing). The release 1.3 figures are in the README and in the run record of its ECO.
 
 
+Releases 1.0 to 1.2 in make signoff-earlier
+-------------------------------------------
+
+The release run leaves the whole sign-off of 1.0 to 1.2 out, so ``make signoff-earlier`` runs it
+once a release. For release 1.3C it ran as ``signoff-earlier-90c4e81``
+(``make signoff-earlier SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` on a clean checkout of
+``90c4e81``, with an empty home and the layouts of 1.0 to 1.2 copied in from the working build),
+beside the release run ``signoff-90c4e81``, DRC draws and a CI run. It ended with exit 0 after
+18,770 s::
+
+    SIGNOFF PASS tsf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_error_log: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsf_log_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The scan shift and capture simulations, the four-state simulation, the target checks and the
+views with their check passed after each. After the run the three final DEFs had their
+signed-off sha256, and ``--record`` rewrote ``runs/signoff.csv`` unchanged. Figures read from
+each ``report.json``:
+
+================  ==============  ============  ==========  ==========  ==========
+Configuration     Setup SS func   Setup shift   Hold        IR drop     Clock skew
+================  ==============  ============  ==========  ==========  ==========
+``tsf``           +27.9 ps        +1.410 ns     +8.9 ps     0.65%       22.1 ps
+``tsf_error_log`` +27.6 ps        +1.410 ns     +7.0 ps     0.65%       22.1 ps
+``tsf_log_clear`` +27.6 ps        +1.410 ns     +6.7 ps     0.65%       22.1 ps
+================  ==============  ============  ==========  ==========  ==========
+
+IR drop rests on the abstract SRAM views and is an estimate. The run took 18,770 s at four jobs;
+with the release run's 11,848 s at eight, beside each other, the two give no idle time of a whole
+five-configuration run.
+
 Release 1.0 against the targets
 -------------------------------
 

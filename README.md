@@ -25,27 +25,31 @@ command's SIGNOFF PASS signs a release off.
 | 1.1 | 0x75F1 | ERROR_LOG, the first-error log at ring address 0x05 (`runs/eco_error_log.rst`) | `signoff-c90651f` | `c90651f` | SIGNOFF PASS (`tsf_error_log`) |
 | 1.2 | 0x75F2 | a log clear that loses no error, by a read flag (`runs/eco_log_clear.rst`) | `signoff-dbeac23` | `dbeac23` | SIGNOFF PASS (`tsf_log_clear`) |
 | 1.3 | 0x75F3 | completions in acceptance order after a flush-all, ports held through a short reset (`runs/eco_cpl_order.rst`) | `signoff-ad3dba2` | `ad3dba2` | SIGNOFF PASS (`tsf_cpl_order`) |
-| 1.3C | 0x75F3 | the RTL of 1.3 in the compact outline, a new layout from its netlist (`runs/compact.rst`) | `signoff-50893b7` | `50893b7` | SIGNOFF PASS (`tsf_compact`) |
+| 1.3C | 0x75F3 | the RTL of 1.3 in the compact outline, a new layout from its netlist (`runs/compact.rst`) | `signoff-90c4e81` | `90c4e81` | SIGNOFF PASS (`tsf_compact`) |
 
-The release run `signoff-50893b7` (a clean checkout of `50893b7`, beside CI and DRC draws)
-rebuilt 1.0 to 1.3 to their signed-off DEFs, passed their benches, and gave SIGNOFF PASS for
-`tsf_cpl_order` and `tsf_compact`, the latter 12527 s after the run began. `make signoff` is the
-release run. It rebuilds releases 1.0 to 1.3 to their signed-off final DEFs
-(`signoff/released_defs.sha256`), runs their benches, and signs off 1.3 and 1.3C in full with the
-own checks and views. `make signoff-earlier` signs off 1.0 to 1.2 in full, once for each new
-release. The run `signoff-ad3dba2` of four whole sign-offs took 18,702 s, beyond the 4.5 hours
-that a release run may take, so the whole five-configuration run was split this way.
+`make signoff` is the release run. It rebuilds releases 1.0 to 1.3 and the 1.3C layout to their
+signed-off final DEFs (`signoff/released_defs.sha256`), runs the benches of 1.0 to 1.2, and signs
+off 1.3 and 1.3C in full with the own checks and views. The release run `signoff-90c4e81` (a
+clean checkout of `90c4e81`, empty build folder and home) did all of that and ended with exit 0
+after 11,848 s, beside `make signoff-earlier` and DRC draws: every DEF had its signed-off hash,
+the three benches passed, `tsf_cpl_order` and `tsf_compact` gave SIGNOFF PASS, and the own checks
+of both passed (`runs/compact.rst`, section Release runs). `make signoff-earlier` signs off 1.0
+to 1.2 in full, once for each new release; for 1.3C it ran as `signoff-earlier-90c4e81` and gave
+SIGNOFF PASS for all three with their own checks. The run `signoff-ad3dba2` of four whole
+sign-offs took 18,702 s, beyond the 4.5 hours that a release run may take, so the whole
+five-configuration run was split this way.
 
 ## Targets and results
 
-The figures of release 1.3 come from `signoff-ad3dba2` and those of 1.3C from the release run
-`signoff-50893b7`, whose 1.3C layout and figures equal those of the working run
-`signoff-compact-dcabe9f`; those of 1.0 to 1.2 are in `runs/signoff_release.rst`. Figures that
+The figures of release 1.3 come from `signoff-ad3dba2`, and `signoff-90c4e81` read the same
+ones on the rebuilt layout; those of 1.3C come from the release run `signoff-90c4e81`, and equal
+those of `signoff-50893b7`. Setup and hold by mode and corner are in `runs/compact.rst`, and the
+figures of 1.0 to 1.2 in `runs/signoff_release.rst`. Figures that
 rest on the abstract SRAM views (timing into and out of the macros, power and IR drop) are
 estimates. Shift setup is read on an input-to-output path between the two 4 ns tester budgets
 (`runs/eco_cpl_order.rst`, section Shift-mode setup).
 
-| Target | Specification | Release 1.3 (`signoff-ad3dba2`) | Release 1.3C (`signoff-50893b7`) | Where |
+| Target | Specification | Release 1.3 (`signoff-ad3dba2`) | Release 1.3C (`signoff-90c4e81`) | Where |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack at least 0 | +30.2 ps (func and mbist), +1.346 ns (shift at 100 MHz) | +33.6 ps (func and mbist), +1.415 ns (shift at 100 MHz) | slack |
 | Hold, every mode and corner | at least 0 | +6.8 ps (FF) | +9.7 ps (FF) | slack |
@@ -56,7 +60,7 @@ estimates. Shift setup is read on an input-to-output path between the two 4 ns t
 | ID | a value per RTL release | 0x75F3 | 0x75F3, the RTL of 1.3 | bench |
 | Size | about 50,000 cells (limit 100,000) | 46,345 synthesized, 55,092 routed without fill and taps | 46,345 synthesized, 55,326 routed | size, placement |
 | Die area | 1.3: at most 27,070 um2 (frozen outline); 1.3C: at most 24,360 um2 | 27,068 um2 | 24,303 um2 | goals |
-| Utilization | 1.3: 54% at the start; 1.3C: about 61% (plan) | 53.90% at the floorplan | 60.85% at the floorplan, 66.71% as placed | `make check-targets`, `make compact-place` |
+| Utilization | 1.3: 54% at the start; 1.3C: about 61% (plan) | 53.90% at the floorplan, 61.41% final | 60.85% at the floorplan, 66.71% as placed, 68.90% final | `make check-targets`, `make compact-place` |
 | Keep-out | 40.262 x 33.615 um, no cells, no routing below M6 | 0 cells, 0 shapes below M6 | 0 cells, 0 shapes below M6 | `make check-targets` |
 | SLVT share | at most 28% of cells | 4.4% | 5.1% | `make check-targets` |
 | Static IR drop | at most 3% per rail | 0.65% (estimate) | 0.80% (estimate) | ir |
@@ -67,24 +71,26 @@ estimates. Shift setup is read on an input-to-output path between the two 4 ns t
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | coverage |
 | Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | mutants |
 | Equivalence | final netlist equal to the RTL | proved | proved | equiv, rtl |
-| DRC | no marker beyond a stock block's | none (201 of 294 windows, 91.5% of the signal wire, over ten draws) | none (144 of 260 windows, 69.5% of the signal wire, over five draws) | drc |
+| DRC | no marker beyond a stock block's | none (201 of 294 windows, 91.5% of the signal wire, over ten draws) | none (196 of 260 windows, 89.9% of the signal wire, over ten draws) | drc |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | lvs, routing |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the 1.3 ECO layout and read back | built from the 1.3C layout and read back | `make views`, `make views-check` |
 
 ## Open items, skipped checks and known weaknesses
 
-- In the release run `signoff-50893b7` the session ended during the own checks of release
-  1.3C, after its SIGNOFF PASS. The same checks passed on the working build, whose final DEF
-  and netlist are identical (sha256 `d1df8e23`), and the own checks of release 1.3 passed in
-  the release run itself.
-- The whole `make signoff` of five configurations was not timed on an idle machine. The split
-  into the release run and `make signoff-earlier` rests on the 18,702 s that four whole
-  sign-offs took beside other runs. `make signoff-earlier` has not run for this release.
-- Five DRC draws ran on the 1.3C layout, all clean. They cover 144 of its 260 windows and 69.47%
-  of the signal wire, short of the 95% or ten draws that the release calls for. Draws from seed 6
-  on were not run (`runs/drc_coverage.rst`, section Release 1.3C).
-- CI passed on `29d95e4` (13 steps) in 2,638 s, beside the release run. Its new steps took 19 s
-  (lock and design of 1.3C) and 80 s (1.3C placement); it was not timed on an idle machine.
+- The whole `make signoff` of five configurations was not timed on an idle machine: the four
+  whole sign-offs of `signoff-ad3dba2` took 18,702 s beside other runs, beyond the 4.5 hours
+  that a release run may take, so it was split. The release run `signoff-90c4e81` took 11,848 s
+  and `make signoff-earlier` (run `signoff-earlier-90c4e81`, SIGNOFF PASS for `tsf`,
+  `tsf_error_log` and `tsf_log_clear` with their own checks) 18,770 s at four jobs, beside each
+  other, so neither time is an idle figure (`runs/signoff_release.rst`).
+- Ten DRC draws ran on the 1.3C layout, all clean. They cover 196 of its 260 windows and 89.89%
+  of the signal wire; the release asks for 95% or ten draws, and the draws stopped at ten, so
+  10.11% of the wire was not drawn (`runs/drc_coverage.rst`, section Release 1.3C).
+- CI passed on `f3a3b72` (13 steps) in 1,426 s, beside `make signoff-earlier`; it was not timed
+  on an idle machine.
+- The own target check's line "utilization_placed" counted fill and decap cells on a final
+  database until `0db2a15` (96.38% on 1.3C in the release run); the figures above come from its
+  other lines and from the placement stage.
 - The 1.3C trials kept the pins of each side's cores between the macro rows, where the plan
   spread them along the whole edge, because the first trial overflowed the M6 over the south
   banks. The first trial's unit regions in the specification come from that trial.
