@@ -129,7 +129,7 @@ protocol models are run by ``make model`` and recorded in the runs folder.
    * - R18
      - Back-invalidates could delay a shootdown to cycle 9.
      - low
-     - Shootdowns go ahead of back-invalidates at every core.
+     - A core takes the line shootdown of the picked shootdown entry ahead of a back-invalidate.
      - ``test=latency``
    * - C1
      - A snoop that hits could complete while an older back-invalidate of the same line was

@@ -527,7 +527,7 @@ Configuration ring
 The two instances sit in the SoC's configuration ring, one after the other. Wire the first
 instance's ``ring_out_*`` to the second's ``ring_in_*``, and clock both ring nodes from one
 ``clk_ring``. Each node takes a header with hop count 0 and ``done`` low, and decrements the hop
-count of any other header that it passes. From the ring controller, send a packet with hop
+count of any other header with ``done`` low that it passes. From the ring controller, send a packet with hop
 count 0 for the first instance and 1 for the second. Each node adds exactly eight ring cycles,
 so the two add sixteen. Send at most one packet to a node every eight ring cycles. An access that a node could not finish leaves with ``done`` low and hop
 count 63, so that no later node takes it, and it must be sent again.
@@ -545,8 +545,9 @@ Completions after a flush-all
 A flush-all after a parity error holds every snoop that is looked up while it is busy, and they
 all become free when its last acknowledge arrives. If that acknowledge is taken on edge ``t``, the
 first of their completions is offered within 9 cycles after ``t``, or 36 cycles after its snoop was
-accepted if that comes later, unless an earlier completion or ``cpl_ready`` holds it. The rest follow one a cycle while
-``cpl_ready`` is high. Releases 1.0 to 1.2 can offer them later (section Release ID).
+accepted if that comes later, unless an earlier completion holds it. The rest follow one a cycle while
+``cpl_ready`` is high. Releases 1.0 to 1.2 can offer them, and any completion that waits for
+acknowledges, later (section Release ID).
 
 Error log
 ---------
@@ -685,8 +686,10 @@ more than your log entries account for shows that errors were found that the log
 Releases 1.0 to 1.2 have two errata, which release 1.3 fixes. The Interlaken-TSF interface
 document gives both with what you see (section Releases):
 
-* After a flush-all that held several snoops, the first completion can be offered later than 9
-  cycles after its last acknowledge. Allow for the delay after a parity error.
+* When held snoops become free in one cycle, after a flush-all, a back-invalidate or hits whose
+  last acknowledges arrive on one edge, the oldest completion can be offered after its cycle 36
+  or later than 9 cycles after the last acknowledge. Allow for the delay in any timeout on a
+  completion that waits for acknowledges.
 * Their ready and valid outputs are gated by the reset pin alone. A pulse that the synchronized
   reset catches only after the pin has risen leaves them showing their values from before the
   reset, and a transfer accepted then is dropped. Hold each reset pin low at four or more rising

@@ -124,8 +124,9 @@ Field layouts
    * - ``snp_data``
      - ``{txn[7:0], address[39:0]}``. The line is ``address[39:6]``.
    * - ``cpl_data``
-     - ``{txn[7:0], cores[3:0]}``, where ``cores`` is the number of cores that were sent a line
-       shootdown for this snoop (0 to 8).
+     - ``{txn[7:0], cores[3:0]}``, where ``cores`` is the number of sharers of the line that were
+       active when the snoop was looked up (0 to 8), also one whose line shootdown is then dropped
+       because the core went inactive.
    * - ``fill_op``
      - 0 is READ, 1 is CACHE.
    * - ``inv_data``
@@ -166,6 +167,9 @@ of these holds:
 * a snoop of the same line was accepted on or after the edge that accepted that READ and at least
   three cycles before the response (that is, in a cycle up to and including response cycle
   minus 3);
+* a snoop matched an earlier READ of the walk in the same way since its last CACHE response, also
+  when the walk was aborted and read again (READ of x, a snoop of x, READ of y and CACHE of y give
+  a retry);
 * the lookup of the CACHE found a parity error in its set;
 * the CACHE would evict a line that active cores hold while all 15 back-invalidate entries are
   busy.
@@ -184,30 +188,34 @@ the new data, and a walk whose READ was accepted earlier is marked stale.
 
 Every accepted snoop gets exactly one completion, in the order the snoops were accepted. The
 completion for a snoop accepted on edge ``t`` is offered with ``cpl_valid`` in cycle 36
-(``CPL_DELAY``) counted from ``t``, unless one of these holds it longer:
+(``CPL_DELAY``) counted from ``t``, whatever ``cpl_ready`` is in that cycle, unless one of these
+holds it longer:
 
-* ``cpl_ready`` is low;
 * an earlier completion is still waiting;
 * the snoop hit and some core has not yet acknowledged its line shootdown;
 * the line matched a back-invalidate that some core had not yet acknowledged when the snoop was
   looked up, and it is still unacknowledged;
-* a flush-all was busy when the snoop was looked up, and it is still busy.
+* a flush-all was busy when the snoop was looked up, or a lookup in the same cycle found a
+  parity error and so starts one, and it is still busy. A round repeated after a parity error
+  belongs to the same flush-all, so the snoop waits for the repeat too.
+
+``cpl_valid`` stays high, with ``cpl_data`` unchanged, until ``cpl_ready`` is high.
 
 If every acknowledge that a completion waits for arrives on or before edge ``t + 28``, the
 completion is offered exactly in cycle 36. Otherwise it is offered within 9 cycles after the edge
-that took the last of them, unless an earlier completion or ``cpl_ready`` holds it.
+that took the last of them, unless an earlier completion holds it.
 
 These rules also hold when one event holds many snoops. Take a flush-all, or any other invalidate,
 that held K snoops and whose last acknowledge is taken on edge ``a``. The first of their K
 completions is offered within 9 cycles after ``a``, or in its cycle 36 if that comes later, unless
-an earlier completion or ``cpl_ready`` holds it. Each later one that waits for nothing else of its
+an earlier completion holds it. Each later one that waits for nothing else of its
 own is held only by the completion before it, so while ``cpl_ready`` is high they leave one a
-cycle. Releases 1.0 to 1.2 can miss this bound after a flush-all (section Releases).
+cycle. Releases 1.0 to 1.2 can miss this bound and cycle 36 whenever held snoops become free in
+one cycle (section Releases).
 
 When the completion leaves, every core that held the line when the snoop was accepted has
 acknowledged an invalidate of it (a line shootdown, a back-invalidate or a flush-all), or has
-been inactive since. ``cores`` counts the active sharers that were sent a line shootdown for
-this snoop.
+been inactive since.
 
 Snoop flow control
 ~~~~~~~~~~~~~~~~~~
@@ -282,13 +290,20 @@ Invalidates and acknowledges
 ----------------------------
 
 An uncontended snoop that hits has its line shootdowns valid at the core ports in cycle 7
-counted from the acceptance edge. ``inv_valid`` stays high until ``inv_ready`` is high.
+counted from the acceptance edge. Uncontended means that the snoop was not held before its
+lookup, that no other shootdown entry has an invalidate still to send, and that the core's
+invalidate port is empty. Otherwise the line shootdown can come later, because one shootdown
+entry is sent a cycle. ``inv_valid`` stays high until ``inv_ready`` is high.
 A core must acknowledge every invalidate exactly once, in the order in which it received them,
 by pulsing ``ack_valid`` for one cycle with ``ack_data`` echoing the pool and entry. It must
 acknowledge a flush-all within 256 cycles, or hold ``core_active`` low. A flush-all acknowledge
 counts only if it arrives after that flush-all was accepted at the core's port, and an
-acknowledge that matches nothing pending is ignored. At a core
-port, line shootdowns go ahead of back-invalidates that are waiting at the same time.
+acknowledge that matches nothing pending is ignored. ``ack_valid`` high in consecutive cycles
+gives one acknowledge in each cycle.
+
+The block sends one shootdown entry's line shootdowns a cycle. In each cycle a core is sent the
+line shootdown of the lowest-numbered shootdown entry that has an invalidate to send, if the core
+is in that entry, and otherwise it may be sent a back-invalidate or the flush-all.
 
 A back-invalidate is sent when a CACHE of a new line evicts a line that active cores hold. A new
 line takes the lowest-numbered invalid way of its set. If all four are valid, it takes the way
@@ -323,10 +338,12 @@ Outcomes where requests meet
        back-invalidate's acknowledges. Otherwise the snoop hits.
    * - Snoop while a flush-all is busy
      - The snoop waits for the flush-all's acknowledges.
-   * - Snoop or CACHE of a line whose way has a parity error
-     - The way never hits and is cleared, so the lookup is a miss (count 0). The flush-all that
-       the error starts stands in for the lost sharers, and the snoop waits for it. The error is
-       counted in PARITY_ERRORS and, from release 1.1 on, logged in ERROR_LOG.
+   * - Snoop or CACHE of a set in which a way has a parity error
+     - The bad way never hits and is cleared. A good way of the set that holds the line still
+       hits, so the snoop sends its line shootdowns and counts them. Otherwise the lookup is a
+       miss (count 0). The flush-all that the error starts stands in for the lost sharers, and
+       the snoop also waits for it. The error is counted in PARITY_ERRORS and, from release 1.1
+       on, logged in ERROR_LOG.
    * - Acknowledges around a reset
      - After a reset of ``clk_core``, a core's acknowledges before its flush-all acknowledge are
        ignored.
@@ -358,7 +375,8 @@ entered, so the node adds eight cycles to the ring.
    * - ``[9]``
      - 1 for a write, 0 for a read
    * - ``[8]``
-     - ``done``. Set by the node that performed the access.
+     - ``done``. Set by the node that performed the access. A header with ``done`` set passes
+       every node unchanged.
    * - ``[7:0]``
      - Register address
 
@@ -389,14 +407,17 @@ Registers
      - CONTROL
      - RW
      - Bit 0 INJECT_PARITY: writing 1 makes the next write into the filter be stored with
-       wrong parity. The bit reads 1 until that write happens, and writing 0 does nothing.
+       wrong parity. That is the next update that a lookup pushes into a write queue, the
+       lowest-numbered bank's when two push in one cycle. The sweep after a reset or BIST writes
+       none. The bit reads 1 until that write happens, and writing 0 does nothing.
        Bit 1 MBIST_START: writing 1 while ``mbist_mode`` is high and BIST is not running starts
        memory BIST. It reads as 0.
    * - 0x02
      - STATUS
      - RO
      - Bit 0 ready, bit 1 sweep running, bit 2 flush-all busy, bit 3 BIST running, bit 4 BIST
-       done, bit 5 BIST passed
+       done, bit 5 BIST passed. Bit 0 reads 1 once the sweep and the flush-all after the last
+       core reset or BIST have ended, and it stays 1 while ``mbist_mode`` is high.
    * - 0x03
      - MBIST_FAIL
      - RO
@@ -680,8 +701,8 @@ cases that releases 1.0 to 1.2 have as errata (subsection Errata of releases 1.0
        after the read when the value read had OVERFLOW set
      - None
      - None
-   * - Completions after a flush-all
-     - Can be offered later than the bound of section Snoop and completion
+   * - Completions of snoops that become free in one cycle
+     - Can be offered later than the bounds of section Snoop and completion
      - As in release 1.0
      - As in release 1.0
      - Within the bound
@@ -726,20 +747,20 @@ document in both.
    * - Case
      - What you see on releases 1.0 to 1.2
      - What to do
-   * - Completions after a flush-all
-     - When the snoops that a flush-all held become free in the same cycle, the block resolves
-       them one a cycle, the oldest waiting snoop first and then the lowest-numbered shootdown
-       entry, and not in acceptance order. The completions behind the oldest held snoop wait until
+   * - Completions of snoops that become free in one cycle
+     - When held snoops become free in the same cycle, the block resolves them one a cycle, the
+       oldest waiting snoop first and then the lowest-numbered shootdown entry, and not in
+       acceptance order. This holds for the snoops that a flush-all or a back-invalidate held and
+       equally for hits whose last acknowledges arrive on one edge. The completion of the oldest
+       can then be offered after its cycle 36 although every acknowledge came by edge ``t + 28``,
+       or later than 9 cycles after the last acknowledge. The completions behind the oldest held snoop wait until
        it is resolved, so the first of them can be offered later than 9 cycles after the
        flush-all's last acknowledge. In the ``flush_order`` run of the release 1.3 bench on the 1.2
        RTL, with 8 snoops held in shootdown entries 7 to 0 in the reverse of acceptance order, the
        oldest was offered 12 cycles after that acknowledge, and with 20 held it was offered 24
-       cycles after. By the same cause, a back-invalidate that holds several snoops of its line can
-       delay them, which no run has measured.
-     - Only the flush-all after a parity error can hold snoops, because the ports are closed
-       during the flush-all after a reset or BIST. Allow for the delay in any timeout on
-       completions that starts after a parity error, or don't rely on the bound of 9 cycles
-       until every snoop that was held has completed. PARITY_ERRORS counts the errors.
+       cycles after.
+     - Allow for the delay in any timeout on a completion that waits for acknowledges, and don't
+       rely on cycle 36 or on the bound of 9 cycles for such a completion.
    * - Outputs in a short reset
      - The ready and valid outputs of the core domain are gated by ``rst_core_n`` alone, and
        ``ring_out_valid`` by ``rst_ring_n`` alone. When the pin rises before the synchronized
@@ -769,7 +790,7 @@ Resets and modes
      - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
        because the pin gates them, and stay low until the synchronized reset has acted
        (subsection Reset width). The filter, the walks and every transfer in flight are lost,
-       and the counters, ERROR_LOG and its read flag are cleared. MBIST_FAIL, MBIST_CYCLES and
+       and the counters, ERROR_LOG and its read flag and INJECT_PARITY are cleared. MBIST_FAIL, MBIST_CYCLES and
        the BIST bits of STATUS are cleared, and a BIST run in progress ends. Transfers accepted
        before the reset get no response and no completion. The interconnect must treat every
        snoop accepted before the reset as complete once ``snp_ready`` rises again, because the
@@ -784,19 +805,24 @@ Resets and modes
        and the registers and the read flag of ERROR_LOG keep their values.
        A register access in progress either completes or is lost, and is never repeated.
    * - ``rst_ring_n`` rises
-     - The node ignores flits until the next flit with ``ring_in_first`` high that arrives on
-       the third rising ``clk_ring`` edge after the pin rises, or later.
+     - The node drops the flits that arrive until the next flit with ``ring_in_first`` high that
+       arrives on the third rising ``clk_ring`` edge after the pin rises, or later, and passes
+       none of them on.
    * - ``core_active[c]`` low
      - Core ``c`` is no sharer. It is sent no invalidate, what is waiting for it is dropped, and
        its pending acknowledges count as given. ``fill_ready[c]`` is low, a CACHE waiting in its
        port is dropped without a response, no response is given to it, and its walks are
        disarmed. The input is synchronized, so allow two ``clk_core`` cycles, and hold it low
-       for at least 8 cycles.
+       for at least 8 cycles. A record made before may still name the core when it is active
+       again, so the core can then be sent line shootdowns and back-invalidates of lines that it
+       no longer holds, and it counts in ``cores``. It acknowledges them as any other.
    * - ``mbist_mode`` high
      - ``snp_ready`` and ``fill_ready`` are low. Memory BIST starts on a CONTROL write.
    * - ``mbist_mode`` falls
      - The block clears the filter and sends the flush-all as after a reset. BIST results stay
-       readable.
+       readable. The shootdown and back-invalidate entries and the completions owed from before
+       BIST are kept, and acknowledges that arrive after BIST count. Only a core reset ignores
+       acknowledges until the flush-all acknowledge.
    * - ``test_mode`` high
      - Scan test. The ring node runs on ``clk_core`` and the macros are bypassed.
 

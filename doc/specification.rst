@@ -240,9 +240,10 @@ line again.
 Every cycle two pickers choose the invalidates of cycle 5. The shootdown picker takes the
 lowest-numbered shootdown entry that still has a core to send to with a free invalidate credit.
 The other picker takes the flush-all, else the lowest-numbered back-invalidate entry. A core
-takes the shootdown if it is in its mask, else the other pick. So line shootdowns go ahead of
-back-invalidates at every core, and a back-invalidate in flight can't delay a hit's invalidate
-past cycle 7 unless it is already in the core's port.
+takes the shootdown if it is in its mask, else the other pick. A core that is not in the picked
+entry can therefore take a back-invalidate or the flush-all while a higher-numbered entry still
+waits to be sent to it. A back-invalidate in flight can't delay the invalidate of an uncontended
+hit past cycle 7 unless it is already in the core's port.
 
 Acknowledges pass an edge register and a station, and clear the pending bit two cycles after
 the port. After a reset of ``clk_core`` a core's acknowledges are ignored until its flush-all
