@@ -70,9 +70,10 @@ equivalence:
 	  echo "equivalence: PASS"
 
 # Early sign-off of the constraints and taps, by default on the placed DEF, else on the synthesized netlist
+EARLY_CONFIG ?= signoff/tsf.toml
 EARLY_INPUT ?= $(firstword $(wildcard build/layout/tsf_placed.def) $(SYNTH_NETLIST))
 EARLY_DIR := build/signoff_early
 
 early:
-	@echo "early: constraints and taps on $(EARLY_INPUT), reports in $(EARLY_DIR)"
-	@signoff run signoff/tsf.toml --early $(EARLY_INPUT) -j 4 --out $(EARLY_DIR)
+	@echo "early: $(EARLY_CONFIG), constraints and taps on $(EARLY_INPUT), reports in $(EARLY_DIR)"
+	@signoff run $(EARLY_CONFIG) --early $(EARLY_INPUT) -j 4 --out $(EARLY_DIR)
