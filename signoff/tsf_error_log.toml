@@ -65,7 +65,7 @@ reason = "each core drives core_active from its own reset, and the block reads i
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func", "mbist"]
-reason = "reset pins asserted asynchronously and released through the two-flop reset synchronizer of their domain"
+reason = "reset pins asserted asynchronously and released through the two-flop reset synchronizer of their domain; the pins also gate the ready and valid outputs of their domain directly, so those outputs fall at the moment the pin falls, which the interface lists among the errata of releases 1.0 to 1.3"
 
 [[crossing]]
 scheme = "other"
@@ -77,7 +77,7 @@ reason = "in test_mode the reset synchronizers are bypassed, so the reset pins a
 [[crossing]]
 scheme = "static"
 from = ["test_mode", "mbist_mode"]
-reason = "set before the clocks start and held for a whole scan or BIST session, and the logic that reacts to a change of mbist_mode reads a synchronized copy"
+reason = "set before the clocks start and held for a whole scan or BIST session; the ports, the pipeline and the BIST controller react to a two-flop synchronized copy of mbist_mode, while the collar multiplexers select from the pin itself, so a rise with lookups or queued writes in flight loses them, which the interface lists among the errata of releases 1.0 to 1.3"
 
 # Ring and core handshake
 [[crossing]]
