@@ -9,10 +9,10 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-steps ci-signoff ci-signoff-log-clear ci-signoff-cpl-order ci-signoff-compact signoff signoff-earlier \
-  own-checks eco-own-checks model help
+.PHONY: all ci ci-steps ci-signoff ci-signoff-log-clear ci-signoff-cpl-order ci-signoff-compact ci-signoff-fixes \
+  signoff signoff-1.3 signoff-earlier own-checks eco-own-checks model help
 
-all: place check-floorplan picture
+all: fixes-place fixes-placed-picture
 
 # Content stamps
 # A result depends on a digest file of its inputs, and the digest file is replaced only when a
@@ -37,12 +37,15 @@ include tools/final_checks.mk
 include tools/views.mk
 include eco/eco.mk
 include flow/compact.mk
+include flow/fixes.mk
 include tools/eco.mk
 include tests/proofs.mk
 
-# checks of every landing
-CI_STEPS := ci-signoff ci-signoff-log-clear ci-signoff-cpl-order ci-signoff-compact eco-patch-fails place \
-  check-floorplan check-floorplan-bad equivalence early compact-place xcheck xcheck-fails
+# Checks of every landing: the benches, placement, equivalence, early sign-off and four-state check
+# of release 1.4 and of the compact layout of release 1.3C, and the release 1.0 bench
+CI_STEPS := ci-signoff ci-signoff-fixes ci-signoff-compact fixes-place fixes-check-floorplan-bad \
+  fixes-equivalence fixes-early fixes-xcheck compact-place compact-equivalence compact-early compact-xcheck \
+  xcheck-fails
 
 ci: $(CI_STEPS)
 	@echo "ci: every step passed"
@@ -65,8 +68,13 @@ ci-signoff-cpl-order: cpl_order-sources
 	  --out build/signoff_ci_cpl_order
 
 ci-signoff-compact: cpl_order-sources
-	@echo "ci: sign-off of lock and design of release 1.3C"
-	signoff run signoff/tsf_compact.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff_ci_compact
+	@echo "ci: sign-off of lock, design and bench of releases 1.3 and 1.3C"
+	signoff run signoff/tsf_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_compact
+
+ci-signoff-fixes: fixes-sources
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.4"
+	signoff run signoff/tsf_fixes.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci_fixes
 
 # Own checks of a final netlist and layout, and its hand-off views
 OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
@@ -102,16 +110,20 @@ cpl_order-own-checks:
 
 eco-own-checks: error_log-own-checks
 
+# The release run of release 1.4: its layout from its netlist, the whole sign-off, the own checks
+# of its final netlist and layout, and its hand-off views
+signoff: fixes-signoff
+
 # Final DEFs of the signed-off releases 1.0 to 1.3 and of the compact layout of 1.3C
 RELEASED_DEFS := signoff/released_defs.sha256
 
-# The release run. Releases 1.0 to 1.3 are rebuilt in turn, each ECO on the database of the
-# release before it, and the compact layout of 1.3C from the netlist of 1.3; their final DEFs are
-# held to the signed-off sha256, and the benches of 1.0 to 1.2 run in the sign-off's bench check.
-# Then release 1.3 and the compact layout of release 1.3C get the whole sign-off, each followed by
-# the own checks of its final netlist and layout and by its hand-off views. Every step runs even
-# when an earlier one fails.
-signoff: gds
+# The release run of release 1.3C, outside the release run of 1.4 and CI. Releases 1.0 to 1.3 are
+# rebuilt in turn, each ECO on the database of the release before it, and the compact layout of
+# 1.3C from the netlist of 1.3. Their final DEFs are held to the signed-off sha256, and the benches
+# of 1.0 to 1.2 run in the sign-off's bench check. Then release 1.3 and the compact layout of
+# release 1.3C get the whole sign-off, each followed by the own checks of its final netlist and
+# layout and by its hand-off views. Every step runs even when an earlier one fails.
+signoff-1.3: gds
 	@status=0; \
 	  for release in error_log:1.1 log_clear:1.2 cpl_order:1.3 compact:1.3C; do \
 	    $(MAKE) --no-print-directory $${release%%:*}-gds \
@@ -132,8 +144,8 @@ signoff: gds
 	  $(MAKE) --no-print-directory compact-signoff || status=1; \
 	  exit $$status
 
-# Whole sign-off of releases 1.0, 1.1 and 1.2, each followed by its own checks and views. The
-# release run leaves it out to keep within its time, so it runs once for each new release.
+# Whole sign-off of releases 1.0, 1.1 and 1.2, each followed by its own checks and views, outside
+# the release run and CI
 signoff-earlier: gds
 	@status=0; \
 	  signoff run signoff/tsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -26,6 +26,20 @@ compact-route: compact-place
 compact-gds: compact-place
 	@$(MAKE) --no-print-directory gds $(COMPACT_VARS)
 
+# The placed netlist proved equal to the release 1.3 RTL, the early sign-off on the placed DEF,
+# and the four-state check of the release 1.3 RTL after reset
+.PHONY: compact-equivalence compact-early compact-xcheck
+compact-equivalence: compact-place
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(COMPACT_LAYOUT)/tsf_placed.v RTL_DIR=$(CPL_ORDER_RTL) \
+	  SYNTH_DIR=$(CPL_ORDER_SYNTH) EQ_DIR=$(COMPACT_DIR)/equivalence
+
+compact-early: compact-place
+	@$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/tsf_compact.toml EARLY_INPUT=$(COMPACT_LAYOUT)/tsf_placed.def \
+	  EARLY_DIR=$(COMPACT_DIR)/signoff_early
+
+compact-xcheck: cpl_order-sources
+	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(CPL_ORDER_RTL) XCHECK_DIR=$(COMPACT_DIR)/xcheck
+
 # Pictures of the placed and the routed compact layout
 compact-placed-picture: compact-place
 	@mkdir -p $(COMPACT_LAYOUT)/logs
