@@ -1,18 +1,19 @@
 Interlaken-TSF design review
 ============================
 
-The plan was reviewed against the requirements alone, by working concrete cases through it.
-Each row below is a failing case that the review showed, with the fix that the specification
-now contains and the test or run that covers it. Rows R1 to R18 come from the first review of
-the plan, rows C1 to C6 from a second one, rows E1 to E5 from the review of the release 1.1
-ECO plan, rows F1 to F5 from the review of the release 1.2 ECO plan, rows G1 to G3 from the
-review of the release 1.3 ECO plan and rows H1 to H5 from the review of the plan of the compact
-layout, release 1.3C. No requirement was eased.
+The plan was reviewed against the requirements alone, by working concrete cases through it. Each row
+below is a failing case that the review showed, with the fix that the specification now contains and
+the test or run that covers it. Rows R1 to R18 come from the first review of the plan, rows C1 to C6
+from a second one, rows E1 to E5 from the review of the release 1.1 ECO plan, rows F1 to F5 from the
+review of the release 1.2 ECO plan, rows G1 to G3 from the review of the release 1.3 ECO plan and
+rows H1 to H5 from the review of the plan of the compact layout, release 1.3C. No requirement was
+eased. Section Faults of release 1.3 lists the faults that release 1.4 mends.
 
 Bench runs are named as in ``design.json`` (for example ``test=directed``), those of release
 1.1 as in ``eco/error_log/design.json``, those of release 1.2 as in
-``eco/log_clear/design.json`` and those of release 1.3 as in ``eco/cpl_order/design.json``. The
-protocol models are run by ``make model`` and recorded in the runs folder.
+``eco/log_clear/design.json``, those of release 1.3 as in ``eco/cpl_order/design.json`` and those
+of release 1.4 as in ``eco/fixes/design.json``. The protocol models are run by ``make model`` and
+recorded in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +416,84 @@ architecture, so the fixes were worked through the same cases.
        apart by their views. The targets table's ID row says so.
      - The Interlaken-TSF interface document (section Releases), the README's targets and releases
        tables
+
+Faults of release 1.3
+---------------------
+
+Release 1.4 mends these six faults of release 1.3, which releases 1.0 to 1.2 share except where
+the case says otherwise. Their cases were added to the release 1.4 testbench, each in the run that
+already holds its kind of traffic (``eco/fixes/bench_runs.mk``). The directed run takes its new
+cases after a power-up each, ahead of the completion order after a flush-all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The collars switched the macros to BIST at the raw ``mbist_mode`` pin, while the ports
+       and the pipeline saw its two-flop synchronized copy. A snoop taken in the cycle or two
+       before the rise completed without its invalidate, queued writes were lost, and the ports
+       kept taking transfers for two edges after the rise.
+     - high
+     - The pin reaches only its synchronizer. Its synchronized level closes the ports, and the
+       macros pass to BIST only once everything taken is served (``functional_idle``, then
+       ``drained``, then ``owned`` and a ``bist_owned`` in each collar). A start waits for
+       ownership and its wait counts in MBIST_CYCLES.
+     - ``test=mbist`` of release 1.4 (``mbist_mode`` raised in the first cycles of a snoop and of
+       an evicting CACHE), the RTL assertions that no functional access reaches an owned macro
+       and that commands go out only under ownership
+   * - I2
+     - Once all 48 completion slots were taken, the pointer to the oldest unresolved slot stood on
+       the slot that the next snoop is written to and then named the youngest snoop, so the held
+       snoops were resolved by entry number and a completion could miss the bound of 9 cycles
+       after its last acknowledge. Release 1.3 only.
+     - medium
+     - A flag beside the pointer (``pending_full``) marks a buffer written all the way round, and
+       the pointer then steps over its resolved slot. The six-bit compares of the resolve path
+       are unchanged.
+     - ``test=directed`` of release 1.4 (the oldest completion slot after all slots were taken),
+       the RTL assertion that no result is written while the flag is set
+   * - I3
+     - A snoop waiting in the port was compared with the walks only when it left the port
+       (``s1_valid && s1_first``). A READ taken during the wait was marked stale, and a CACHE
+       whose READ came first could be recorded, so a walker could use a stale result until the
+       line shootdown arrived.
+     - medium
+     - Two compare registers (``compare0_line``, ``compare1_line``) follow the accepted snoop, so
+       every snoop is compared in cycle 1 after its acceptance, whether or not the port holds it.
+     - ``test=directed`` of release 1.4 (snoops held in the port against the walks)
+   * - I4
+     - A CACHE of the bank of the snoop that launched next was ineligible, so it waited without a
+       bound while snoops of its bank arrived in every cycle.
+     - medium
+     - A CACHE that gives way takes its bank's turn (``bank_turn``, a flag per core), and the
+       snoop waits one cycle while the CACHE launches. A snoop gives way at most once, so its
+       invalidate leaves by cycle 8 (7 if it did not give way), and a CACHE is answered by cycle
+       7 (6 if it did not give way).
+     - ``test=directed`` of release 1.4 (CACHEs beside a snoop in every cycle), the RTL
+       assertions of one turn a bank and of a snoop that gives way once
+   * - I5
+     - A done waiting snoop that needed no invalidate resolved only at the head of the waiting
+       registers, so it kept its shootdown credit until the snoops ahead of it had moved into
+       entries, and ``snp_ready`` rose late.
+     - low
+     - The waiting registers are a free list with six age-order bits and a registered head. Any
+       done waiting snoop resolves in place, and its credit comes back in the cycle that the
+       interface gives, wherever it stands.
+     - ``test=backpressure`` of release 1.4 (the snoop that waits for a back-invalidate placed
+       behind other waiting snoops), the RTL assertions on the head and the age order
+   * - I6
+     - The ready and valid outputs were gated by the raw reset pin (``core_out_enable =
+       rst_core_n && core_settled``), so they fell between clock edges, where a receiver can take
+       a transfer in one flop and not in another.
+     - medium
+     - The outputs are gated by the synchronizer's second flop alone (``core_settled``,
+       ``ring_settled``), the flop that resets the domain, so they change only at a clock edge.
+     - ``test=core_reset`` and ``test=ring_reset`` of release 1.4 (pins moved between clock
+       edges, with the outputs checked against the edges), ``crossings`` of the 1.4
+       configuration

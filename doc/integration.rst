@@ -98,6 +98,23 @@ The keep-out keeps its size of 40.284 x 33.750 um as laid. The rest of these not
 figures of release 1.0. The compact layout record lists the 1.3C figures that differ: slack,
 clock latency and skew, static drop and the scan chains.
 
+Release 1.4
+-----------
+
+Release 1.4 mends six faults of release 1.3 and reads ID 0x75F4 (section Release ID). It has the
+ports, protocols and timing constraints of release 1.3, and the outline, keep-out and pin spans of
+release 1.3C in the table above, so the parent's floorplan for 1.3C fits it. Route to the pins of
+its own LEF. Its layout is new, built from the release 1.4 netlist, and stands in
+``build/fixes/layout``. ``make fixes-gds`` builds it. ``make signoff`` is the release run of
+release 1.4. It builds the layout, signs it off with ``signoff/tsf_fixes.toml`` and then runs
+``make fixes-own-checks``, which also builds the views into ``build/fixes/views`` and reads them
+back. The release run of releases 1.3 and 1.3C is ``make signoff-1.3``. The run record of release
+1.4 gives the figures of its layout.
+
+Three of the mends change what the parent may do. The reset pins need no timing relation to their
+clocks (section Clocks and port budgets), ``mbist_mode`` may rise with transfers in flight
+(section Test), and a reset takes the outputs low at a clock edge (section Resets).
+
 Outline and pins
 ----------------
 
@@ -296,6 +313,8 @@ with at least 187 ps of slack either way. These figures come from a session outs
 ``core_active``, ``rst_core_n`` and ``rst_ring_n`` are asynchronous and synchronized inside the
 block, which bounds its paths from them to one period of their clock (1 ns, or 10 ns for
 ``rst_ring_n``) with no hold check. They need no timing relation to either clock at the parent.
+On releases 1.0 to 1.3 the reset pins also gate the ready and valid outputs directly, so assert
+them with a timing relation to their domain's clock there (section Release ID).
 In shift mode every input but the clocks, ``test_mode`` and ``mbist_mode`` has a tester budget
 of 4 ns, and so has every output.
 
@@ -343,9 +362,11 @@ pin must stay low for a minimum width:
      - Low at three or more rising ``clk_ring`` edges, with ``clk_ring`` running (edges of
        ``clk_core`` while ``test_mode`` is high)
 
-A shorter pulse is not allowed. It may reset the domain, a part of it or nothing, a held snoop
-can be taken twice or an invalidate lost, and the block is undefined until a reset of full width.
-On releases 1.0 to 1.2, hold each pin low at four or more rising edges (section Release ID).
+A shorter pulse is not allowed, because the synchronizer may miss it. On releases 1.0 to 1.3 a
+shorter pulse can also leave the ports out of step with the logic behind them, so that a held
+snoop is taken twice or an invalidate is lost, and the block is then undefined until a reset of
+full width. On releases 1.0 to 1.2, hold each pin low at four or more rising edges (section
+Release ID).
 
 .. list-table::
    :header-rows: 1
@@ -354,20 +375,23 @@ On releases 1.0 to 1.2, hold each pin low at four or more rising edges (section 
    * - Reset
      - What the ports show
    * - ``rst_core_n`` low
-     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
-       and the pin and the second flop of the synchronizer keep them low until the synchronized
-       reset has acted. Transfers accepted before the reset get no response and no completion.
-       The ring node keeps passing flits, but an access to this node's registers leaves with
-       ``done`` low.
+     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low just after
+       the second rising ``clk_core`` edge at which the pin is low, and the synchronized reset
+       acts on the third (one edge later if the first edge comes too soon after the fall of the
+       pin). Transfers on those two edges are handshakes like any other, but a transfer that the
+       block has not answered by the second edge gets no response and no completion. The ring
+       node keeps passing flits, but an access to this node's registers leaves with ``done``
+       low. On releases 1.0 to 1.3 the outputs go low at the fall of the pin.
    * - ``rst_core_n`` rises
      - The block clears the filter (256 cycles) and sends the flush-all of kind 3 to every
        active core. ``snp_ready`` and ``fill_ready`` rise when every active core has
        acknowledged it. The interconnect must treat every snoop accepted before the reset as
        complete from then on.
    * - ``rst_ring_n`` low
-     - Nothing leaves the ring node and the packet in it is dropped, and ``ring_out_valid`` stays
-       low until the synchronized reset has acted. The filter and every core-domain port keep
-       running.
+     - ``ring_out_valid`` goes low just after the second rising ``clk_ring`` edge at which the
+       pin is low, and the synchronized reset acts on the third. From then on nothing leaves the
+       ring node and the packet in it is dropped. The filter and every core-domain port keep
+       running. On releases 1.0 to 1.3 ``ring_out_valid`` goes low at the fall of the pin.
    * - ``rst_ring_n`` rises
      - The node takes the next first flit that arrives on the third rising ``clk_ring`` edge
        after the pin rises, or later.
@@ -398,11 +422,19 @@ to chains 9 to 13, which then hold 979, 980, 977, 983 and 999 flops (``views-eco
 
 A memory BIST session is run over the ring:
 
-#. Set ``mbist_mode`` to 1. ``snp_ready`` and ``fill_ready`` go low.
-#. Write 1 to bit 1 (MBIST_START) of CONTROL (address 0x01).
+#. Set ``mbist_mode`` to 1. The ports can take transfers on the next three rising ``clk_core``
+   edges (four if the first comes too soon after the rise), and then ``snp_ready`` and
+   ``fill_ready`` go low. The block serves every transfer that it took, with its lookups,
+   writes, invalidates, responses and completion, and passes the macros to BIST once those
+   lookups and writes have finished (Interlaken-TSF interface document, section Resets and
+   modes). On releases 1.0 to 1.3, raise ``mbist_mode`` only with no transfer in flight (section
+   Release ID).
+#. Write 1 to bit 1 (MBIST_START) of CONTROL (address 0x01). A start that arrives before the
+   macros have passed to BIST waits for them, so you need not wait yourself.
 #. Read STATUS (0x02) until bit 4 (done) is 1. Bit 5 tells whether every macro passed.
 #. Read MBIST_FAIL (0x03) and, if you need the duration, MBIST_CYCLES (0x04). The testbench's
-   run took 5,124 core cycles on the final netlist (``signoff-b02e878``).
+   run took 5,124 core cycles on the final netlist (``signoff-b02e878``). On release 1.4 the count
+   also holds the cycles that a start waited for the macros.
 #. Set ``mbist_mode`` to 0. The block clears the filter and sends the flush-all of kind 3, as
    after a reset. The results stay readable until the next start.
 
@@ -542,21 +574,22 @@ ring wires between them adds to that margin.
 Completions after a flush-all
 -----------------------------
 
-A flush-all after a parity error holds every snoop that is looked up while it is busy, and they
-all become free when its last acknowledge arrives. If that acknowledge is taken on edge ``t``, the
-first of their completions is offered within 9 cycles after ``t``, or 36 cycles after its snoop was
-accepted if that comes later, unless an earlier completion holds it. The rest follow one a cycle while
-``cpl_ready`` is high. Releases 1.0 to 1.2 can offer them, and any completion that waits for
-acknowledges, later (section Release ID).
+A flush-all after a parity error holds every snoop that is looked up while it is busy, and they all
+become free when its last acknowledge arrives. If that acknowledge is taken on edge ``t``, the first
+of their completions is offered within 9 cycles after ``t``, or 36 cycles after its snoop was
+accepted if that comes later, unless an earlier completion holds it. The rest follow one a cycle
+while ``cpl_ready`` is high. Releases 1.0 to 1.2 can offer them, and any completion that waits for
+acknowledges, later, and so can releases 1.3 and 1.3C once all 48 completion slots have been taken
+(section Release ID).
 
 Error log
 ---------
 
-Releases 1.1 to 1.3 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
+Releases 1.1 to 1.4 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
 error that a lookup found since it was last cleared, with its bank, set and ways, so that software
 can tell where entries were lost. It has 16 bits in the ``clk_core`` domain, and it is read and
-cleared over the ring like the counters. Release 1.2 changed only its clear, and release 1.3 keeps
-it as it is. Its full rules are given in the Interlaken-TSF interface document (section
+cleared over the ring like the counters. Release 1.2 changed only its clear, and the later releases
+keep it as it is. Its full rules are given in the Interlaken-TSF interface document (section
 First-error log).
 
 .. list-table::
@@ -588,11 +621,11 @@ one cycle, the lowest-numbered bank is logged and OVERFLOW is set. While VALID i
 sets OVERFLOW and changes no other field. The log adds no cycle to the lookup, the flush-all or
 the completion, and it changes no port.
 
-You clear the log by writing back the value that you read. In release 1.2 the block also keeps a
-read flag, which you can't read. A read of ERROR_LOG sets it, and any lookup that finds a parity
-error clears it, also in the cycle of a read, whose answer then holds the log from before the
-error. In release 1.2 a write clears the log only if its data equal the log's value and the flag
-is set, and the clear also clears the flag. Any other write is ignored. So a write-back clears the
+You clear the log by writing back the value that you read. From release 1.2 on the block also
+keeps a read flag, which you can't read. A read of ERROR_LOG sets it, and any lookup that finds a
+parity error clears it, also in the cycle of a read, whose answer then holds the log from before
+the error. From release 1.2 on a write clears the log only if its data equal the log's value and
+the flag is set, and the clear also clears the flag. Any other write is ignored. So a write-back clears the
 log only if no error was found since the read whose value it carries, and a resent write-back
 can't erase a new error. Release 1.1 has no flag and clears on any write of the log's value. An
 error in the same cycle as a clear that takes effect is logged as the first error after it. This
@@ -640,33 +673,38 @@ any other.
 Release ID
 ----------
 
-Read ID (0x00) to find the release. Release 1.3 reads 0x75F3 and release 1.2 reads 0x75F2.
-Releases 1.0 and 1.1 both read 0x75F1, and release 1.0 reads 0 at address 0x05 and ignores writes
-to it, as at every unused address.
+Read ID (0x00) to find the release. Release 1.4 reads 0x75F4, releases 1.3 and 1.3C read 0x75F3
+and release 1.2 reads 0x75F2. Releases 1.0 and 1.1 both read 0x75F1, and release 1.0 reads 0 at
+address 0x05 and ignores writes to it, as at every unused address. The ID names the RTL release,
+so you tell 1.3 from 1.3C by their views (section Release 1.3C).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 17 21 21 21
+   :widths: 18 14 18 20 15 15
 
    * - Item
      - Release 1.0
      - Release 1.1
      - Release 1.2
-     - Release 1.3
+     - Releases 1.3, 1.3C
+     - Release 1.4
    * - ID (0x00)
      - 0x75F1
      - 0x75F1
      - 0x75F2
      - 0x75F3
+     - 0x75F4
    * - ERROR_LOG (0x05)
      - Reads 0
      - First error, write-back clears
      - First error, write-back after a read of its own clears
      - As in release 1.2
+     - As in release 1.2
    * - Errors that a clear can erase
      - None, there is no log
      - A new first error of the same content, erased by a resent write-back, and the errors
        after the read when the value read had OVERFLOW set
+     - None
      - None
      - None
 
@@ -683,17 +721,38 @@ VALID at 0 and the poll ends without a write. On release 1.1 it ends too, but th
 the errors that the table shows. PARITY_ERRORS counts in every release, so a count that rose by
 more than your log entries account for shows that errors were found that the log no longer holds.
 
-Releases 1.0 to 1.2 have two errata, which release 1.3 fixes. The Interlaken-TSF interface
-document gives both with what you see (section Releases):
+Releases 1.0 to 1.3 have the errata below, each in the releases named, and release 1.3C has
+those of release 1.3. Release 1.4 has none of them. The Interlaken-TSF interface document gives
+each with what you see (section Releases):
 
-* When held snoops become free in one cycle, after a flush-all, a back-invalidate or hits whose
-  last acknowledges arrive on one edge, the oldest completion can be offered after its cycle 36
-  or later than 9 cycles after the last acknowledge. Allow for the delay in any timeout on a
-  completion that waits for acknowledges.
-* Their ready and valid outputs are gated by the reset pin alone. A pulse that the synchronized
-  reset catches only after the pin has risen leaves them showing their values from before the
-  reset, and a transfer accepted then is dropped. Hold each reset pin low at four or more rising
-  edges of its clock.
+* On releases 1.0 to 1.2, when held snoops become free in one cycle, after a flush-all, a
+  back-invalidate or hits whose last acknowledges arrive on one edge, the oldest completion can
+  be offered after its cycle 36 or later than 9 cycles after the last acknowledge. Allow for the
+  delay in any timeout on a completion that waits for acknowledges.
+* On release 1.3, once all 48 completion slots have been taken, held snoops can be resolved by entry
+  number for a while, and a completion that waits for acknowledges can then be offered later
+  than 9 cycles after the last of them. Allow for the delay as above.
+* On releases 1.0 to 1.2 the ready and valid outputs are gated by the reset pin alone. A pulse that
+  the synchronized reset catches only after the pin has risen leaves them showing their values
+  from before the reset, and a transfer accepted then is dropped. Hold each reset pin low at four
+  or more rising edges of its clock.
+* On releases 1.0 to 1.3 the reset pin gates the ready and valid outputs of its domain directly, so
+  they fall between clock edges, also at the ring input of the next instance. Assert each reset
+  pin with a timing relation to its domain's clock, so that its fall reaches the receivers as a
+  timed path.
+* On releases 1.0 to 1.3 the macros pass to BIST at the rise of ``mbist_mode`` itself, while the
+  ports see it two edges later, so a snoop taken just before the rise can complete without its
+  invalidate and queued writes are lost. Raise ``mbist_mode`` only with no transfer in flight.
+  Stop offering snoops and CACHEs, take every completion and CACHE response, and wait 20 more
+  cycles for the write queues to drain.
+* On releases 1.0 to 1.3 a snoop that waits in the port for room in its bank's write queue is
+  compared with the walks only when it leaves the port, so a walker can use a stale result until
+  the line shootdown arrives. The completion is still correct.
+* On releases 1.0 to 1.3 a CACHE waits for as long as snoops of its bank arrive in every cycle,
+  without a bound. Allow for the wait in any timeout on a CACHE response.
+* On releases 1.0 to 1.3 a waiting snoop that needs no invalidate can keep its shootdown credit
+  until the waiting snoops ahead of it have moved on, so ``snp_ready`` can rise later. Only the
+  rate of snoops is affected.
 
 Estimates
 ---------

@@ -7,14 +7,13 @@ against the walks in flight, and invalidates the sharers before it returns a com
 document describes what you see at its ports and registers. The internal pipeline is described
 in the Interlaken-TSF specification.
 
-This document describes release 1.3. Release 1.1 added the register ERROR_LOG at address 0x05,
-which holds the first parity error that a lookup found, and release 1.2 changed the rule by which
-a write clears it (section First-error log). Release 1.3 changes the order in which the block
-resolves the snoops that a flush-all held, so that their completions meet the bound of section
-Snoop and completion. It also holds the ready and valid outputs low until the reset synchronizer
-has acted (section Resets and modes), and it sets ID to 0x75F3. The ports, the protocols and every
-cycle count given here are the same in all four releases, except where section Releases says
-otherwise.
+This document describes release 1.4, which reads ID 0x75F4. Release 1.1 added the register
+ERROR_LOG at address 0x05, which holds the first parity error that a lookup found, and release 1.2
+changed the rule by which a write clears it (section First-error log). Release 1.3 resolves held
+snoops in acceptance order, so that their completions meet the bound of section Snoop and
+completion. Release 1.4 mends six faults of the earlier releases, which section Releases lists as
+their errata. The ports, the protocols and every cycle count given here are the same in all five
+releases, except where section Releases says otherwise.
 
 All ports of the ``clk_core`` domain are sampled and driven on the rising edge of ``clk_core``.
 A transfer on a valid/ready port happens on the edge at which both are high. Cycle numbers in
@@ -234,7 +233,8 @@ shootdown entry or a completion slot. It keeps two kinds of credit:
    * - Shootdown
      - 20
      - From its accepting edge. A snoop that misses and waits for nothing gives it back after its
-       lookup, and it counts on its accepting edge and the five edges after it. A snoop that hits an
+       lookup, and it counts on its accepting edge and the five edges after it, one more for each
+       cycle that it was held before its lookup. A snoop that hits an
        active sharer, or waits for a back-invalidate or a flush-all, keeps it until it is resolved.
    * - Completion slot
      - 48
@@ -258,7 +258,8 @@ back:
    * - Event that frees the credit
      - ``snp_ready`` can be high from
    * - A snoop that missed and waited for nothing, accepted on edge ``t``
-     - Cycle 6 counted from ``t``
+     - Cycle 6 counted from ``t``, one cycle later for each cycle that it was held before its
+       lookup (by a full write queue or by a CACHE of its bank)
    * - The last line-shootdown acknowledge of a held snoop, taken on edge ``a``
      - Cycle 4 counted from ``a``
    * - The last acknowledge of the back-invalidate or flush-all that held a snoop, taken on edge
@@ -271,7 +272,8 @@ back:
      - Cycle 2 counted from ``x``
 
 A credit that comes back alone comes back in exactly the cycle that the table gives, whether its
-snoop waits in a shootdown entry or in a waiting register. The block resolves one snoop per cycle,
+snoop waits in a shootdown entry or in any of the waiting registers, also behind older waiting
+snoops. The block resolves one snoop per cycle,
 so when several held snoops become free in the same cycle,
 their shootdown credits come back one per cycle and the later ones come back later than the table
 shows. Note that a snoop that misses holds a credit for six edges. While 19 credits are held,
@@ -351,7 +353,14 @@ Outcomes where requests meet
      - Every register can be read and written. BIST results are kept until the next start or
        core reset.
    * - Snoop and CACHE in one bank in one cycle
-     - The snoop is looked up first and the CACHE one cycle later.
+     - The snoop is looked up first and the CACHE one cycle later. The CACHE then holds its
+       bank's turn, so it is looked up ahead of the next snoop of its bank unless that snoop has
+       already given way to another CACHE. One CACHE holds a bank's turn at a time. Of several
+       that gave way together, the first in round-robin order after the core taken last takes it,
+       and the others wait for the turn. Each snoop gives way to at most one CACHE, and a CACHE
+       alone in its bank gives way to at most one snoop. With a write-queue credit and no CACHE
+       of another core ahead of it in round-robin order, a CACHE is answered in cycle 6, or in
+       cycle 7 if it gave way to a snoop.
    * - CACHEs of several cores in one cycle
      - The block takes one a cycle, in round-robin order of the core number, starting after the
        core that it took last. Eight cores that send CACHEs back to back are therefore answered
@@ -402,7 +411,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x75F3 (0x75F2 in release 1.2, 0x75F1 in releases 1.0 and 1.1)
+     - 0x75F4 (0x75F3 in release 1.3, 0x75F2 in release 1.2, 0x75F1 in releases 1.0 and 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -668,25 +677,29 @@ case no error is found.
 Releases
 --------
 
-Releases 1.0 to 1.3 have the same ports and protocols. They differ in these registers and in two
-cases that releases 1.0 to 1.2 have as errata (subsection Errata of releases 1.0 to 1.2):
+Releases 1.0 to 1.4 have the same ports and protocols. They differ in these registers and in the
+errata of releases 1.0 to 1.3 (subsection Errata of releases 1.0 to 1.3), which release 1.4
+mends:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 17 21 21 21
+   :widths: 18 14 14 16 19 19
 
    * - Item
      - Release 1.0
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - ID (0x00)
      - 0x75F1
      - 0x75F1
      - 0x75F2
      - 0x75F3
+     - 0x75F4
    * - ERROR_LOG (0x05)
      - Reads 0 and ignores writes
+     - First parity error
      - First parity error
      - First parity error
      - First parity error
@@ -695,10 +708,12 @@ cases that releases 1.0 to 1.2 have as errata (subsection Errata of releases 1.0
      - A write of the log's value
      - A write of the log's value while the read flag is set
      - As in release 1.2
+     - As in release 1.2
    * - Errors that a clear can erase
      - None, there is no log
      - A new first error of the same content, cleared by a resent write-back, and the errors
        after the read when the value read had OVERFLOW set
+     - None
      - None
      - None
    * - Completions of snoops that become free in one cycle
@@ -706,17 +721,19 @@ cases that releases 1.0 to 1.2 have as errata (subsection Errata of releases 1.0
      - As in release 1.0
      - As in release 1.0
      - Within the bound
+     - Within the bound
    * - Ready and valid outputs in a reset
      - Gated by the reset pin alone
      - As in release 1.0
      - As in release 1.0
      - Gated by the reset pin and the second stage of its synchronizer
+     - Gated by the second stage alone, so they change only at a clock edge
 
-A block whose ID reads 0x75F3 is release 1.3, and every rule of this document holds for it.
-Release 1.3C is the RTL of release 1.3 in a smaller layout, so it also reads 0x75F3 and behaves
-exactly as release 1.3 at its ports and registers. The ID names the RTL release. The SoC tells the
-two layouts apart by their views, not by software. A
-block that reads 0x75F2 is release 1.2, which has the same log and clear and the errata below. A
+A block whose ID reads 0x75F4 is release 1.4, and every rule of this document holds for it. A
+block that reads 0x75F3 is release 1.3, or release 1.3C, which is the RTL of release 1.3 in a
+smaller layout and behaves exactly as release 1.3 at its ports and registers. The ID names the RTL
+release, and the SoC tells the two layouts apart by their views. A block that reads 0x75F2 is
+release 1.2, which has the same log and clear as release 1.3 and the errata below. A
 block that reads 0x75F1 is release 1.0 or 1.1. Until a lookup has found a parity error, no register
 tells these two apart, because release 1.1 reads 0 at address 0x05 as release 1.0 does. Once an
 error has been found, you can tell them apart as follows:
@@ -734,34 +751,42 @@ VALID at 0, so it never writes. On release 1.1 it ends as well, but the errors t
 shows for release 1.1 can be erased, and a count that rose by more than the log shows tells you
 that this happened.
 
-Errata of releases 1.0 to 1.2
+Errata of releases 1.0 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0, 1.1 and 1.2 depart from this document in the two cases below. Release 1.3 meets the
-document in both.
+Releases 1.0 to 1.3 depart from this document in the cases below, each in the releases that the
+second column names. Release 1.4 meets the document in all of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 15 10 45 30
 
    * - Case
-     - What you see on releases 1.0 to 1.2
+     - Releases
+     - What you see
      - What to do
    * - Completions of snoops that become free in one cycle
+     - 1.0 to 1.2
      - When held snoops become free in the same cycle, the block resolves them one a cycle, the
        oldest waiting snoop first and then the lowest-numbered shootdown entry, and not in
        acceptance order. This holds for the snoops that a flush-all or a back-invalidate held and
        equally for hits whose last acknowledges arrive on one edge. The completion of the oldest
        can then be offered after its cycle 36 although every acknowledge came by edge ``t + 28``,
-       or later than 9 cycles after the last acknowledge. The completions behind the oldest held snoop wait until
-       it is resolved, so the first of them can be offered later than 9 cycles after the
-       flush-all's last acknowledge. In the ``flush_order`` run of the release 1.3 bench on the 1.2
-       RTL, with 8 snoops held in shootdown entries 7 to 0 in the reverse of acceptance order, the
-       oldest was offered 12 cycles after that acknowledge, and with 20 held it was offered 24
-       cycles after.
+       or later than 9 cycles after the last acknowledge. In the ``flush_order`` run of the
+       release 1.3 bench on the 1.2 RTL, with 8 snoops held in shootdown entries 7 to 0 in the
+       reverse of acceptance order, the oldest was offered 12 cycles after the flush-all's last
+       acknowledge, and with 20 held it was offered 24 cycles after.
      - Allow for the delay in any timeout on a completion that waits for acknowledges, and don't
        rely on cycle 36 or on the bound of 9 cycles for such a completion.
+   * - Completions after all 48 slots were taken
+     - 1.3
+     - Once every completion slot has been taken and the oldest snoop is resolved, the block can
+       resolve the held snoops by entry number, as in the case above, until the youngest snoop
+       at that moment is resolved. A completion that waits for acknowledges can then be offered
+       later than 9 cycles after its last acknowledge.
+     - As for the case above.
    * - Outputs in a short reset
+     - 1.0 to 1.2
      - The ready and valid outputs of the core domain are gated by ``rst_core_n`` alone, and
        ``ring_out_valid`` by ``rst_ring_n`` alone. When the pin rises before the synchronized
        reset has acted, the outputs show their values from before the reset between the rise of
@@ -776,6 +801,46 @@ document in both.
      - Hold each reset pin low at four or more rising edges of its domain's clock. The
        synchronized reset acts on the third edge at which the pin is low, or on the fourth if the
        first is not seen, so with four edges it has acted before the pin rises.
+   * - Outputs at the fall of a reset pin
+     - 1.0 to 1.3
+     - The reset pin gates the ready and valid outputs of its domain directly, so they fall at
+       the moment the pin falls, between clock edges. A receiver whose flops sample the fall in
+       their setup and hold window can count a transfer in one flop and not in another. This
+       holds for ``ring_out_valid`` at the next instance's ring node as well.
+     - Assert each reset pin with a timing relation to its domain's clock at the parent, so that
+       its fall reaches the receivers as a timed path.
+   * - A snoop and ``mbist_mode``
+     - 1.0 to 1.3
+     - The macros pass to BIST at the rise of the pin itself, while the ports and the pipeline see
+       it two edges later. A lookup or a queued write in flight at the rise reaches no macro. A
+       snoop taken one or two cycles before the rise can complete without invalidating its
+       sharer, a CACHE that evicted a shared line can send no back-invalidate, and a lookup can
+       compare against the last word that a macro put out.
+     - Raise ``mbist_mode`` only with no transfer in flight: stop offering snoops and CACHEs, take
+       every completion and CACHE response, and wait 20 more cycles for the write queues (at
+       most 16 writes a bank) to drain.
+   * - A snoop held in the port
+     - 1.0 to 1.3
+     - A snoop that waits in the port for room in its bank's write queue is compared with the
+       walks only when it leaves the port, as many cycles late as it waited. A READ taken while
+       it waited gets its CACHE retried, and a CACHE whose READ came before the snoop can be
+       recorded although the snoop came by response cycle minus 3. The snoop's later lookup then
+       finds the new record and sends the core its line shootdown before the completion.
+     - A walker can use such a result until the line shootdown arrives. The completion is still
+       correct.
+   * - A CACHE behind snoops of its bank
+     - 1.0 to 1.3
+     - A CACHE is not looked up while a snoop of its bank is due to launch in the next cycle, so
+       it waits for as long as snoops of its bank arrive every cycle, with no bound.
+     - Allow for the wait in any timeout on a CACHE response.
+   * - A waiting snoop that needs no invalidate
+     - 1.0 to 1.3
+     - A snoop in a waiting register that needs no invalidate once its back-invalidate or
+       flush-all has been acknowledged keeps its shootdown credit until every waiting snoop ahead
+       of it has moved into a shootdown entry. ``snp_ready`` can then rise much later than
+       section Snoop flow control gives. In release 1.3 a waiting snoop at the head that becomes
+       free while an entry is free and another busy gives its credit back one cycle late.
+     - Nothing but the rate of snoops is affected.
 
 Resets and modes
 ----------------
@@ -787,12 +852,13 @@ Resets and modes
    * - Event
      - What the block does
    * - ``rst_core_n`` low
-     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low at once,
-       because the pin gates them, and stay low until the synchronized reset has acted
-       (subsection Reset width). The filter, the walks and every transfer in flight are lost,
+     - ``snp_ready``, ``fill_ready`` and every valid output of the core domain go low just after
+       the second rising ``clk_core`` edge at which the pin is low, and the synchronized reset
+       acts on the next edge (subsection Reset width). The filter, the walks and every transfer in flight are lost,
        and the counters, ERROR_LOG and its read flag and INJECT_PARITY are cleared. MBIST_FAIL, MBIST_CYCLES and
        the BIST bits of STATUS are cleared, and a BIST run in progress ends. Transfers accepted
-       before the reset get no response and no completion. The interconnect must treat every
+       before the reset acts get no response and no completion, unless it was offered before the
+       outputs went low. The interconnect must treat every
        snoop accepted before the reset as complete once ``snp_ready`` rises again, because the
        flush-all after the reset covers them.
    * - ``rst_core_n`` rises
@@ -816,8 +882,18 @@ Resets and modes
        for at least 8 cycles. A record made before may still name the core when it is active
        again, so the core can then be sent line shootdowns and back-invalidates of lines that it
        no longer holds, and it counts in ``cores``. It acknowledges them as any other.
+   * - ``mbist_mode`` rises
+     - The pin is synchronized. If it rises between edges ``r-1`` and ``r``, the ports can still
+       take transfers on edges ``r``, ``r+1`` and ``r+2``, and ``snp_ready`` and ``fill_ready``
+       are low from just after ``r+2`` (one edge later if ``r`` comes too soon after the rise).
+       Every transfer taken before then is served as without BIST, with its lookups, writes,
+       invalidates, responses and completion. The macros pass to BIST on the second edge after the
+       edge that ends the last lookup or stores the last queued write of those transfers, on
+       ``r+4`` at the earliest, and not before the sweep after a reset has ended.
    * - ``mbist_mode`` high
-     - ``snp_ready`` and ``fill_ready`` are low. Memory BIST starts on a CONTROL write.
+     - ``snp_ready`` and ``fill_ready`` are low. Memory BIST starts on a CONTROL write. A start
+       written before the macros have passed to BIST waits for them, and MBIST_CYCLES counts the
+       wait.
    * - ``mbist_mode`` falls
      - The block clears the filter and sends the flush-all as after a reset. BIST results stay
        readable. The shootdown and back-invalidate entries and the completions owed from before
@@ -849,18 +925,20 @@ level. You may assert a pin at any time, but it must stay low for at least this 
 
 The first edge can come too soon after the fall of the pin for the synchronizer to see it. With
 three edges, the second flop is low before the pin rises even then. A shorter pulse is not
-allowed. It may reset the whole domain, a part of it or nothing, while inside the block the
-handshakes of the ports go on with the ready and valid signals from before the output gates. A
-held snoop can then be taken twice, or an invalidate counted as sent that never reached its core.
-After a shorter pulse the block is undefined until a reset of full width.
+allowed, because the synchronizer may miss it.
 
-From the fall of ``rst_core_n``, every ready and valid output of the core domain is low until the
-synchronized reset has acted on every register behind the port. The pin and the second flop of
-the synchronizer gate these outputs, so they stay low after the pin rises until the second flop
-has taken its high level. If the pin rises between two rising edges ``e(k-1)`` and ``e(k)``, the
-first flop reads 1 at ``e(k)`` and the second at ``e(k+1)``, and the outputs can follow the logic
-from the cycle after ``e(k+1)``, or one edge later if ``e(k)`` comes too soon after the rise. The
-logic keeps ``snp_ready`` and ``fill_ready`` low until the sweep and the flush-all end, as the
-table above says. ``rst_ring_n`` and the second flop of its synchronizer gate ``ring_out_valid``
-in the same way. With a pulse of the minimum width or longer, no port accepts or offers a transfer
-that the reset then drops.
+The second flop of the synchronizer is the reset of the domain's registers, and it also gates
+every ready and valid output of the domain, so these outputs change only just after an edge of
+the domain's clock, in a reset as well. Let ``c1`` be the first rising edge at which the first
+flop takes the pin's low level. The outputs follow the logic up to ``c2``, the edge after it, and
+are low from just after ``c2``. Transfers on ``c1`` and ``c2`` are handshakes like any other. The
+reset acts on ``c3``, so nothing is accepted from ``c3`` on, and a transfer accepted on ``c1`` or
+``c2`` gets no response or completion after ``c2``. If the pin rises between two rising edges
+``e(k-1)`` and ``e(k)``, the first flop reads 1 at ``e(k)`` and the second at ``e(k+1)``, and the
+outputs follow the logic from the cycle after ``e(k+1)``, or one edge later if ``e(k)`` comes too
+soon after the rise. The logic keeps ``snp_ready`` and ``fill_ready`` low until the sweep and the
+flush-all end, as the table above says. ``rst_ring_n`` and its synchronizer gate
+``ring_out_valid`` in the same way on ``clk_ring`` edges.
+
+While ``test_mode`` is high the registers follow the pin at once, and the outputs still follow the
+second flop, so they go low one edge after the registers are reset.

@@ -18,8 +18,11 @@ ECO. Release 1.2 adds a read flag to the log's clear, so that a clear loses no e
 to 0x75F2. It is made as a second functional ECO on the 1.1 layout (section Release 1.2 ECO).
 Release 1.3 resolves the snoops that a flush-all held in completion order, holds the ports low
 through the reset synchronizer and sets ID to 0x75F3. It is made as a third functional ECO on the
-1.2 layout (section Release 1.3 ECO). The rest of this document holds for all four releases,
-except where that section says otherwise.
+1.2 layout (section Release 1.3 ECO). Release 1.3C is the RTL of release 1.3 in a smaller
+outline (section Release 1.3C compact layout). Release 1.4 mends six faults of release 1.3 and sets
+ID to 0x75F4. Its layout is new, built from its own netlist in the outline of release 1.3C
+(section Release 1.4). The rest of this document describes release 1.4. The release sections give
+what the earlier releases do differently.
 
 Normal operation
 ----------------
@@ -32,7 +35,7 @@ holds another line, the old line's sharers get a back-invalidate.
 
 A walker sends a READ before it reads a page-table line from memory, and a CACHE when it has
 cached the line. The READ arms the walk's tracker entry at once. A snoop compares its line with
-every armed tracker entry in its first cycle, and a match marks the walk stale. The CACHE is
+every armed tracker entry in its cycle 1, and a match marks the walk stale. The CACHE is
 then retried and the filter does not record it. This is the eager conflict detection that the
 transactional-memory literature describes (Architecture-Independent Hardware Transactional Memory
 Evaluation System, section Related work).
@@ -71,7 +74,8 @@ Clocks and modes
      - Functional paths at 1.0 GHz, the ring at 100 MHz, crossings bounded
    * - ``mbist``
      - ``mbist_mode`` 1
-     - BIST paths at 1.0 GHz through the collar multiplexers
+     - As in ``func``. The collars select from a register, so both of their sides are timed in
+       both modes.
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` free
      - Shift and capture at 100 MHz, with the ring domain on ``clk_core``
@@ -97,12 +101,14 @@ Cycle 0 is the cycle after the edge that accepted the snoop.
      - Action
    * - 0
      - ``tsf_snoop_pipe``
-     - Port register with a two-entry skid buffer
+     - Port register with a two-entry skid buffer. The line is also loaded into
+       ``compare0_line``.
    * - 1
      - ``tsf_walk_tracker``, ``tsf_bank``
-     - Compare with every armed walk (sets stale on a match). Launch the read of the set in
-       the four macros of the bank, if the bank has a write-queue credit. Otherwise the snoop
-       holds here and the queue drains.
+     - Compare of ``compare1_line`` with every armed walk (sets stale on a match). Launch of
+       the read of the set in the four macros of the bank, if the bank has a write-queue credit
+       and no CACHE launches into it. Otherwise the snoop holds here, and the queue drains or
+       the CACHE goes first.
    * - 2
      - ``tsf_bank``
      - Macro access, read data registered beside the macros
@@ -123,8 +129,12 @@ Cycle 0 is the cycle after the edge that accepted the snoop.
      - ``tsf_inv_port``
      - Edge register. ``inv_valid`` is high.
 
-The invalidate of an uncontended hit therefore leaves in cycle 7, one cycle inside the bound of
-8 that the shootdown bound of the safety case rests on.
+The walk compare has two registers of its own beside the port registers, so a snoop is compared
+in cycle 1 even when it waits in the port, and the 48 comparators are fed from a register. The
+port and cycle-1 registers (``s1``) carry the snoop to its lookup, and the banks take the line from
+``s1``. The invalidate of an uncontended hit leaves in cycle 7, one cycle inside the bound of 8
+that the shootdown bound of the safety case rests on. A snoop that gives way to a CACHE of its
+bank spends that cycle (section Release 1.4).
 
 Fill
 ~~~~
@@ -139,8 +149,9 @@ Fill
    * - 0
      - ``tsf_fill_port``, ``tsf_fill_arb``
      - Port register with a two-entry skid. A READ writes the walk's tracker entry (armed,
-       line). A CACHE competes in the round-robin arbiter, which takes one CACHE a cycle whose
-       bank differs from that of the snoop launching next cycle and has a write-queue credit.
+       line). A CACHE competes in the round-robin arbiter, which takes one eligible CACHE a
+       cycle. A CACHE is eligible when its bank has a write-queue credit and either differs from
+       that of the snoop launching next cycle or has its turn for that snoop.
    * - 1 to 3
      - ``tsf_bank``
      - Launch, macro access, merge and compare, as for a snoop
@@ -157,6 +168,15 @@ A snoop and a CACHE accepted on the same edge launch together in cycle 1. When t
 different banks, as the workload guarantees, neither waits. This is why the arbiter works in
 the port register's own cycle. With the arbiter one cycle later, a CACHE would launch together
 with the next snoop, which is in its bank one time in four.
+
+When they fall in the same bank, the CACHE gives way to the snoop and takes its bank's turn
+(``bank_turn``, one flag per core), unless another CACHE already holds that turn. Of several
+CACHEs that give way together, the first in round-robin order after the last winner takes it. The
+holder stays eligible against the next snoop of its bank, unless that snoop has already given way
+to another CACHE, and it drops the turn when it is taken. A snoop waits in cycle 1 while a CACHE
+launches into its bank. Each snoop therefore gives way to at most one CACHE, and a CACHE alone in
+its bank to at most one snoop, so neither side can starve the other. The cycles that this costs
+are given in section Release 1.4.
 
 Filter banks
 ------------
@@ -219,17 +239,39 @@ matches a busy back-invalidate entry, or if the flush-all is busy. Entries alloc
 cycle count. The entry then also depends on those back-invalidate entries and on the flush-all,
 and is done only when they are free and its own acknowledges have arrived. An older shootdown
 entry of the same line needs no dependency, because the older snoop completes first. When an
-entry is done, its completion slot is resolved with its count and the entry is free again. The
-unit resolves one snoop a cycle, and release 1.3 chooses it by completion order (section Release
-1.3 ECO).
+entry is done, its completion slot is resolved with its count and the entry is free again.
 
 Only 16 entry codes exist, so a snoop that finds every entry busy goes into one of four waiting
-registers, which keep its sharers, count, slot and dependencies exactly as an entry does. The
-oldest waiting snoop moves into the first entry that frees, ahead of a new snoop, and only then
-sends its invalidates. A waiting snoop whose dependencies clear and that needs no invalidate is
-resolved without an entry. ``snp_ready`` requires the free entries and waiting registers together
-to outnumber the snoops in cycles 0 to 4 plus the one accepted in this cycle. The count is
-registered and exact, because it takes in the allocation and the free of the current cycle.
+registers, which keep its sharers, count, slot and dependencies exactly as an entry does. A new
+waiting snoop is loaded into the lowest-numbered free register. All four are busy only while an
+entry is free, and then the head leaves in that cycle, so the new snoop is loaded into the head.
+Six order bits, one for each pair of registers and without reset, record which of the two holds
+the older snoop, and a loaded register becomes younger than every other. The head
+(``waiting_head``) is a registered one-hot: the oldest register that stays busy, or the loaded
+one if none stays. Only the head moves into an entry, into the first that frees and ahead of a new
+snoop, and only then sends its invalidates. A new snoop takes an entry only while none waits, so
+every busy entry is older than every waiting snoop. ``snp_ready`` requires the free entries and
+waiting registers together to outnumber the snoops in cycles 0 to 4 plus the one accepted in this
+cycle. The count is registered and exact, because it takes in the allocation and the free of the
+current cycle.
+
+The unit resolves one snoop a cycle, in this order of priority:
+
+#. a done entry whose slot is ``oldest_slot``, the oldest slot that the completion buffer has
+   not yet seen resolved;
+#. a done entry whose slot is ``oldest_next``, the slot after it;
+#. the head, if it is done;
+#. the lowest-numbered done waiting register;
+#. the lowest-numbered done entry.
+
+A waiting snoop is done when its dependencies have cleared and it needs no invalidate, and it
+then resolves in place, wherever it stands among the waiting snoops. The head goes before the
+other waiting snoops, whose completions wait for it anyway. While one of the first two rules
+takes the port, a done head parks in a free entry with empty masks, where the slot compare
+resolves it in its turn, so that it does not hold up the move of the snoops behind it. The
+parking entry is loaded through the same clock gate and the same count and slot inputs as an
+entry that the head moves into. Sections Release 1.3 ECO and Release 1.4 give the reasons for this
+order.
 
 A back-invalidate entry is free when every core in its mask has acknowledged. The flush-all is
 sent to every active core after a reset, after memory BIST and after a parity error. While it
@@ -239,11 +281,13 @@ line again.
 
 Every cycle two pickers choose the invalidates of cycle 5. The shootdown picker takes the
 lowest-numbered shootdown entry that still has a core to send to with a free invalidate credit.
-The other picker takes the flush-all, else the lowest-numbered back-invalidate entry. A core
-takes the shootdown if it is in its mask, else the other pick. A core that is not in the picked
-entry can therefore take a back-invalidate or the flush-all while a higher-numbered entry still
-waits to be sent to it. A back-invalidate in flight can't delay the invalidate of an uncontended
-hit past cycle 7 unless it is already in the core's port.
+A parked snoop has empty masks, so it is never picked, and a waiting snoop is sent nothing until
+it has moved into an entry. The other picker takes the flush-all, else the lowest-numbered
+back-invalidate entry. A core takes the shootdown if it is in its mask, else the other pick. A
+core that is not in the picked entry can therefore take a back-invalidate or the flush-all while a
+higher-numbered entry still waits to be sent to it. A back-invalidate in flight can't delay the
+invalidate of an uncontended hit past the cycle that section Snoop gives, unless it is already in
+the core's port.
 
 Acknowledges pass an edge register and a station, and clear the pending bit two cycles after
 the port. After a reset of ``clk_core`` a core's acknowledges are ignored until its flush-all
@@ -306,7 +350,7 @@ to a lookup, a flush-all or a completion, and it changes no port.
    * - ``tsf_pkg``
      - ``ID_VALUE``
      - Constant
-     - 0x75F2 in release 1.2, 0x75F1 before
+     - 0x75F4 in release 1.4, 0x75F3 in release 1.3, 0x75F2 in release 1.2, 0x75F1 before
 
 In cycle 4 ``tsf_regs`` picks the lowest-numbered bank whose ``parity_error`` is high
 (``log_bank``) and takes that bank's set and ways. OVERFLOW of a new entry is set when
@@ -362,17 +406,21 @@ Resets
 ------
 
 Each domain has its own reset synchronizer (``tsf_reset_sync``), and every flop is reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
-synchronizer passes the pin straight through. The ready and valid outputs of the core domain
-are also gated by the raw ``rst_core_n`` pin, so that no port accepts or offers a transfer in
-the two cycles before the synchronized reset takes effect. In releases 1.0 to 1.2 that gate holds
-only while the pin is low. Release 1.3 adds the synchronizer's second stage to it, in both
-domains, so that it also holds after a short pulse until the synchronized reset has acted
-(section Release 1.3 ECO).
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer has two
+flops (``sample`` and ``settled``), and with ``test_mode`` low ``settled`` is the reset that every
+register of the domain sees. In ``test_mode`` the synchronizer passes the pin straight through.
+
+The ready and valid outputs of each domain are gated by ``settled`` alone (``core_out_enable``
+and ``ring_out_enable``), the same flop that resets the logic behind them. The outputs therefore
+change only at an edge of the domain's clock, also in a reset, and a pulse resets the whole
+domain or nothing. With ``test_mode`` low the reset pins reach nothing but ``sample``. Releases
+1.0 to 1.3 also gated the outputs with the pin (sections Release 1.3 ECO and Release 1.4).
 
 After the core reset, ``tsf_init_ctrl`` clears every set of every way (256 cycles, all macros in
 parallel), then starts the flush-all, and opens the ports when it is no longer busy. The fall of
-``mbist_mode`` starts the same sequence, so no March data is left in the arrays.
+``mbist_mode`` starts the same sequence, so no March data is left in the arrays. The collars give
+the macros back on the edge at which that sweep starts, so the sweep writes through the
+functional path.
 
 The register crossing between the ring node and ``tsf_regs`` is a four-phase level handshake.
 A reset of either side returns it to idle without a request, and the core side ignores a request
@@ -387,11 +435,53 @@ the ten operations per word takes one cycle. It broadcasts a command to the 16 c
 register it beside their macro, so the broadcast wire is a cycle of its own. Each
 ``tsf_mbist_collar`` compares the read data with the expected word and keeps a sticky fail bit.
 
-The collar multiplexer is selected by the static ``mbist_mode`` pin, so the functional address,
-data and enable paths see one multiplexer and nothing else of the test logic. In ``test_mode``
-the collar bypasses its macro. The read data seen by the bank is then a register that loads the
-write data XORed with a fold of the address and enables, so scan observes the logic that drives
-the macro as well as the logic that reads it.
+The ``mbist_mode`` pin reaches only its two-flop synchronizer (``u_mbist_sync``). The
+synchronized level, ``mbist_active``, closes the ports and is what the controller and the collars
+read. The macros pass to BIST only once nothing that the ports took can still reach them. The top
+level forms ``functional_idle`` from these conditions:
+
+* ``mbist_active`` is high and no sweep runs;
+* the ready registers of the snoop port and of every fill port are low (``snoop_ready``,
+  ``port_ready``);
+* no snoop is in the port or in cycle 1 (``snoop_next_valid``, ``snoop_launch``);
+* no CACHE is in a fill port or launching (``cache_valid``, ``fill_launch``);
+* every bank is idle, with no lookup in flight and an empty write queue (``idle`` of
+  ``tsf_bank``).
+
+Once the ports are closed nothing can start a lookup or a write, so the condition stays true
+until ``mbist_active`` falls, and it can be registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Register
+     - Unit
+     - Next state
+   * - ``drained``
+     - ``tsf_mbist_ctrl``
+     - ``functional_idle``
+   * - ``owned``
+     - ``tsf_mbist_ctrl``
+     - ``mbist_active && (owned || drained)``
+   * - ``bist_owned``
+     - ``tsf_mbist_collar``
+     - The same as ``owned``, one copy beside each macro
+   * - ``waiting``
+     - ``tsf_mbist_ctrl``
+     - Set by a start while ``owned`` is low, cleared on the first edge that sees ``owned`` high
+
+The collar multiplexer is selected by ``bist_owned`` and the static ``test_mode``, so the
+functional address, data and enable paths see one multiplexer and a register with a local load.
+Ownership clears on the edge at which the sweep after the fall of ``mbist_active`` starts. A start
+(MBIST_START in CONTROL) is taken while ``mbist_active`` is high. Before ownership it sets busy and
+waits, and the controller issues its first command one edge after ownership. MBIST_CYCLES counts
+from the write to done, so it includes the wait. The edges of the hand-over and the BIST count
+are given in section Release 1.4.
+
+In ``test_mode`` the collar bypasses its macro. The read data seen by the bank is then a register
+that loads the write data XORed with a fold of the address and enables, so scan observes the logic
+that drives the macro as well as the logic that reads it.
 
 Scan
 ----
@@ -416,30 +506,33 @@ Snoop to invalidate
 
 The pipeline table gives 7 cycles from the port register to the edge register. The route from
 the north-west bank to the east pins, around the keep-out, is about 200 um and has the station
-of cycle 6 on it, so each of cycles 5, 6 and 7 carries at most about 100 um of wire.
+of cycle 6 on it, so each of cycles 5, 6 and 7 carries at most about 100 um of wire. A snoop
+that gives way to a CACHE waits in cycle 1, before any of this wire, so the wire per cycle is
+the same for it.
 
 Completion delay
 ~~~~~~~~~~~~~~~~
 
-A hit's invalidate is valid in cycle 7. The last core acknowledges at most 20 cycles later
-(cycle 27). The edge register, the station and the mask clear take three cycles (30), the
-completion head sees the entry done in cycle 31, and the completion edge register drives it in
-cycle 32. ``CPL_DELAY`` is 36, which leaves four cycles for invalidates that queue behind others
-at one core. The buffer has 48 slots: 36 hold the snoops of the last 36 cycles, and the other 12
-absorb completions that are held. Under a snoop every cycle, each cycle of hold adds one slot of
-backlog for good, so 12 cycles of hold in a run are allowed before ``snp_ready`` would fall.
+A hit's invalidate is valid in cycle 8 at the latest, if the snoop gave way to a CACHE of its bank.
+The last core acknowledges at most 20 cycles later (cycle 28). The edge register, the station and
+the mask clear take three cycles (31), the completion head sees the entry done in cycle 32, and the
+completion edge register drives it in cycle 33. ``CPL_DELAY`` is 36, which leaves three cycles for
+invalidates that queue behind others at one core, four for a snoop that did not give way. The buffer
+has 48 slots: 36 hold the snoops of the last 36 cycles, and the other 12 absorb completions that are
+held. Under a snoop every cycle, each cycle of hold adds one slot of backlog for good, so 12 cycles
+of hold in a run are allowed before ``snp_ready`` would fall.
 
 Write queue
 ~~~~~~~~~~~
 
-The workload writes 0.6 entries a cycle over the four banks (0.3 new lines and 0.2 new sharers
-per CACHE, 0.1 cleared hits per snoop), 0.15 a bank, while each bank is idle in half the
-cycles on average. A busy bank holds up to four reservations (cycles 1 to 4), and the credit that
-the arbiter reads is registered a cycle ahead, so it counts one more. The random mix is not
-uniform over short stretches: in the workload run one bank had a lookup in 80 of 84 cycles and
-its entries and reservations reached 11. With 12 entries that stalled the snoop port once in
-30,000 cycles (see the testbench run record). With 16 entries the same run has no stall, and a stall needs
-about 12 entries queued.
+The workload writes 0.6 entries a cycle over the four banks (0.3 new lines and 0.2 new sharers per
+CACHE, 0.1 cleared hits per snoop), 0.15 a bank, while each bank is idle in half the cycles on
+average. A busy bank holds up to four reservations (cycles 1 to 4), and the credit that the arbiter
+reads is registered a cycle ahead, so it counts one more. The random mix is not uniform over short
+stretches: in the workload run one bank had a lookup in 80 of 84 cycles and its entries and
+reservations reached 11. With 12 entries that stalled the snoop port once in 30,000 cycles (see the
+testbench run record). With 16 entries the same run has no stall, and a stall needs about 12 entries
+queued.
 
 Shootdown and back-invalidate entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,10 +622,16 @@ Each exception has its reason in the constraints. In the functional and BIST mod
      - Asynchronous, read only through a two-flop synchronizer
    * - From ``rst_core_n``
      - 1 ns, no hold
-     - Asynchronous assertion, reaches its synchronizer, the bypass and the output AND gates
+     - Asynchronous assertion. With ``test_mode`` low it reaches only the first flop of its
+       synchronizer.
    * - From ``rst_ring_n``
      - 10 ns, no hold
-     - The same for the ring domain
+     - The same for the ring domain, whose synchronizer runs on ``clk_ring``
+   * - ``mbist_mode``
+     - Case analysis
+     - Static for a session, held at 0 or 1 by the mode. It reaches only its synchronizer, and the
+       collars select from the registered ownership, so both sides of every collar are timed in
+       each mode.
    * - Between ``clk_ring`` and ``clk_core``
      - 1 ns, no hold
      - The four-phase handshake is the only path. Its levels pass two-flop synchronizers and
@@ -579,7 +678,8 @@ Floorplan
 The outline is a 3:2 rectangle whose area gives 54% utilization, counted as cell and macro area
 over the core less the keep-out. The 16 macros take 6,001 um\ :sup:`2` (8.93 x 42 um each). With
 the planned 7,200 um\ :sup:`2` of cells the core is about 196 x 131 um. The outline is set from
-the first synthesis and frozen with the RTL.
+the first synthesis and frozen with the RTL. Releases 1.3C and 1.4 keep the macro plan, the pin
+edges and the keep-out in a smaller outline (section Release 1.3C compact layout).
 
 The north-east corner, a fifth of the width by a quarter of the height, is kept out for the
 cluster's process and thermal monitor. It has a placement blockage and routing blockages on M1
@@ -626,8 +726,8 @@ The RTL is frozen at commit ``cc254c7``. Its synthesis gives 45,721 cells, and t
 sets the outline from that area: a die of 201.312 x 134.460 um (27,068 um\ :sup:`2`) with a core
 of 199.152 x 132.300 um, 53.9% utilized over the core less the keep-out. Any later change of the
 RTL needs a reason from a sign-off report, a review finding or a failing test, and the run
-records name it. Releases 1.1, 1.2 and 1.3 leave the frozen RTL as it is and keep their changes
-as patches (sections Release 1.1 ECO, Release 1.2 ECO and Release 1.3 ECO).
+records name it. Releases 1.1 to 1.4 leave the frozen RTL as it is and keep their changes as
+patches (sections Release 1.1 ECO, Release 1.2 ECO, Release 1.3 ECO and Release 1.4).
 
 Release 1.1 ECO
 ---------------
@@ -786,12 +886,12 @@ order, the outline and the placement of every 1.1 cell. It lists each 1.1 cell t
 removes, with the reason for its removal. Its goals bound the cells added and the nets rerouted,
 and allow no 1.1 cell to move.
 
-Run from a clean checkout, ``make signoff`` rebuilds releases 1.0, 1.1 and 1.2 in turn at a
-fixed thread count. It runs the whole sign-off of each with its own configuration, followed by
-the project's own checks of its final netlist and layout and by its views. It also checks that the
-final DEFs of releases 1.0 and 1.1 that it rebuilt have the sha256 of their signed-off layouts.
-Each release counts as signed off only when its sign-off ends in SIGNOFF PASS, so a passing run
-shows three such lines. Checking 1.0 and 1.1 by their DEF hashes alone would leave the 1.1 bench,
+Release 1.2 was signed off by a run from a clean checkout that rebuilt releases 1.0, 1.1 and 1.2 in
+turn at a fixed thread count. It ran the whole sign-off of each with its own configuration, followed
+by the project's own checks of its final netlist and layout and by its views, and checked that the
+final DEFs of releases 1.0 and 1.1 that it rebuilt had the sha256 of their signed-off layouts. Each
+release counts as signed off only when its sign-off ends in SIGNOFF PASS, so that run passed with
+three such lines. Checking 1.0 and 1.1 by their DEF hashes alone would leave the 1.1 bench,
 equivalence and views unchecked after a change to the shared stages and make rules.
 
 The run ``signoff-dbeac23`` made release 1.2 this way from a clean checkout. The patch held 80
@@ -836,6 +936,8 @@ Each cycle the engine resolves, in this order of priority:
 #. a done entry whose slot is ``oldest_next``;
 #. the done oldest waiting snoop, or else the lowest-numbered done entry, as in release 1.2.
 
+Release 1.4 changes the last rule (section Shootdown engine).
+
 The buffer's head is not used for the compare, because it waits on a resolved slot until that
 completion is due in cycle 36, and the oldest unresolved snoop can then lie two or more slots
 further on. The pointer steps over one resolved slot a cycle, which is as fast as the head can
@@ -851,16 +953,16 @@ entry slots with two registers, and no incrementer and no subtraction of ages li
 path. That path holds the 32 compares of six bits, the select of ``resolve_slot`` and
 ``resolve_count`` over the 16 entries and the 4 waiting registers, and the slot write enables of
 the buffer. It was timed at placement before the layout stages went on (run record of the release
-1.3 ECO). When all 48 slots are taken and the pointer stands on the slot that the next snoop will
-be written to, it waits until a slot frees, and for those cycles the last rule decides.
+1.3 ECO). In release 1.3, when all 48 slots are taken and the pointer stands on the slot that the
+next snoop will be written to, it waits until a slot frees, and for those cycles the last rule
+decides. Release 1.4 changes this (section Release 1.4).
 
 Every entry is older than every waiting snoop, because an entry is loaded from a new snoop only
-while none waits. A done oldest waiting snoop is therefore younger than every busy entry. While an
-entry is busy and one is free, it parks in the free entry with empty masks, where the slot compare
-resolves it in its turn. It neither resolves ahead of the older entries nor holds up the waiting
-snoops behind it. With no entry busy it is the oldest unresolved snoop and resolves in place, as
-in release 1.2. The parking entry is loaded through the same clock gate and the same count and
-slot inputs as an entry that a waiting snoop moves into.
+while none waits. A done oldest waiting snoop is therefore younger than every busy entry. In release
+1.3, while an entry is busy and one is free, it parks in the free entry with empty masks, where the
+slot compare resolves it in its turn. It neither resolves ahead of the older entries nor holds up
+the waiting snoops behind it. With no entry busy it is the oldest unresolved snoop and resolves in
+place, as in release 1.2. Release 1.4 changes when it parks (section Release 1.4).
 
 The snoop-to-invalidate path of 7 cycles and the cycle of the snoop's lookup don't change, and the
 invalidate pickers are untouched. Assertions in the RTL check that a done entry at the head, or at
@@ -879,19 +981,19 @@ the second stage of the ring synchronizer. ``tsf_reset_sync`` gains an output fo
 outputs are then low from the fall of the pin until the first edge at which the synchronized reset
 has acted on every register behind them.
 
-The first stage (``sample``) keeps its single load, the second stage. A pulse that ends near an
-edge can leave ``sample`` metastable while the pin and ``settled`` are high. Gated by ``sample``,
-the AND gates would pass that level to 26 outputs and into the receivers' flops, and its net
-across the die would take resolution time from the synchronizer. The outputs are gated by the pin
-and by flop outputs only, so no new path leads from an input port to an output port.
+The first stage (``sample``) keeps its single load, the second stage. A pulse that ends near an edge
+can leave ``sample`` metastable while the pin and ``settled`` are high. Gated by ``sample``, the AND
+gates would pass that level to 26 outputs and into the receivers' flops, and its net across the die
+would take resolution time from the synchronizer. The outputs are gated by the pin and by flop
+outputs only, so no new path leads from an input port to an output port.
 
 The interface sets a minimum width of three rising edges of the domain's clock, with which
-``settled`` is low before the pin rises even if the first edge is missed. It forbids a shorter
-pulse, because the logic behind the gates uses the ungated handshakes. A pulse that resets nothing
-can then take a held snoop twice or lose an invalidate (Interlaken-TSF interface
-document, section Resets and modes). In ``test_mode`` the synchronizer is bypassed and ``settled``
-is an ordinary scan flop, which holds the outputs low for two more ``clk_core`` edges after the
-pin rises.
+``settled`` is low before the pin rises even if the first edge is missed. In release 1.3 a shorter
+pulse is also unsafe, because the logic behind the gates uses the ungated handshakes, and a pulse
+that resets nothing can take a held snoop twice or lose an invalidate. In ``test_mode`` the
+synchronizer is bypassed and ``settled`` is an ordinary scan flop, which holds the outputs low for
+two more ``clk_core`` edges after the pin rises. Release 1.4 takes the pin out of the gate (section
+Release 1.4).
 
 Layout stages of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -950,20 +1052,21 @@ order, the outline and the placement of every 1.2 cell. It lists each 1.2 cell t
 removes, with the reason for its removal. Its goals bound the cells added and the nets rerouted,
 and allow no 1.2 cell to move.
 
-Run from a clean checkout, ``make signoff`` rebuilds releases 1.0 to 1.3 in turn at a fixed thread
-count, runs the whole sign-off of each with its own configuration, followed by the project's own
-checks and its views, and checks that the final DEFs of releases 1.0 to 1.3 that it rebuilt
-have the sha256 of their signed-off layouts. The 1.3 DEF joined that list once ``signoff-ad3dba2``
-had signed it off. A passing run shows four SIGNOFF PASS lines.
+Release 1.3 was signed off by a run from a clean checkout that rebuilt releases 1.0 to 1.3 in turn
+at a fixed thread count and ran the whole sign-off of each with its own configuration, followed by
+the project's own checks and its views. The 1.3 DEF then joined the list of signed-off final DEFs
+(``signoff/released_defs.sha256``). ``make signoff-1.3`` rebuilds releases 1.0 to 1.3 and 1.3C
+to those DEFs, runs the benches of 1.0 to 1.2, and signs off 1.3 and 1.3C in full with their own
+checks (section Sign-off of release 1.4).
 
-The run ``signoff-ad3dba2`` of commit ``ad3dba2`` was such a run: SIGNOFF PASS for ``tsf``, ``tsf_error_log``, ``tsf_log_clear`` and ``tsf_cpl_order``. In it the 1.3
-patch held 1,093 gates and 12 flops and removed 568 start cells, and the bounds derived from it
-were 2,210 cells added and 3,246 nets rerouted. The layout stages added 1,171 cells and moved
-none. At global route, setup at SS was +18.0 ps at its worst, on a 1.2 path that now ends in one
-patch cell, and the resolve path of the new logic (slot write enables) kept +35.7 ps. After
-routing, the timing stage read setup at SS of +22.1 ps and hold at FF of +8.1 ps at their worst
-and repaired nothing, and the sign-off read +30.2 ps of setup and +6.774 ps of hold. The run
-record of the release 1.3 ECO lists the rest.
+The run ``signoff-ad3dba2`` of commit ``ad3dba2`` gave SIGNOFF PASS for ``tsf``, ``tsf_error_log``,
+``tsf_log_clear`` and ``tsf_cpl_order``. In it the 1.3 patch held 1,093 gates and 12 flops and
+removed 568 start cells, and the bounds derived from it were 2,210 cells added and 3,246 nets
+rerouted. The layout stages added 1,171 cells and moved none. At global route, setup at SS was +18.0
+ps at its worst, on a 1.2 path that now ends in one patch cell, and the resolve path of the new
+logic (slot write enables) kept +35.7 ps. After routing, the timing stage read setup at SS of +22.1
+ps and hold at FF of +8.1 ps at their worst and repaired nothing, and the sign-off read +30.2 ps of
+setup and +6.774 ps of hold. The run record of the release 1.3 ECO lists the rest.
 
 Release 1.3C compact layout
 ---------------------------
@@ -1116,3 +1219,216 @@ places 19 M9 pairs (12 over macro columns, 6 over row segments and 1 to close a 
 strap pieces. The 14 scan chains are ordered from the placement, and the clock tree is built as
 in release 1.0. The run record of the compact layout gives the static drop, the chain lengths
 and the skew and insertion delay beside release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 is the RTL of release 1.3 with six faults mended, and it reads ID 0x75F4 (``ID_VALUE``
+in ``tsf_pkg``), so that software can tell it from releases 1.3 and 1.3C, which read 0x75F3. Its
+ports and protocols are those of release 1.3, and the behaviour of the earlier releases in the six
+cases is listed as errata in the Interlaken-TSF interface document (section Releases). The RTL and
+bench changes are kept as two patches under ``eco/fixes``, which apply on top of those of release
+1.3. make copies the patched 1.3 sources from ``build/cpl_order`` into ``build/fixes`` and applies
+the 1.4 patches there, so nothing under ``rtl/`` or ``tb/`` changes. The bench keeps the twelve runs
+of release 1.3 and adds each new case to the run that already holds its kind of traffic
+(``eco/fixes/bench_runs.mk``). Synthesis runs on the 1.4 RTL as for the earlier releases.
+
+Walk compare of a held snoop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the walks were compared from the cycle-1 register ``s1``, in the first cycle that a
+snoop spent there (``s1_valid && s1_first``). A snoop that waited in the port for a write-queue
+credit was therefore compared as many cycles late as it waited, while the interface's retry rule
+counts from the accepting edge. A READ taken during the wait was marked stale, and a CACHE whose
+READ came before the snoop could be recorded. The later lookup found that record and sent the
+line shootdown, so the completion was still correct, but the walker could use the result until
+the shootdown arrived.
+
+Release 1.4 compares every snoop in cycle 1 counted from its acceptance, whatever the port does.
+``compare0_line`` is loaded from the incoming line on the accepting edge and ``compare1_line``
+from it on the next edge, each through a clock gate of its own, and ``compare1_valid`` enables
+the compare. The port, the skid and ``s1`` are unchanged and still carry the snoop to its lookup.
+Two registers of their own are used, rather than the port registers, because a snoop that arrives
+while the port holds others is in the skid register, so the compare would need a select by age.
+They also feed the 48 walk comparators from a register and keep that fan-out off the launch path.
+``compare0_line`` also stands for the snoop in its cycle 0, whose line the tracker compares a
+cycle early with the line of a CACHE in cycle 3. In release 1.3 that was the line of the port
+register, the snoop that would be compared next.
+
+Bank turn
+~~~~~~~~~
+
+In release 1.3 a CACHE was not eligible while the snoop that launched next was in its bank, so it
+waited for as long as snoops of its bank arrived in every cycle, without a bound. Release 1.4 keeps
+the snoop first when the two meet and gives the CACHE its bank's turn (section Fill). The snoop
+keeps priority because the shootdown bound of the safety case rests on its invalidate, and it loses
+at most one cycle because it gives way to one CACHE at most. ``s1_yielded`` records that the snoop
+in cycle 1 has given way, and ``snoop_next_yielded`` then keeps every other CACHE of that bank
+ineligible until it has launched. The turn is a flag per core (``bank_turn``), beside the CACHE that
+holds it, and it clears when that CACHE is granted or leaves its port, so a turn never outlives its
+CACHE. A turn is given only while no CACHE of the snoop's bank holds one, which the RTL asserts.
+
+The arbiter still chooses in cycle 0 of the CACHE. The snoop pipe reads the fill launch of its bank
+in cycle 1 and holds the snoop for that cycle, as it holds it for a write-queue credit. The costs,
+with a write-queue credit and no CACHE of another core ahead in round-robin order, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Without giving way
+     - After giving way
+   * - Response to a CACHE
+     - Cycle 6
+     - Cycle 7
+   * - Invalidate of an uncontended hit
+     - Cycle 7
+     - Cycle 8
+   * - Shootdown credit of a snoop that missed
+     - From cycle 6
+     - From cycle 7
+
+In the workload a snoop and a CACHE accepted together fall in different banks, so neither gives
+way and the goal of one snoop and one CACHE a cycle is unchanged. The invalidate of a snoop that
+gave way stays within the bound of 8, and ``CPL_DELAY`` still leaves it three cycles for
+invalidates queued at one core (section Completion delay).
+
+Waiting registers
+~~~~~~~~~~~~~~~~~
+
+In release 1.3 the four waiting registers were a ring from head to tail, and only the head could
+resolve without an entry. A waiting snoop that needed no invalidate once its back-invalidate or
+flush-all had been acknowledged kept its shootdown credit until every snoop ahead of it had moved
+into an entry. A done head also parked whenever an entry was busy and another free, even when no
+entry was at the completion pointer, which gave its credit back one cycle late.
+
+Release 1.4 keeps the waiting registers as a free list with six order bits (section Shootdown
+engine), and any done waiting snoop resolves in place, so its credit comes back in the cycle that
+the interface gives for a snoop in an entry. The order of the resolve port has these reasons:
+
+* The two slot compares come first, because the completion buffer sends in acceptance order, so
+  the snoop at its pointer holds up every completion behind it (section Release 1.3 ECO). They cover the entries alone,
+  because every busy entry is older than every waiting snoop.
+* The head comes before the other waiting snoops, because it is the oldest of them and its
+  completion is due first.
+* Among the others the lowest-numbered done register is taken, because their completions wait
+  for the head anyway. A four-bit priority pick is shorter on the resolve path than an age pick,
+  which feeds only the registered head.
+* A done head parks only while one of the slot compares takes the port, and only if an entry is
+  free. The slot compare then resolves it in its turn, and the snoops behind it can move into
+  entries in the meantime. With the port free it resolves at once.
+
+A loaded register becomes younger than every other, and the order of a free register is never
+read, so the order bits need no reset. The head is registered because it selects the wide fields
+of a move. Its next value is the oldest register that stays busy, taken from the order bits before
+they change, or the register that is loaded if none stays. A new waiting snoop takes the
+lowest-numbered free register. All four are busy only while an entry is free, and then the head
+leaves, so the snoop takes the head's register and the load needs no resolve decision. The entries
+take their count and slot from the head whenever it could enter, since a park waits for the slot
+compares and no new snoop loads an entry while one waits, so the resolve decision stays off the
+entries' clock gates and selects. Assertions in the RTL check that the head is the oldest busy
+register, that the order bits agree with the slots' distances from the pointer, and that a done
+waiting snoop is passed over only for a done entry at the pointer or after it.
+
+Completion pointer when every slot is taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pointer ``pending`` equals ``result_slot``, the slot that the next snoop is written to, both
+when no snoop lies ahead of it and when all 48 slots have been written ahead of it. Release 1.3
+stopped the pointer in both cases. When the buffer was full, the last rule of the resolve order
+decided until a slot freed, and once the next snoop was written into that slot the pointer named
+the youngest snoop until it was resolved, so the held snoops in between were resolved by entry
+number.
+
+Release 1.4 adds one flop, ``pending_full``. It is set by a result written into the slot just
+before the pointer and cleared when the pointer steps, and the pointer steps over a resolved slot
+when it is not on ``result_slot`` or when the flag is set. ``pending`` and ``pending_next`` stay
+six-bit registers, so the resolve path timed in release 1.3 gains nothing, and the flag lies on the
+pointer's own step enable alone. An assertion checks that no result is written while the flag is
+set, which the slot credit of ``snp_ready`` ensures.
+
+Memory BIST hand-over
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the collars were selected by the ``mbist_mode`` pin, while the ports and the
+pipeline saw its two-flop synchronized copy. The macros left the functional path at the rise of
+the pin, so a lookup or a queued write in flight reached no macro. A snoop taken in the cycle or
+two before the rise could complete without its invalidate, queued writes were lost, and the ports
+took transfers for two more edges.
+
+Release 1.4 reads the pin only through ``u_mbist_sync`` and hands the macros over in steps (section
+Memory BIST). If the pin rises between edges ``r-1`` and ``r``, ``mbist_active`` rises on edge
+``r+1`` and closes the ports, and the ready registers fall on ``r+2``, one edge later if ``r`` comes
+too soon after the rise to be seen. Every transfer taken up to then is served as without BIST.
+``functional_idle`` holds from the cycle after the edge that ends the last lookup's cycle 4 or
+writes the last queued entry, once no sweep runs. ``drained`` registers it on the next edge, and
+``owned`` and the 16 copies of ``bist_owned`` rise on the edge after that. With nothing in flight
+the macros pass to BIST on ``r+4``.
+
+``functional_idle`` gathers the ready registers, the snoop and fill ports and the queue counts of
+the four banks from across the die, so it is registered before it fans out. Because it stays high
+until ``mbist_active`` falls, the register costs one edge and nothing else. Each collar keeps its
+own copy of the ownership with the same inputs, so the select is a register output with a local
+load. The collar's chip enable then stays a single AND-OR level, as it was with the static pin,
+and no case analysis is needed on the select, so both sides of every collar are timed in the
+functional and BIST modes. Ownership clears on the first edge that sees ``mbist_active`` low,
+which is the edge at which ``tsf_init_ctrl`` starts the sweep. The sweep's first write therefore
+goes through the functional side, and the ports stay closed in that cycle as before.
+
+A start taken on edge ``s`` while ``owned`` is low sets busy and ``waiting``. The controller starts
+issuing on ``o+1``, where ``o`` is the edge at which ``owned`` rises, and MBIST_CYCLES counts every
+cycle of busy, so a run that waited reads 5,124 + (``o`` + 1 - ``s``) cycles instead of 5,124. A
+start waits instead of being refused so that software may write it right after raising
+``mbist_mode`` without a retry rule, and counting the wait keeps the counter on busy alone.
+Assertions in the RTL check that no functional access reaches a macro that BIST owns and that the
+controller issues commands only while it owns the macros.
+
+Outputs in a reset
+~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the ready and valid outputs were gated by the reset pin and ``settled``
+(``core_out_enable = rst_core_n && core_settled``, and the same for the ring). They fell at the
+moment the pin fell, between clock edges, and a receiver whose flops sampled that fall in their
+setup and hold window could count a transfer in one flop and not in another.
+
+Release 1.4 gates the outputs with ``settled`` alone (``core_settled``, ``ring_settled``). With
+``test_mode`` low ``settled`` is also the reset of every register of the domain, so the ports and
+the logic behind them agree in every cycle. Let ``c1`` be the first edge at which ``sample`` takes
+the pin's low level. The outputs are low from just after ``c2``, and the reset acts on ``c3``.
+Transfers on ``c1`` and ``c2`` are ordinary handshakes, and the reset drops those that the block
+has not yet answered, which the flush-all after the reset covers. A pulse now resets the whole
+domain or nothing, and the ports never show a level that the logic did not see. The cost is that
+the outputs follow the logic for two edges after the fall of the pin, where release 1.3 lowered
+them at once. With ``test_mode`` low the pin reaches only ``sample``, so no path leads from a reset
+pin to an output port. In ``test_mode`` the registers follow the pin and the outputs still follow
+``settled``, so they go low one edge after the registers are reset and stay low until two edges
+after the pin rises.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is signed off with ``signoff/tsf_fixes.toml`` (``tsf_fixes``). It includes the locked
+limits of release 1.3C (``signoff/tsf_compact.limits.toml``) unchanged, reads the 1.4 RTL, its bench
+runs (``eco/fixes/design.json``) and the synthesized 1.4 netlist, and signs off the final DEF and
+GDS in ``build/fixes/layout``. Its modes, constraints, port budgets and exceptions are those of the
+1.3C configuration, with their reasons. Two crossing reasons differ. With ``test_mode`` low each
+reset pin is read only by the first flop of its synchronizer, so assertion and release both act at
+an edge of the domain's clock, and ``mbist_mode`` is read only by its synchronizer, with the collars
+selecting from the synchronized copy. Like 1.3C it has no ``[frozen]`` table, because the layout is
+new.
+
+``make signoff`` is the release run of release 1.4. It builds the layout, runs the whole sign-off
+with this configuration and then the project's own checks of the final netlist and layout with
+its views (``make fixes-own-checks``). ``make signoff-1.3`` is the release run of releases 1.3 and
+1.3C, and ``make signoff-earlier`` signs off releases 1.0 to 1.2 in full. On every landing CI runs
+the lock, design, bench, coverage and mutant checks of release 1.4 and the lock, design and bench
+checks of releases 1.0 and 1.3C. It also builds the placements of releases 1.4 and 1.3C with their
+floorplan checks, proves each placed netlist equal to its RTL, runs the early sign-off on each
+placed DEF and the four-state check on each RTL.
+
+Layout of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout is built as the release 1.3C layout, from the release 1.4 netlist, and its run record
+gives the figures.
