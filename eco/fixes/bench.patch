@@ -1,6 +1,6 @@
 diff -ruN a/tb/tsf_lookup.sv b/tb/tsf_lookup.sv
---- a/tb/tsf_lookup.sv	2026-12-24 02:05:34.027178647 +0000
-+++ b/tb/tsf_lookup.sv	2026-12-24 02:05:34.029379663 +0000
+--- a/tb/tsf_lookup.sv	2026-12-24 04:20:37.436998283 +0000
++++ b/tb/tsf_lookup.sv	2026-12-24 04:50:50.040097730 +0000
 @@ -19,6 +19,7 @@
    bit          tracker_unsure;
  
@@ -18,46 +18,67 @@ diff -ruN a/tb/tsf_lookup.sv b/tb/tsf_lookup.sv
      hit = 0;
      sharers = '0;
 diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
---- a/tb/tsf_ref_model.sv	2026-12-24 02:05:34.026773527 +0000
-+++ b/tb/tsf_ref_model.sv	2026-12-24 02:05:34.029221557 +0000
-@@ -399,6 +399,16 @@
-     cnt_snoops++;
-   endfunction
+--- a/tb/tsf_ref_model.sv	2026-12-24 04:20:37.436451968 +0000
++++ b/tb/tsf_ref_model.sv	2026-12-24 04:50:50.040244957 +0000
+@@ -65,6 +65,7 @@
+   tsf_lookup trk_fills [$];
+   longint    fall_edge [CORES];
+   tsf_lookup bank_snoops [$];
++  longint    last_launch = -1;
+   tsf_lookup bank_fills [$];
+   tsf_lookup cpl_q [$];
  
-+  // the launch of the oldest snoop of this txn that has not launched yet
-+  function void snoop_launched(bit [7:0] txn, longint cycle);
-+    foreach (bank_snoops[i])
-+      if (bank_snoops[i].launch < 0 && bank_snoops[i].txn == txn) begin
-+        bank_snoops[i].launch = cycle;
-+        return;
-+      end
-+    fail($sformatf("bench: a snoop of txn %h launched with none of that txn waiting", txn));
-+  endfunction
-+
-   function void fill_response(tsf_lookup fill, longint commit, bit retry);
-     fill.commit = commit;
-     fill.retry_seen = retry;
-@@ -411,7 +421,9 @@
+@@ -298,6 +299,7 @@
+     trk_fills.delete();
+     bank_snoops.delete();
+     bank_fills.delete();
++    last_launch = -1;
+     cpl_q.delete();
+     foreach (live[i]) live[i].dead = 1;
+     live.delete();
+@@ -411,7 +413,27 @@
    endfunction
  
    // Tracker and bank effects up to the cycle now: the tracker is complete two cycles back, a CACHE
 -  // commit is known from its response, and a snoop lookup falls between the commits of its cycles 3 and 4.
 +  // commit is known from its response, and a snoop lookup falls between the commits of the cycles 2 and 3
-+  // after its launch. A snoop launches in its cycle 1 unless it waits in the port, and a CACHE that has
-+  // waited for a snoop of its bank goes ahead of the next one, so the launch cycle is taken from the bank.
++  // after its launch. Snoops launch one a cycle in acceptance order, each in its cycle 1 at the earliest.
++  // A CACHE that launches into the bank of the snoop due in that cycle holds the bank's turn, so the
++  // snoop launches one cycle later. A snoop that waits for a write-queue credit is not modelled.
++  // Find the launch of the oldest snoop once every CACHE that could launch in its due cycle has
++  // answered. Return 0 while that is not yet known.
++  function bit snoop_launch(tsf_lookup snoop, longint cycle);
++    longint due;
++    due = snoop.edge_at + 1;
++    if (last_launch + 1 > due)
++      due = last_launch + 1;
++    if (due + 5 > cycle)
++      return 0;
++    snoop.launch = due;
++    foreach (bank_fills[i])
++      if (bank_fills[i].commit == due + 3 && bank_fills[i].line[1:0] == snoop.line[1:0])
++        snoop.launch = due + 1;
++    last_launch = snoop.launch;
++    return 1;
++  endfunction
++
    function void advance(longint cycle);
      tsf_lookup snoop;
      tsf_lookup fill;
-@@ -426,7 +438,7 @@
+@@ -426,7 +448,11 @@
        snoop = bank_snoops.size() != 0 ? bank_snoops[0] : null;
        fill = bank_fills.size() != 0 ? bank_fills[0] : null;
        if (snoop != null)
 -        if (snoop.edge_at + 5 > cycle)
-+        if (snoop.launch < 0 || snoop.launch + 4 > cycle)
++        if (snoop.launch < 0)
++          if (!snoop_launch(snoop, cycle))
++            snoop = null;
++      if (snoop != null)
++        if (snoop.launch + 4 > cycle)
            snoop = null;
        if (fill != null)
          if (fill.commit > trk_cycle)
-@@ -437,7 +449,7 @@
+@@ -437,7 +463,7 @@
        if (fill != null) begin
          if (snoop == null)
            fill_first = 1;
@@ -66,7 +87,7 @@ diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
            fill_first = 1;
        end
        if (fill_first) begin
-@@ -564,8 +576,8 @@
+@@ -564,8 +590,8 @@
      longint   cycle4;
      bank = snoop.line[1:0];
      set = snoop.line[9:2];
@@ -77,7 +98,7 @@ diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
      hit_way = -1;
      for (int w = 0; w < WAYS; w++)
        if (valid[bank][set][w] && tag[bank][set][w] == snoop.line[33:10])
-@@ -583,7 +595,7 @@
+@@ -583,7 +609,7 @@
        clear[hit_way] = 1;
      if (clear != 0)
        push(bank, set, clear, 0, '0, '0, cycle4);
@@ -86,7 +107,7 @@ diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
      if (errors_found != 0) begin
        cnt_parity++;
        start_flush(cycle4, 2);
-@@ -969,14 +981,14 @@
+@@ -969,14 +995,14 @@
        same_line = victims[head.line];
      foreach (same_line[i]) begin
        duty = same_line[i];
@@ -103,7 +124,7 @@ diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
          continue;
        dependency(head, flush_end[i] >= 0, flush_begin[i], flush_end[i], low, high, known);
      end
-@@ -987,19 +999,26 @@
+@@ -987,19 +1013,26 @@
        high = high + HELD_SLACK;
    endfunction
  
@@ -134,9 +155,9 @@ diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
      end
    endfunction
 diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
---- a/tb/tsf_tb.sv	2026-12-24 02:05:34.026928898 +0000
-+++ b/tb/tsf_tb.sv	2026-12-24 02:05:34.029421282 +0000
-@@ -31,8 +31,12 @@
+--- a/tb/tsf_tb.sv	2026-12-24 04:20:37.436659447 +0000
++++ b/tb/tsf_tb.sv	2026-12-24 04:50:50.040334454 +0000
+@@ -31,8 +31,11 @@
  
    localparam int WORKLOAD_CYCLES = 30000;
  
@@ -145,13 +166,12 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +  // The ID of release 1.4, as a literal rather than from the package
 +  localparam logic [15:0] RELEASE_ID = 16'h75F4;
 +
-+  // snp_ready and fill_ready are low from this cycle on, counted from the first rising edge that samples
-+  // mbist_mode high
-+  localparam int MBIST_CLOSE_CYCLES = 3;
++  // snp_ready and fill_ready are low after this many edges past the first that samples mbist_mode high
++  localparam int MBIST_CLOSE_CYCLES = 2;
  
    // ports
    logic                       clk_core;
-@@ -194,11 +198,21 @@
+@@ -194,11 +197,21 @@
    // pins that fall on a rising edge
    bit           reset_on_edge;
    bit           fall_at_edge;
@@ -174,7 +194,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // first-error log
    bit [15:0]    log_now;
    int           stuck_tag;
-@@ -351,6 +365,12 @@
+@@ -351,6 +364,12 @@
      fill_req_t request;
      int w;
  
@@ -187,7 +207,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      // snoop accepted at this edge_at
      if (hs_snp) begin
        item = new(1, lookup_id, snoop_cur.address[39:6], cyc);
-@@ -435,9 +455,11 @@
+@@ -435,9 +454,11 @@
      bit [INV_BITS-1:0] shown;
      int backlog;
  
@@ -202,7 +222,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
      // ports stay closed during the sweep and flush-all and while mbist_mode is high
      if (rst_core_n && (snp_ready || (fill_ready & core_active) != 0)) begin
-@@ -446,8 +468,9 @@
+@@ -446,8 +467,9 @@
                         fill_ready));
        else if (init_pending && cyc < init_start + 256)
          fail($sformatf("snp_ready %0d, fill_ready %b during the init sweep", snp_ready, fill_ready));
@@ -214,29 +234,17 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      end
  
      // ports open after the init flush-all
-@@ -470,6 +493,11 @@
-         model.fail_repeat("fill_ready inactive", $sformatf("core %0d fill_ready high while core_active has been low since cycle %0d",
-                           c, inactive_since[c]));
- 
-+    // The block chooses when a snoop that waits in the port is looked up, so the model takes its launch. While
-+    // the reset pin is low the port logic may still take and launch a snoop that the reset then drops.
-+    if (dut.snoop_launch != 0 && rst_core_n && !test_mode)
-+      model.snoop_launched(dut.snoop_txn, cyc);
-+
-     // fill responses
-     for (int c = 0; c < CORES; c++)
-       if (fill_rsp_valid[c])
-@@ -499,7 +527,8 @@
+@@ -499,7 +521,8 @@
      if (drain_watch && cpl_valid && drain_shown.size() == drain_taken.size() && drain_shown.size() < drain_txn.size()
          && cpl_data[11:4] == drain_txn[drain_shown.size()])
        drain_shown.push_back(cyc);
 -    head = model.completion_observe(cpl_valid, cpl_data);
-+    // A completion on offer when the reset pin falls may go at once or stay until the reset acts.
-+    head = rst_core_n ? model.completion_observe(cpl_valid, cpl_data) : null;
++    // check completions until the second edge that samples the reset pin low
++    head = core_low_edges < 2 ? model.completion_observe(cpl_valid, cpl_data) : null;
      if (head != null)
        holdings_check(head);
      backlog = model.cpl_q.size();
-@@ -679,7 +708,6 @@
+@@ -679,7 +702,6 @@
    endfunction
  
    function automatic void drive();
@@ -244,7 +252,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      bit rising;
      ack_item_t item;
  
-@@ -688,26 +716,18 @@
+@@ -688,26 +710,18 @@
        core_reset_req = 1;
        reset_at = -1;
      end
@@ -280,7 +288,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
      // mbist_mode
      if (mbist_req && !mbist_mode) begin
-@@ -803,25 +823,28 @@
+@@ -803,25 +817,28 @@
    endfunction
  
    // A pin that falls on a rising edge is still sampled high there, and transfers on that edge come before the reset.
@@ -315,11 +323,11 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      for (int c = 0; c < CORES; c++) begin
        inv_first[c] = -1;
        for (int w = 0; w < WALKS; w++)
-@@ -833,6 +856,76 @@
+@@ -833,6 +850,76 @@
      end
    endfunction
  
-+  // the first edge that samples the pin high
++  // start the sweep at the first edge that samples the pin high
 +  function automatic void core_released(longint edge_at);
 +    model.sweep(edge_at);
 +    init_pending = 1;
@@ -329,7 +337,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +    $display("cycle %0d: rst_core_n released", edge_at);
 +  endfunction
 +
-+  // handshakes of the fill and invalidate ports, as vectors
++  // gather the fill and invalidate handshakes
 +  function automatic bit [CORES-1:0] fill_handshakes();
 +    for (int c = 0; c < CORES; c++)
 +      fill_handshakes[c] = hs_fill[c];
@@ -392,7 +400,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // a core in reset forgets its walks, its TLB and its pending acknowledges
    function automatic void core_off(int core);
      inactive_since[core] = cyc + 1;
-@@ -1060,9 +1153,11 @@
+@@ -1060,9 +1147,11 @@
      if (ring_exp.size() != 0 && ring_exp[0].out_cycle == ring_cyc)
        expected = ring_exp.pop_front();
  
@@ -406,7 +414,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
        return;
      end
      if (!expected.valid || expected.role == ROLE_IDLE) begin
-@@ -1123,10 +1218,10 @@
+@@ -1123,10 +1212,10 @@
  
      if (ring_reset_req && rst_ring_n && ring_on_edge && !ring_fell_at_edge)
        ring_fall_at_edge = 1;
@@ -420,7 +428,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
        rst_ring_n = !ring_reset_req;
      if (falling) begin
        foreach (ring_exp[i])
-@@ -1397,7 +1492,7 @@
+@@ -1397,7 +1486,7 @@
      bit [15:0] value;
      reg_read(REG_ID, value);
      if (value != RELEASE_ID)
@@ -429,7 +437,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      reg_read(REG_CONTROL, value);
      if (value != 0)
        fail($sformatf("CONTROL reads %h with nothing pending", value));
-@@ -1642,10 +1737,11 @@
+@@ -1642,10 +1731,11 @@
        waited++;
        if (drain_taken.size() == reset_after) begin
          $display("cycle %0d: core reset after %0d of the %0d completions", cyc, reset_after, held);
@@ -443,7 +451,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
          core_reset_req = 0;
          wait_cycles(1);
          wait_open(1500);
-@@ -1929,8 +2025,11 @@
+@@ -1929,8 +2019,11 @@
      end
      power_up(8'hFF);
      mbist_expect("after power-up", '0, '0, 3'b000);
@@ -456,7 +464,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
      // BIST runs no lookups, so the log keeps what it holds
      logged = '0;
-@@ -2056,6 +2155,75 @@
+@@ -2056,6 +2149,96 @@
                       ended + 4 - issued));
    endtask
  
@@ -478,18 +486,39 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +    wait_open(1500);
 +  endtask
 +
-+  // A snoop of a line that core 2 caches, taken 0 to 3 cycles before mbist_mode rises. Core 2 must be sent its
-+  // line shootdown, and the completion must count it.
++  // Raise mbist_mode and offer a snoop so that the port takes it lead edges after the first edge that samples the
++  // pin high. The ports still take transfers on that edge and the two after it.
++  task automatic mbist_rise_before(bit [33:0] line, int lead);
++    longint taken;
++    mbist_req = 1;
++    repeat (lead)
++      @(cycle_done);
++    push_snoop(line);
++    wait_snoops_taken(6);
++    taken = snoop_edges.exists(line) ? snoop_edges[line][$] : -1;
++    if (taken != mbist_rise + lead)
++      fail($sformatf("snoop of line %h offered for edge %0d was taken at edge %0d, mbist_mode first sampled high at edge %0d",
++                     line, mbist_rise + lead, taken, mbist_rise));
++    quiesce(1000);
++  endtask
++
++  // A snoop of a line that core 2 caches, taken from 2 edges after mbist_mode rises to 3 cycles before it. Core 2
++  // must be sent its line shootdown, and the completion must count it. A negative offset is the number of cycles
++  // that the pin rose before the cycle of the snoop.
 +  task automatic mbist_after_snoop();
 +    bit [33:0] line;
 +    set_acks(4, 20);
-+    for (int offset = 0; offset < 4; offset++) begin
++    for (int offset = -3; offset < 4; offset++) begin
 +      $display("phase: mbist_mode rises in cycle %0d of a snoop that hits core 2", offset);
-+      line = make_line(1, 120 + offset, 24'hB1_0000 + 24'(offset));
++      line = make_line(1, 120 + offset, 24'hB1_0000 + 24'(offset + 3));
 +      fetch(2, 0, line);
 +      quiesce(1000);
-+      push_snoop(line);
-+      mbist_rise_after(1, 0, offset);
++      if (offset < 0)
++        mbist_rise_before(line, -offset - 1);
++      else begin
++        push_snoop(line);
++        mbist_rise_after(1, 0, offset);
++      end
 +      if (held(2, line))
 +        fail($sformatf("core 2 still holds line %h after its snoop was served, mbist_mode rising in cycle %0d", line,
 +                       offset));
@@ -532,7 +561,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // A second BIST run: MBIST_FAIL and MBIST_CYCLES read 0 until it is done, then the same results return.
    task automatic mbist_rerun(bit [15:0] expected_fail, bit [15:0] expected_cycles);
      bit [15:0] fails;
-@@ -2187,6 +2355,7 @@
+@@ -2187,6 +2370,7 @@
      victim_waits();
      waiting_moves();
      quiesce(4000);
@@ -540,7 +569,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      check_registers();
  
      // resets of the minimum width, from a new power-up in the same run
-@@ -2195,6 +2364,32 @@
+@@ -2195,6 +2379,32 @@
      run_reset_width();
    endtask
  
@@ -573,7 +602,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // let a blocked core take one invalidate, and give its acknowledge time to arrive
    task automatic release_one(int core, int settle);
      inv_block[core] = 0;
-@@ -2649,10 +2844,36 @@
+@@ -2649,10 +2859,36 @@
        if (value != RELEASE_ID)
          fail($sformatf("ID reads %h after a ring reset", value));
      end
@@ -610,7 +639,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // Two reads sent 2 to 9 ring cycles apart, closer than one packet every eight ring cycles. The node may leave
    // the second one not done, but every read that it reports done must carry its own register.
    task automatic ring_reads_close();
-@@ -2933,7 +3154,8 @@
+@@ -2933,7 +3169,8 @@
    endtask
  
    // Core 1 holds every victim entry by never taking its back-invalidates. A CACHE of core 0 waits in its
@@ -620,7 +649,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    task automatic inactive_waiting_cache();
      bit [33:0] lines [$];
      int        cores [$];
-@@ -2997,27 +3219,32 @@
+@@ -2997,27 +3234,32 @@
      push_read(0, 1, disarmed, 0);
      push_read(0, 0, waiting, 0);
      wait_walk(0, 0, W_READY, 100);
@@ -669,7 +698,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
                       walk_response[0][0]));
      wait_cycles(100);
  
-@@ -3088,12 +3315,260 @@
+@@ -3088,12 +3330,274 @@
      quiesce(6000);
      check_registers();
  
@@ -810,9 +839,10 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +
 +  // Snoops that hit lines of bank 0 keep its write queue full, so the oldest snoop waits in the port with up to two
 +  // more behind it. Snoops of the walks' lines in bank 1 are taken among them. The first ten episodes offer the
-+  // snoop of y from 3 cycles before to 6 cycles after core 3 offers its CACHE of y, so that some snoops are taken
-+  // just before the response cycle minus 3. The other six take the snoop of z and then, 0 to 5 cycles later, core
-+  // 5's READ of z. The model judges each retry by the edges at which the port took the snoops.
++  // snoop of y from 3 cycles before to 6 cycles after the offer of core 3's CACHE of y, which moves by one cycle
++  // from one episode to the next. The port takes a snoop every second edge while it holds, so the snoops land on
++  // both sides of the response cycle minus 3. The other six take the snoop of z and then, 0 to 5 cycles later,
++  // core 5's READ of z. The model judges each retry by the edges at which the port took the snoops.
 +  task automatic held_snoop_compare();
 +    bit [33:0] stream [$];
 +    int        cores [$];
@@ -820,6 +850,10 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +    int        holders [6] = '{0, 1, 2, 4, 6, 7};
 +    int        sent;
 +    int        next;
++    int        at_limit;
++    int        past_limit;
++    at_limit = 0;
++    past_limit = 0;
 +    set_acks(1, 2);
 +    for (int episode = 0; episode < 16; episode++) begin
 +      stream.delete();
@@ -833,7 +867,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +      line = make_line(1, 60 + episode, 24'hB4_0000 + 24'(episode));
 +      if (episode < 10) begin
 +        $display("phase: snoop of y offered %0d cycles after core 3 offers its CACHE, bank 0 queue full",
-+                 episode - 3);
++                 episode - 3 - episode % 2);
 +        push_read(3, 4, line, 0);
 +        wait_walk(3, 4, W_READY, 100);
 +      end else
@@ -844,7 +878,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +      next = 0;
 +      sent = 0;
 +      for (int n = 0; n < 100 && (next < stream.size() || sent == 0); n++) begin
-+        if (episode < 10 && n == 22)
++        if (episode < 10 && n == 22 + episode % 2)
 +          push_cache(3, 4, line);
 +        if (snoop_q.size() == 0) begin
 +          if (sent == 0 && n >= 22 + (episode < 10 ? episode - 3 : 0)) begin
@@ -869,14 +903,23 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 +      quiesce(2000);
 +
 +      // report the edges that the model judged
-+      if (episode < 10)
++      if (episode < 10) begin
 +        $display("snoop of y at edge %0d, READ at edge %0d, CACHE at edge %0d, response in cycle %0d, retry %0d",
 +                 snoop_edges[line][0], walk_read_edge[3][4], walk_fill[3][4].edge_at, walk_response[3][4],
 +                 walk_retry[3][4]);
-+      else
++        if (snoop_edges[line][0] == walk_response[3][4] - 3)
++          at_limit++;
++        if (snoop_edges[line][0] == walk_response[3][4] - 2)
++          past_limit++;
++      end else
 +        $display("snoop of z at edge %0d, READ at edge %0d, retry %0d", snoop_edges[line][0], walk_read_edge[5][4],
 +                 walk_retry[5][4]);
 +    end
++
++    // check that the episodes reached both sides of the limit
++    if (at_limit == 0 || past_limit == 0)
++      fail($sformatf("%0d held snoops of y taken in response cycle minus 3 and %0d in minus 2, expected some of each",
++                     at_limit, past_limit));
 +    set_acks(20, 20);
 +  endtask
 +
@@ -930,7 +973,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // a write of any value clears a counter
    task automatic clear_counters();
      bit [7:0]  counters [7] = '{REG_SNOOPS, REG_SNOOP_HITS, REG_CACHE_UPDATES, REG_CACHE_RETRIES, REG_VICTIMS,
-@@ -3653,6 +4128,7 @@
+@@ -3653,6 +4157,7 @@
      ack_order();
      snoop_credits();
      waiting_dependence();
@@ -938,7 +981,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      finish_test(6000);
    endtask
  
-@@ -3962,6 +4438,57 @@
+@@ -3962,6 +4467,57 @@
      end
    endtask
  
@@ -996,7 +1039,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // random traffic in phases of changing load
    task automatic run_random();
      max_cycles = 20000;
-@@ -4695,7 +5222,7 @@
+@@ -4695,7 +5251,7 @@
      bit [15:0] value;
      reg_read(REG_ID, value);
      if (value != RELEASE_ID)
@@ -1005,7 +1048,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    endtask
  
    // A write of the log's value clears it only after a read, and a write of another value leaves the flag set.
-@@ -5170,7 +5697,11 @@
+@@ -5170,7 +5726,11 @@
      core_release = -1;
      reset_on_edge = 0;
      fall_at_edge = 0;
