@@ -933,7 +933,9 @@ the domain's clock, in a reset as well. Let ``c1`` be the first rising edge at w
 flop takes the pin's low level. The outputs follow the logic up to ``c2``, the edge after it, and
 are low from just after ``c2``. Transfers on ``c1`` and ``c2`` are handshakes like any other. The
 reset acts on ``c3``, so nothing is accepted from ``c3`` on, and a transfer accepted on ``c1`` or
-``c2`` gets no response or completion after ``c2``. If the pin rises between two rising edges
+``c2`` gets no response or completion after ``c2``. At power-up the outputs have no defined
+value until just after ``c2``, so hold both pins low from power-up and ignore the outputs until
+then. If the pin rises between two rising edges
 ``e(k-1)`` and ``e(k)``, the first flop reads 1 at ``e(k)`` and the second at ``e(k+1)``, and the
 outputs follow the logic from the cycle after ``e(k+1)``, or one edge later if ``e(k)`` comes too
 soon after the rise. The logic keeps ``snp_ready`` and ``fill_ready`` low until the sweep and the

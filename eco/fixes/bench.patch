@@ -1,6 +1,6 @@
 diff -ruN a/tb/tsf_lookup.sv b/tb/tsf_lookup.sv
 --- a/tb/tsf_lookup.sv	2026-12-24 04:20:37.436998283 +0000
-+++ b/tb/tsf_lookup.sv	2026-12-24 04:50:50.040097730 +0000
++++ b/tb/tsf_lookup.sv	2026-12-24 05:46:24.217283949 +0000
 @@ -19,6 +19,7 @@
    bit          tracker_unsure;
  
@@ -19,7 +19,7 @@ diff -ruN a/tb/tsf_lookup.sv b/tb/tsf_lookup.sv
      sharers = '0;
 diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
 --- a/tb/tsf_ref_model.sv	2026-12-24 04:20:37.436451968 +0000
-+++ b/tb/tsf_ref_model.sv	2026-12-24 04:50:50.040244957 +0000
++++ b/tb/tsf_ref_model.sv	2026-12-24 05:46:24.217531764 +0000
 @@ -65,6 +65,7 @@
    tsf_lookup trk_fills [$];
    longint    fall_edge [CORES];
@@ -156,7 +156,7 @@ diff -ruN a/tb/tsf_ref_model.sv b/tb/tsf_ref_model.sv
    endfunction
 diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
 --- a/tb/tsf_tb.sv	2026-12-24 04:20:37.436659447 +0000
-+++ b/tb/tsf_tb.sv	2026-12-24 04:50:50.040334454 +0000
++++ b/tb/tsf_tb.sv	2026-12-24 05:46:24.217639035 +0000
 @@ -31,8 +31,11 @@
  
    localparam int WORKLOAD_CYCLES = 30000;
@@ -171,7 +171,15 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
    // ports
    logic                       clk_core;
-@@ -194,11 +197,21 @@
+@@ -83,6 +86,7 @@
+ 
+   // A random start can make the first clock assignment an edge, so the engines start disabled.
+   bit           engine_on = 1'b0;
++  bit           outputs_known = 1'b0;
+   bit           trace;
+   tsf_ref_model model;
+   event         cycle_done;
+@@ -194,11 +198,21 @@
    // pins that fall on a rising edge
    bit           reset_on_edge;
    bit           fall_at_edge;
@@ -194,7 +202,34 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // first-error log
    bit [15:0]    log_now;
    int           stuck_tag;
-@@ -351,6 +364,12 @@
+@@ -329,14 +343,21 @@
+     if (engine_on && model != null) begin
+       cyc = cyc + 1;
+       model.now = cyc;
+-      take_edge();
+-      snoop_history[int'(cyc % 1024)] = model.cnt_snoops;
+-      observe();
+-      model.advance(cyc);
++
++      // judge the outputs only once the first reset has acted on them
++      if (!outputs_known && core_low_edges >= 2)
++        outputs_known = 1;
++      if (outputs_known) begin
++        take_edge();
++        snoop_history[int'(cyc % 1024)] = model.cnt_snoops;
++        observe();
++        model.advance(cyc);
++      end
+       stimulus();
+       drive();
+       #0.001;
+-      sample_handshakes();
++      if (outputs_known)
++        sample_handshakes();
+       if (model.errors > 60 || cyc > max_cycles) begin
+         if (cyc > max_cycles)
+           fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+@@ -351,6 +372,12 @@
      fill_req_t request;
      int w;
  
@@ -207,7 +242,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      // snoop accepted at this edge_at
      if (hs_snp) begin
        item = new(1, lookup_id, snoop_cur.address[39:6], cyc);
-@@ -435,9 +454,11 @@
+@@ -435,9 +462,11 @@
      bit [INV_BITS-1:0] shown;
      int backlog;
  
@@ -222,7 +257,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
      // ports stay closed during the sweep and flush-all and while mbist_mode is high
      if (rst_core_n && (snp_ready || (fill_ready & core_active) != 0)) begin
-@@ -446,8 +467,9 @@
+@@ -446,8 +475,9 @@
                         fill_ready));
        else if (init_pending && cyc < init_start + 256)
          fail($sformatf("snp_ready %0d, fill_ready %b during the init sweep", snp_ready, fill_ready));
@@ -234,7 +269,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      end
  
      // ports open after the init flush-all
-@@ -499,7 +521,8 @@
+@@ -499,7 +529,8 @@
      if (drain_watch && cpl_valid && drain_shown.size() == drain_taken.size() && drain_shown.size() < drain_txn.size()
          && cpl_data[11:4] == drain_txn[drain_shown.size()])
        drain_shown.push_back(cyc);
@@ -244,7 +279,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      if (head != null)
        holdings_check(head);
      backlog = model.cpl_q.size();
-@@ -679,7 +702,6 @@
+@@ -679,7 +710,6 @@
    endfunction
  
    function automatic void drive();
@@ -252,7 +287,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      bit rising;
      ack_item_t item;
  
-@@ -688,26 +710,18 @@
+@@ -688,26 +718,18 @@
        core_reset_req = 1;
        reset_at = -1;
      end
@@ -288,7 +323,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
      // mbist_mode
      if (mbist_req && !mbist_mode) begin
-@@ -803,25 +817,28 @@
+@@ -803,25 +825,28 @@
    endfunction
  
    // A pin that falls on a rising edge is still sampled high there, and transfers on that edge come before the reset.
@@ -323,7 +358,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      for (int c = 0; c < CORES; c++) begin
        inv_first[c] = -1;
        for (int w = 0; w < WALKS; w++)
-@@ -833,6 +850,76 @@
+@@ -833,6 +858,76 @@
      end
    endfunction
  
@@ -400,7 +435,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // a core in reset forgets its walks, its TLB and its pending acknowledges
    function automatic void core_off(int core);
      inactive_since[core] = cyc + 1;
-@@ -1060,9 +1147,11 @@
+@@ -1060,9 +1155,11 @@
      if (ring_exp.size() != 0 && ring_exp[0].out_cycle == ring_cyc)
        expected = ring_exp.pop_front();
  
@@ -414,7 +449,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
        return;
      end
      if (!expected.valid || expected.role == ROLE_IDLE) begin
-@@ -1123,10 +1212,10 @@
+@@ -1123,10 +1220,10 @@
  
      if (ring_reset_req && rst_ring_n && ring_on_edge && !ring_fell_at_edge)
        ring_fall_at_edge = 1;
@@ -428,7 +463,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
        rst_ring_n = !ring_reset_req;
      if (falling) begin
        foreach (ring_exp[i])
-@@ -1397,7 +1486,7 @@
+@@ -1397,7 +1494,7 @@
      bit [15:0] value;
      reg_read(REG_ID, value);
      if (value != RELEASE_ID)
@@ -437,7 +472,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      reg_read(REG_CONTROL, value);
      if (value != 0)
        fail($sformatf("CONTROL reads %h with nothing pending", value));
-@@ -1642,10 +1731,11 @@
+@@ -1642,10 +1739,11 @@
        waited++;
        if (drain_taken.size() == reset_after) begin
          $display("cycle %0d: core reset after %0d of the %0d completions", cyc, reset_after, held);
@@ -451,7 +486,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
          core_reset_req = 0;
          wait_cycles(1);
          wait_open(1500);
-@@ -1929,8 +2019,11 @@
+@@ -1929,8 +2027,11 @@
      end
      power_up(8'hFF);
      mbist_expect("after power-up", '0, '0, 3'b000);
@@ -464,7 +499,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
  
      // BIST runs no lookups, so the log keeps what it holds
      logged = '0;
-@@ -2056,6 +2149,96 @@
+@@ -2056,6 +2157,96 @@
                       ended + 4 - issued));
    endtask
  
@@ -561,7 +596,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // A second BIST run: MBIST_FAIL and MBIST_CYCLES read 0 until it is done, then the same results return.
    task automatic mbist_rerun(bit [15:0] expected_fail, bit [15:0] expected_cycles);
      bit [15:0] fails;
-@@ -2187,6 +2370,7 @@
+@@ -2187,6 +2378,7 @@
      victim_waits();
      waiting_moves();
      quiesce(4000);
@@ -569,7 +604,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      check_registers();
  
      // resets of the minimum width, from a new power-up in the same run
-@@ -2195,6 +2379,32 @@
+@@ -2195,6 +2387,32 @@
      run_reset_width();
    endtask
  
@@ -602,7 +637,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // let a blocked core take one invalidate, and give its acknowledge time to arrive
    task automatic release_one(int core, int settle);
      inv_block[core] = 0;
-@@ -2649,10 +2859,36 @@
+@@ -2649,10 +2867,36 @@
        if (value != RELEASE_ID)
          fail($sformatf("ID reads %h after a ring reset", value));
      end
@@ -639,7 +674,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // Two reads sent 2 to 9 ring cycles apart, closer than one packet every eight ring cycles. The node may leave
    // the second one not done, but every read that it reports done must carry its own register.
    task automatic ring_reads_close();
-@@ -2933,7 +3169,8 @@
+@@ -2933,7 +3177,8 @@
    endtask
  
    // Core 1 holds every victim entry by never taking its back-invalidates. A CACHE of core 0 waits in its
@@ -649,7 +684,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    task automatic inactive_waiting_cache();
      bit [33:0] lines [$];
      int        cores [$];
-@@ -2997,27 +3234,32 @@
+@@ -2997,27 +3242,32 @@
      push_read(0, 1, disarmed, 0);
      push_read(0, 0, waiting, 0);
      wait_walk(0, 0, W_READY, 100);
@@ -698,7 +733,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
                       walk_response[0][0]));
      wait_cycles(100);
  
-@@ -3088,12 +3330,274 @@
+@@ -3088,12 +3338,274 @@
      quiesce(6000);
      check_registers();
  
@@ -973,7 +1008,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // a write of any value clears a counter
    task automatic clear_counters();
      bit [7:0]  counters [7] = '{REG_SNOOPS, REG_SNOOP_HITS, REG_CACHE_UPDATES, REG_CACHE_RETRIES, REG_VICTIMS,
-@@ -3653,6 +4157,7 @@
+@@ -3653,6 +4165,7 @@
      ack_order();
      snoop_credits();
      waiting_dependence();
@@ -981,7 +1016,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
      finish_test(6000);
    endtask
  
-@@ -3962,6 +4467,57 @@
+@@ -3962,6 +4475,57 @@
      end
    endtask
  
@@ -1039,7 +1074,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    // random traffic in phases of changing load
    task automatic run_random();
      max_cycles = 20000;
-@@ -4695,7 +5251,7 @@
+@@ -4695,7 +5259,7 @@
      bit [15:0] value;
      reg_read(REG_ID, value);
      if (value != RELEASE_ID)
@@ -1048,7 +1083,7 @@ diff -ruN a/tb/tsf_tb.sv b/tb/tsf_tb.sv
    endtask
  
    // A write of the log's value clears it only after a read, and a write of another value leaves the flag set.
-@@ -5170,7 +5726,11 @@
+@@ -5170,7 +5734,11 @@
      core_release = -1;
      reset_on_edge = 0;
      fall_at_edge = 0;
