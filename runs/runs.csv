@@ -71,3 +71,11 @@ drc-compact-seeds-6-10,drc,,,,,0,,signoff/tsf_compact.toml --only drc --seed 6 t
 signoff-90c4e81,signoff,0.0336,0.000,0.00967,,0,9395.2,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 90c4e81 in 11848 s beside make signoff-earlier at four jobs and DRC draws: final DEFs of 1.0 to 1.3 and 1.3C signed-off; benches of 1.0 1.1 1.2 pass; SIGNOFF PASS tsf_cpl_order (29) and tsf_compact (28); own checks of both pass; runs/signoff.csv rewritten unchanged
 ci-f3a3b72,ci,,,,,,,.ci/run on a clean clone of f3a3b72: 13 passed 0 failed in 1426 s beside make signoff-earlier at four jobs; ci-signoff-compact 12 s and compact-place 49 s
 signoff-earlier-90c4e81,signoff,0.0276,0.000,0.0067,,0,,make signoff-earlier SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record on a clean clone of 90c4e81 with the 1.0 to 1.2 layouts copied from the working build, in 18770 s beside the release run signoff-90c4e81: SIGNOFF PASS tsf (28) tsf_error_log (29) tsf_log_clear (29); own checks and views pass on each; final DEFs signed-off; runs/signoff.csv rewritten unchanged; figures are the worst of the three
+fixes-layout,9_eco,0.0382,0.000,0.0070,6,0,,release 1.4 (RTL of acb6d7f) make fixes-gds in the 1.3C outline: 46670 cells; 6 edges over the reserve all under strap groups; detailed routing 0 violations; ECO stage repaired nothing; final DEF c9c31cf1
+signoff-fixes-probe-acb6d7f,signoff,0.0530,0.000,0.00832,,0,9573.4,signoff run signoff/tsf_fixes.toml --only size equiv rtl structure crossings placement macros grid routing antenna corners parasitics slack clocks electrical sdc constrained exceptions -j 8 on the working 1.4 layout: 17 passed; antenna not applicable; shift setup +4.797 ns
+bench-fixes-65ba8e9,bench,,,,,,,release 1.4 bench (Verilator -O0) on the 1.4 RTL: 12 of 12 runs pass; on the 1.3 RTL: 12 of 12 fail (six fault cases and the ID)
+signoff-fixes-bench-65ba8e9,signoff,,,,,,,signoff run signoff/tsf_fixes.toml --only lock design bench gatesim coverage mutants -j 8 on the working build of 65ba8e9: lock design bench coverage mutants pass (survivor 101 pending_full reset value); gatesim 0 of 24: the runs from all ones read the outputs' start values before the reset as transfers
+gatesim-fixes-680273e,signoff,,,,,,,signoff run signoff/tsf_fixes.toml --only gatesim -j 12 on the working build with the bench of 680273e: 24 of 24 pass (synthesized and final netlist from three random starts and all ones) in 1680 s beside the release run
+ci-680273e,ci,,,,,,,.ci/run on a clean clone of 680273e: 13 passed 0 failed in 3200 s beside the release run signoff-680273e; ci-signoff-fixes 912 s; fixes-early 782 s; compact-early 672 s
+signoff-680273e,signoff,0.0530,0.000,0.00832,,0,9573.4,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 680273e in 5195 s beside CI: final DEF c9c31cf1 as the working build; SIGNOFF PASS tsf_fixes (27; lock not applicable outside the project folder and passed on the working tree); own checks and views pass; runs/signoff.csv gained the tsf_fixes rows
+drc-fixes-seeds,drc,,,,,0,,signoff/tsf_fixes.toml --only drc --seed 2 to 10 -j 4 on the 1.4 DEF c9c31cf1: every draw 0 judged markers; with the release run's draw 196 of 260 windows hold 90.22% of the signal wire

@@ -67,6 +67,23 @@ tsf_error_log,setup_slack_ns,0.027593
 tsf_error_log,synth_cells,46004
 tsf_error_log,timed_endpoints,97695
 tsf_error_log,wire_length_um,497305
+tsf_fixes,bench_fills_per_cycle,1
+tsf_fixes,bench_mbist_cycles,5124
+tsf_fixes,bench_snoop_to_invalidate_cycles,7
+tsf_fixes,bench_snoops_per_cycle,1
+tsf_fixes,cell_area_um2,9573.36
+tsf_fixes,core_area_um2,23620.1
+tsf_fixes,die_area_um2,24303
+tsf_fixes,excepted_endpoints,460
+tsf_fixes,exceptions,20
+tsf_fixes,hold_slack_ns,0.008321
+tsf_fixes,max_delays_ns,11
+tsf_fixes,period_ns,1
+tsf_fixes,power_mw,86.145
+tsf_fixes,setup_slack_ns,0.053046
+tsf_fixes,synth_cells,46654
+tsf_fixes,timed_endpoints,98412
+tsf_fixes,wire_length_um,537541
 tsf_log_clear,bench_fills_per_cycle,1
 tsf_log_clear,bench_mbist_cycles,5124
 tsf_log_clear,bench_snoop_to_invalidate_cycles,7
