@@ -286,7 +286,7 @@ that have already given back their slots, so up to 50 snoops can be without a co
 
 Apart from the credits, ``snp_ready`` is low while a reset, the initialization or ``mbist_mode``
 closes the port (section Resets and modes). While the oldest snoop in the port waits for room in the
-write queue of its bank, the port takes at most two more snoops.
+write queue of its bank, or gives way to a CACHE of its bank, the port takes at most two more snoops.
 
 Invalidates and acknowledges
 ----------------------------
@@ -867,7 +867,8 @@ Resets and modes
        every active core. ``snp_ready`` and ``fill_ready`` rise when every active core has
        acknowledged it. STATUS bit 0 then reads 1.
    * - ``rst_ring_n`` low
-     - The packet in the node is dropped and nothing leaves the node. The filter keeps running,
+     - From just after the second rising ``clk_ring`` edge at which the pin is low, nothing leaves
+       the node, and the packet in it is dropped. The filter keeps running,
        and the registers and the read flag of ERROR_LOG keep their values.
        A register access in progress either completes or is lost, and is never repeated.
    * - ``rst_ring_n`` rises
