@@ -10,9 +10,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-steps ci-signoff ci-signoff-log-clear ci-signoff-cpl-order ci-signoff-compact ci-signoff-fixes \
+  ci-signoff-mbist-fall \
   signoff signoff-1.3 signoff-earlier own-checks eco-own-checks model help
 
-all: fixes-place fixes-placed-picture
+all: mbist_fall-place mbist_fall-placed-picture
 
 # Content stamps
 # A result depends on a digest file of its inputs, and the digest file is replaced only when a
@@ -36,15 +37,14 @@ include tools/simulation.mk
 include tools/final_checks.mk
 include tools/views.mk
 include eco/eco.mk
-include flow/compact.mk
-include flow/fixes.mk
+include flow/layouts.mk
 include tools/eco.mk
 include tests/proofs.mk
 
 # Checks of every landing: the benches, placement, equivalence, early sign-off and four-state check
-# of release 1.4 and of the compact layout of release 1.3C, and the release 1.0 bench
-CI_STEPS := ci-signoff ci-signoff-fixes ci-signoff-compact fixes-place fixes-check-floorplan-bad \
-  fixes-equivalence fixes-early fixes-xcheck compact-place compact-equivalence compact-early compact-xcheck \
+# of release 1.5 and of the delivered release 1.4, and the release 1.0 bench
+CI_STEPS := ci-signoff ci-signoff-mbist-fall ci-signoff-fixes mbist_fall-place mbist_fall-check-floorplan-bad \
+  mbist_fall-equivalence mbist_fall-early mbist_fall-xcheck fixes-place fixes-equivalence fixes-early fixes-xcheck \
   xcheck-fails
 
 ci: $(CI_STEPS)
@@ -72,9 +72,13 @@ ci-signoff-compact: cpl_order-sources
 	signoff run signoff/tsf_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_compact
 
 ci-signoff-fixes: fixes-sources
-	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.4"
-	signoff run signoff/tsf_fixes.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff_ci_fixes
+	@echo "ci: sign-off of lock, design and bench of release 1.4"
+	signoff run signoff/tsf_fixes.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_ci_fixes
+
+ci-signoff-mbist-fall: mbist_fall-sources
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants of release 1.5"
+	signoff run signoff/tsf_mbist_fall.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci_mbist_fall
 
 # Own checks of a final netlist and layout, and its hand-off views
 OWN_CHECKS := scan-sim scan-capture xcheck check-targets views views-check
@@ -110,14 +114,14 @@ cpl_order-own-checks:
 
 eco-own-checks: error_log-own-checks
 
-# The release run of release 1.4: its layout from its netlist, the whole sign-off, the own checks
-# of its final netlist and layout, and its hand-off views
-signoff: fixes-signoff
+# The release run of release 1.5: its layout from its netlist, the whole sign-off, the own checks
+# of its final netlist and layout, and its hand-off views. Release 1.4's is make fixes-signoff.
+signoff: mbist_fall-signoff
 
 # Final DEFs of the signed-off releases 1.0 to 1.3 and of the compact layout of 1.3C
 RELEASED_DEFS := signoff/released_defs.sha256
 
-# The release run of release 1.3C, outside the release run of 1.4 and CI. Releases 1.0 to 1.3 are
+# The release run of release 1.3C, outside the release run of 1.5 and CI. Releases 1.0 to 1.3 are
 # rebuilt in turn, each ECO on the database of the release before it, and the compact layout of
 # 1.3C from the netlist of 1.3. Their final DEFs are held to the signed-off sha256, and the benches
 # of 1.0 to 1.2 run in the sign-off's bench check. Then release 1.3 and the compact layout of

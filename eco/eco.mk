@@ -1,6 +1,6 @@
 # Functional ECOs of releases 1.1 (the first-error log), 1.2 (its clear) and 1.3 (completion order
 # after a flush-all, and ports held through a short core reset), and the RTL and bench changes of
-# release 1.4, which has a new layout instead
+# releases 1.4 and 1.5, which have new layouts instead
 #
 # Each ECO's RTL and bench changes are patches on the sources of the release before it. make
 # applies them in turn to copies under build/, and rtl/ and tb/ stay as release 1.0 has them.
@@ -61,6 +61,8 @@ include eco/cpl_order/bench_runs.mk
 CPL_ORDER_BENCH_RUNS := $(ECO_BENCH_RUNS)
 include eco/fixes/bench_runs.mk
 FIXES_BENCH_RUNS := $(ECO_BENCH_RUNS)
+include eco/mbist_fall/bench_runs.mk
+MBIST_FALL_BENCH_RUNS := $(ECO_BENCH_RUNS)
 
 $(eval $(call eco_sources,ERROR_LOG,error_log,,,eco/error_log))
 $(eval $(call eco_sources,LOG_CLEAR,log_clear,build/error_log/,build/error_log/sources.ok,eco/error_log eco/log_clear))
@@ -72,8 +74,11 @@ CPL_ORDER_LOCK_REPAIR := 1
 
 $(eval $(call eco_sources,CPL_ORDER,cpl_order,build/log_clear/,build/log_clear/sources.ok,eco/error_log eco/log_clear eco/cpl_order))
 
-# Release 1.4 mends six faults of release 1.3 in its RTL and bench, and has a new layout (flow/fixes.mk)
+# Release 1.4 mends six faults of release 1.3 in its RTL and bench, and has a new layout (flow/layouts.mk)
 $(eval $(call eco_sources,FIXES,fixes,build/cpl_order/,build/cpl_order/sources.ok,eco/error_log eco/log_clear eco/cpl_order eco/fixes))
+
+# Release 1.5 mends the fall of mbist_mode in the RTL of release 1.4, and has a new layout
+$(eval $(call eco_sources,MBIST_FALL,mbist_fall,build/fixes/,build/fixes/sources.ok,eco/error_log eco/log_clear eco/cpl_order eco/fixes eco/mbist_fall))
 
 # Names of release 1.1's targets from before release 1.2
 .PHONY: eco-sources eco-bench eco-synth

@@ -74,11 +74,18 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "in test_mode the reset synchronizers are bypassed, so the reset pins are data driven by the tester on clk_core"
 
-# Static mode pins
+# Mode pins
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "mbist_mode"]
-reason = "set before the clocks start and held for a whole scan or BIST session; mbist_mode is read only by its two-flop synchronizer, and the ports, the pipeline, the BIST controller and the collar selects react to the synchronized copy"
+from = ["test_mode"]
+reason = "set before the clocks start and held for a whole scan session"
+
+# Every mode's constraints hold mbist_mode at its value for that mode, so the tool finds no crossing
+# from it to verify.
+[[crossing]]
+scheme = "static"
+from = ["mbist_mode"]
+reason = "may change with the clocks running and is read only by its two-flop synchronizer on clk_core; the ports, the pipeline, the BIST controller, the collar selects and the initialization act on the synchronized copy, so the macros pass to BIST after a rise only once every transfer that the ports took has been served, but the sweep starts at the synchronized fall whatever the ports took, so that a fall within three edges of the rise loses snoops taken before it, an erratum of release 1.4 that the interface lists"
 
 # Ring and core handshake
 [[crossing]]
