@@ -17,6 +17,32 @@ set dbu [$block getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Keep every port on its buffer. Timing repair may resize the buffer but may
+# neither remove it nor put cells on the wire between the pin and it, so that
+# the chip and the timing model see the pin of one buffer next to the pin.
+set port_buffers 0
+set port_nets 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+    incr port_buffers
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+if {$port_nets != $port_buffers} {
+  error "Ports: $port_nets port nets end on one of the $port_buffers port buffers"
+}
+puts "Ports: the nets of $port_nets ports to their buffers kept from timing repair"
+
 # Estimate clock wires on M5, where the tree is routed, instead of the
 # platform's average of the lower layers, which is two and a half times as
 # resistive.
