@@ -7,12 +7,14 @@ the test or run that covers it. Rows R1 to R18 come from the first review of the
 from a second one, rows E1 to E5 from the review of the release 1.1 ECO plan, rows F1 to F5 from the
 review of the release 1.2 ECO plan, rows G1 to G3 from the review of the release 1.3 ECO plan and
 rows H1 to H5 from the review of the plan of the compact layout, release 1.3C. No requirement was
-eased. Section Faults of release 1.3 lists the faults that release 1.4 mends.
+eased. Section Faults of release 1.3 lists the faults that release 1.4 mends, and section Fault of
+release 1.4 the fault that release 1.5 mends.
 
 Bench runs are named as in ``design.json`` (for example ``test=directed``), those of release
 1.1 as in ``eco/error_log/design.json``, those of release 1.2 as in
-``eco/log_clear/design.json``, those of release 1.3 as in ``eco/cpl_order/design.json`` and those
-of release 1.4 as in ``eco/fixes/design.json``. The protocol models are run by ``make model`` and
+``eco/log_clear/design.json``, those of release 1.3 as in ``eco/cpl_order/design.json``, those
+of release 1.4 as in ``eco/fixes/design.json`` and those of release 1.5 as in
+``eco/mbist_fall/design.json``. The protocol models are run by ``make model`` and
 recorded in the runs folder.
 
 .. list-table::
@@ -497,3 +499,37 @@ cases after a power-up each, ahead of the completion order after a flush-all.
      - ``test=core_reset`` and ``test=ring_reset`` of release 1.4 (pins moved between clock
        edges, with the outputs checked against the edges), ``crossings`` of the 1.4
        configuration
+
+Fault of release 1.4
+--------------------
+
+Release 1.5 mends this fault of release 1.4. Releases 1.0 to 1.3 have it within their erratum
+"A snoop and ``mbist_mode``". Its cases were added to the mbist run of the release 1.5 testbench
+(``eco/mbist_fall/bench_runs.mk``), which fails on the RTL of release 1.4 and passes on that of
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A fall of ``mbist_mode`` within three edges of its rise started the sweep on the first edge
+       that saw ``mbist_active`` low, whatever the ports had taken on ``r`` to ``r+2``. A bank
+       may not launch or drain its write queue during the sweep, so a snoop still in the port
+       launched into the sweep, so that the sweep's write of that cycle was lost and its set kept
+       its records, or waited past cycle 36, when its completion slot sent the previous
+       occupant's ``txn`` and count.
+     - high
+     - ``tsf_init_ctrl`` holds the fall in state ``HOLD`` until the ports have served what they
+       took (``ports_served``: no transfer held in a port or on its way to a bank, every bank's
+       write queue empty) and only then starts the sweep. The hand-over on the rise waits for
+       the same condition.
+     - ``test=mbist`` of release 1.5 (the pin high at one to six edges, behind a full write queue
+       and with nothing queued, and an evicting CACHE on ``r`` to ``r+2``), the RTL assertions
+       that no sweep runs while a transfer is unserved (``tsf``) and that no bank launches
+       during the sweep (``tsf_bank``)

@@ -98,6 +98,20 @@ The keep-out keeps its size of 40.284 x 33.750 um as laid. The rest of these not
 figures of release 1.0. The compact layout record lists the 1.3C figures that differ: slack,
 clock latency and skew, static drop and the scan chains.
 
+Release 1.5
+-----------
+
+Release 1.5 mends one fault of release 1.4 and reads ID 0x75F5 (section Release ID). When
+``mbist_mode`` falls, it clears the filter only once the transfers that the ports took have been
+served (section Test). It has the ports, protocols, timing
+constraints, outline, keep-out and pin spans of release 1.4, so the parent's floorplan for 1.3C and
+1.4 fits it. Route to the pins of its own LEF. Its layout is new, built from the release 1.5
+netlist, and stands in ``build/mbist_fall/layout``. ``make mbist_fall-gds`` builds it. ``make
+signoff`` is the release run of release 1.5. It builds the layout, signs it off with
+``signoff/tsf_mbist_fall.toml`` and then runs ``make mbist_fall-own-checks``, which also builds the
+views into ``build/mbist_fall/views`` and reads them back. The run record of release 1.5 gives the
+figures of its layout.
+
 Release 1.4
 -----------
 
@@ -105,7 +119,7 @@ Release 1.4 mends six faults of release 1.3 and reads ID 0x75F4 (section Release
 ports, protocols and timing constraints of release 1.3, and the outline, keep-out and pin spans of
 release 1.3C in the table above, so the parent's floorplan for 1.3C fits it. Route to the pins of
 its own LEF. Its layout is new, built from the release 1.4 netlist, and stands in
-``build/fixes/layout``. ``make fixes-gds`` builds it. ``make signoff`` is the release run of
+``build/fixes/layout``. ``make fixes-gds`` builds it. ``make fixes-signoff`` is the release run of
 release 1.4. It builds the layout, signs it off with ``signoff/tsf_fixes.toml`` and then runs
 ``make fixes-own-checks``, which also builds the views into ``build/fixes/views`` and reads them
 back. The release run of releases 1.3 and 1.3C is ``make signoff-1.3``. The run record of release
@@ -433,10 +447,12 @@ A memory BIST session is run over the ring:
    macros have passed to BIST waits for them, so you need not wait yourself.
 #. Read STATUS (0x02) until bit 4 (done) is 1. Bit 5 tells whether every macro passed.
 #. Read MBIST_FAIL (0x03) and, if you need the duration, MBIST_CYCLES (0x04). The testbench's
-   run took 5,124 core cycles on the final netlist (``signoff-b02e878``). On release 1.4 the count
-   also holds the cycles that a start waited for the macros.
-#. Set ``mbist_mode`` to 0. The block clears the filter and sends the flush-all of kind 3, as
-   after a reset. The results stay readable until the next start.
+   run took 5,124 core cycles on the final netlist (``signoff-b02e878``). From release 1.4 on the
+   count also holds the cycles that a start waited for the macros.
+#. Set ``mbist_mode`` to 0. The ports stay closed until every transfer that they took has been
+   served, then the block clears the filter and sends the flush-all of kind 3, as after a reset.
+   The results stay readable until the next start. Release 1.4 has an erratum here (section
+   Release ID).
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +601,7 @@ acknowledges, later, and so can releases 1.3 and 1.3C once all 48 completion slo
 Error log
 ---------
 
-Releases 1.1 to 1.4 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
+Releases 1.1 to 1.5 have the register ERROR_LOG at ring address 0x05. It keeps the first parity
 error that a lookup found since it was last cleared, with its bank, set and ways, so that software
 can tell where entries were lost. It has 16 bits in the ``clk_core`` domain, and it is read and
 cleared over the ring like the counters. Release 1.2 changed only its clear, and the later releases
@@ -673,14 +689,15 @@ any other.
 Release ID
 ----------
 
-Read ID (0x00) to find the release. Release 1.4 reads 0x75F4, releases 1.3 and 1.3C read 0x75F3
-and release 1.2 reads 0x75F2. Releases 1.0 and 1.1 both read 0x75F1, and release 1.0 reads 0 at
-address 0x05 and ignores writes to it, as at every unused address. The ID names the RTL release,
+Read ID (0x00) to find the release. Release 1.5 reads 0x75F5, release 1.4 reads 0x75F4,
+releases 1.3 and 1.3C read 0x75F3 and release 1.2 reads 0x75F2. Releases 1.0 and 1.1 both read
+0x75F1, and release 1.0 reads 0 at address 0x05 and ignores writes to it, as at every unused
+address. The ID names the RTL release,
 so you tell 1.3 from 1.3C by their views (section Release 1.3C).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 18 20 15 15
+   :widths: 16 12 16 18 14 12 12
 
    * - Item
      - Release 1.0
@@ -688,18 +705,21 @@ so you tell 1.3 from 1.3C by their views (section Release 1.3C).
      - Release 1.2
      - Releases 1.3, 1.3C
      - Release 1.4
+     - Release 1.5
    * - ID (0x00)
      - 0x75F1
      - 0x75F1
      - 0x75F2
      - 0x75F3
      - 0x75F4
+     - 0x75F5
    * - ERROR_LOG (0x05)
      - Reads 0
      - First error, write-back clears
      - First error, write-back after a read of its own clears
      - As in release 1.2
      - As in release 1.2
+     - As in release 1.4
    * - Errors that a clear can erase
      - None, there is no log
      - A new first error of the same content, erased by a resent write-back, and the errors
@@ -707,6 +727,7 @@ so you tell 1.3 from 1.3C by their views (section Release 1.3C).
      - None
      - None
      - None
+     - As in release 1.4
 
 On a block that reads 0x75F1 the log of release 1.1 reads 0 until its first error, so no register
 tells 1.0 from 1.1 before then. You don't need to tell them apart before then either, because
@@ -721,8 +742,8 @@ VALID at 0 and the poll ends without a write. On release 1.1 it ends too, but th
 the errors that the table shows. PARITY_ERRORS counts in every release, so a count that rose by
 more than your log entries account for shows that errors were found that the log no longer holds.
 
-Releases 1.0 to 1.3 have the errata below, each in the releases named, and release 1.3C has
-those of release 1.3. Release 1.4 has none of them. The Interlaken-TSF interface document gives
+Releases 1.0 to 1.4 have the errata below, each in the releases named, and release 1.3C has
+those of release 1.3. Release 1.5 has none of them. The Interlaken-TSF interface document gives
 each with what you see (section Releases):
 
 * On releases 1.0 to 1.2, when held snoops become free in one cycle, after a flush-all, a
@@ -745,6 +766,11 @@ each with what you see (section Releases):
   invalidate and queued writes are lost. Raise ``mbist_mode`` only with no transfer in flight.
   Stop offering snoops and CACHEs, take every completion and CACHE response, and wait 20 more
   cycles for the write queues to drain.
+* On release 1.4 the filter is cleared at the synchronized fall of ``mbist_mode`` whether or not
+  the transfers that the ports took around the rise have been looked up. When the pin falls within
+  a few edges of its rise, such a snoop can get a completion with the ``txn`` and count of an
+  earlier snoop and none of its own, and a set can keep its old records. Set ``mbist_mode`` to 0
+  only after STATUS bit 4 (BIST done) reads 1.
 * On releases 1.0 to 1.3 a snoop that waits in the port for room in its bank's write queue is
   compared with the walks only when it leaves the port, so a walker can use a stale result until
   the line shootdown arrives. The completion is still correct.

@@ -7,13 +7,13 @@ against the walks in flight, and invalidates the sharers before it returns a com
 document describes what you see at its ports and registers. The internal pipeline is described
 in the Interlaken-TSF specification.
 
-This document describes release 1.4, which reads ID 0x75F4. Release 1.1 added the register
+This document describes release 1.5, which reads ID 0x75F5. Release 1.1 added the register
 ERROR_LOG at address 0x05, which holds the first parity error that a lookup found, and release 1.2
 changed the rule by which a write clears it (section First-error log). Release 1.3 resolves held
 snoops in acceptance order, so that their completions meet the bound of section Snoop and
-completion. Release 1.4 mends six faults of the earlier releases, which section Releases lists as
-their errata. The ports, the protocols and every cycle count given here are the same in all five
-releases, except where section Releases says otherwise.
+completion. Release 1.4 mends six faults of the earlier releases, and release 1.5 one of release
+1.4, which section Releases lists as their errata. The ports, the protocols and every cycle count
+given here are the same in all six releases, except where section Releases says otherwise.
 
 All ports of the ``clk_core`` domain are sampled and driven on the rising edge of ``clk_core``.
 A transfer on a valid/ready port happens on the edge at which both are high. Cycle numbers in
@@ -100,11 +100,17 @@ is 3 for the six walks per core of this build.
      - 1, 1, 16
      - ring
      - Ring flits to the next node
-   * - ``test_mode``, ``mbist_mode``
+   * - ``test_mode``
      - in
-     - 1, 1
+     - 1
      - static
-     - Scan test and memory BIST selects
+     - Scan test select
+   * - ``mbist_mode``
+     - in
+     - 1
+     - async
+     - Memory BIST select, synchronized to ``clk_core``, so it may change with the clocks running
+       (section Resets and modes)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 14, 14
@@ -411,7 +417,8 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x75F4 (0x75F3 in release 1.3, 0x75F2 in release 1.2, 0x75F1 in releases 1.0 and 1.1)
+     - 0x75F5 (0x75F4 in release 1.4, 0x75F3 in release 1.3, 0x75F2 in release 1.2, 0x75F1 in
+       releases 1.0 and 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -677,13 +684,13 @@ case no error is found.
 Releases
 --------
 
-Releases 1.0 to 1.4 have the same ports and protocols. They differ in these registers and in the
-errata of releases 1.0 to 1.3 (subsection Errata of releases 1.0 to 1.3), which release 1.4
+Releases 1.0 to 1.5 have the same ports and protocols. They differ in these registers and in the
+errata of releases 1.0 to 1.4 (subsection Errata of releases 1.0 to 1.4), which release 1.5
 mends:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 14 16 19 19
+   :widths: 16 12 12 14 16 15 15
 
    * - Item
      - Release 1.0
@@ -691,24 +698,28 @@ mends:
      - Release 1.2
      - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - ID (0x00)
      - 0x75F1
      - 0x75F1
      - 0x75F2
      - 0x75F3
      - 0x75F4
+     - 0x75F5
    * - ERROR_LOG (0x05)
      - Reads 0 and ignores writes
      - First parity error
      - First parity error
      - First parity error
      - First parity error
+     - As in release 1.4
    * - Clear of ERROR_LOG
      - None
      - A write of the log's value
      - A write of the log's value while the read flag is set
      - As in release 1.2
      - As in release 1.2
+     - As in release 1.4
    * - Errors that a clear can erase
      - None, there is no log
      - A new first error of the same content, cleared by a resent write-back, and the errors
@@ -716,23 +727,27 @@ mends:
      - None
      - None
      - None
+     - As in release 1.4
    * - Completions of snoops that become free in one cycle
      - Can be offered later than the bounds of section Snoop and completion
      - As in release 1.0
      - As in release 1.0
      - Within the bound
      - Within the bound
+     - As in release 1.4
    * - Ready and valid outputs in a reset
      - Gated by the reset pin alone
      - As in release 1.0
      - As in release 1.0
      - Gated by the reset pin and the second stage of its synchronizer
      - Gated by the second stage alone, so they change only at a clock edge
+     - As in release 1.4
 
-A block whose ID reads 0x75F4 is release 1.4, and every rule of this document holds for it. A
-block that reads 0x75F3 is release 1.3, or release 1.3C, which is the RTL of release 1.3 in a
-smaller layout and behaves exactly as release 1.3 at its ports and registers. The ID names the RTL
-release, and the SoC tells the two layouts apart by their views. A block that reads 0x75F2 is
+A block whose ID reads 0x75F5 is release 1.5, and every rule of this document holds for it. A
+block that reads 0x75F4 is release 1.4, which has one erratum below. A block that reads 0x75F3 is
+release 1.3, or release 1.3C, which is the RTL of release 1.3 in a smaller layout and behaves
+exactly as release 1.3 at its ports and registers. The ID names the RTL release, and the SoC tells
+the two layouts apart by their views. A block that reads 0x75F2 is
 release 1.2, which has the same log and clear as release 1.3 and the errata below. A
 block that reads 0x75F1 is release 1.0 or 1.1. Until a lookup has found a parity error, no register
 tells these two apart, because release 1.1 reads 0 at address 0x05 as release 1.0 does. Once an
@@ -751,11 +766,11 @@ VALID at 0, so it never writes. On release 1.1 it ends as well, but the errors t
 shows for release 1.1 can be erased, and a count that rose by more than the log shows tells you
 that this happened.
 
-Errata of releases 1.0 to 1.3
+Errata of releases 1.0 to 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 1.3 depart from this document in the cases below, each in the releases that the
-second column names. Release 1.4 meets the document in all of them.
+Releases 1.0 to 1.4 depart from this document in the cases below, each in the releases that the
+second column names. Release 1.5 meets the document in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -819,6 +834,17 @@ second column names. Release 1.4 meets the document in all of them.
      - Raise ``mbist_mode`` only with no transfer in flight: stop offering snoops and CACHEs, take
        every completion and CACHE response, and wait 20 more cycles for the write queues (at
        most 16 writes a bank) to drain.
+   * - A fall of ``mbist_mode`` soon after its rise
+     - 1.4
+     - The block starts clearing the filter on the synchronized fall of the pin, whether or not
+       the transfers that the ports took on ``r`` to ``r+2`` have been looked up. A snoop that
+       has not been looked up then either launches into the clear, so that one set keeps its old
+       records, or waits for the 256 cycles of the clear. Its completion is then offered in its
+       cycle 36 with the ``txn`` and count of an earlier snoop, or with undefined values after
+       power-up, and no completion carries its own ``txn``. A CACHE taken on those edges can
+       launch into the clear as well.
+     - Set ``mbist_mode`` to 0 only after STATUS bit 4 (BIST done) reads 1, or raise it only with
+       no transfer in flight as for releases 1.0 to 1.3.
    * - A snoop held in the port
      - 1.0 to 1.3
      - A snoop that waits in the port for room in its bank's write queue is compared with the
@@ -896,7 +922,10 @@ Resets and modes
        written before the macros have passed to BIST waits for them, and MBIST_CYCLES counts the
        wait.
    * - ``mbist_mode`` falls
-     - The block clears the filter and sends the flush-all as after a reset. BIST results stay
+     - The pin is synchronized as on the rise, and the ports stay closed. Once every transfer
+       that they took has been looked up and its writes are stored, the block clears the filter
+       and sends the flush-all as after a reset. When the pin falls within a few edges of its
+       rise, those transfers are first served as without BIST. BIST results stay
        readable. The shootdown and back-invalidate entries and the completions owed from before
        BIST are kept, and acknowledges that arrive after BIST count. Only a core reset ignores
        acknowledges until the flush-all acknowledge.

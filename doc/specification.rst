@@ -21,8 +21,10 @@ through the reset synchronizer and sets ID to 0x75F3. It is made as a third func
 1.2 layout (section Release 1.3 ECO). Release 1.3C is the RTL of release 1.3 in a smaller
 outline (section Release 1.3C compact layout). Release 1.4 mends six faults of release 1.3 and sets
 ID to 0x75F4. Its layout is new, built from its own netlist in the outline of release 1.3C
-(section Release 1.4). The rest of this document describes release 1.4. The release sections give
-what the earlier releases do differently.
+(section Release 1.4). Release 1.5 starts the sweep after the fall of ``mbist_mode`` only once
+the ports' transfers are served, and sets ID to 0x75F5, in a new layout of its own in the same
+outline (section Release 1.5). The rest of this document describes release 1.5. The release
+sections give what the earlier releases do differently.
 
 Normal operation
 ----------------
@@ -418,9 +420,10 @@ domain or nothing. With ``test_mode`` low the reset pins reach nothing but ``sam
 
 After the core reset, ``tsf_init_ctrl`` clears every set of every way (256 cycles, all macros in
 parallel), then starts the flush-all, and opens the ports when it is no longer busy. The fall of
-``mbist_mode`` starts the same sequence, so no March data is left in the arrays. The collars give
-the macros back on the edge at which that sweep starts, so the sweep writes through the
-functional path.
+``mbist_mode`` starts the same sequence once every transfer that the ports took is served, so no
+March data is left in the arrays. The collars give the macros back on the first edge that sees
+``mbist_active`` low, which is the earliest edge at which that sweep starts, so the sweep writes
+through the functional path.
 
 The register crossing between the ring node and ``tsf_regs`` is a four-phase level handshake.
 A reset of either side returns it to idle without a request, and the core side ignores a request
@@ -438,9 +441,8 @@ register it beside their macro, so the broadcast wire is a cycle of its own. Eac
 The ``mbist_mode`` pin reaches only its two-flop synchronizer (``u_mbist_sync``). The
 synchronized level, ``mbist_active``, closes the ports and is what the controller and the collars
 read. The macros pass to BIST only once nothing that the ports took can still reach them. The top
-level forms ``functional_idle`` from these conditions:
+level forms ``ports_served`` from these conditions:
 
-* ``mbist_active`` is high and no sweep runs;
 * the ready registers of the snoop port and of every fill port are low (``snoop_ready``,
   ``port_ready``);
 * no snoop is in the port or in cycle 1 (``snoop_next_valid``, ``snoop_launch``);
@@ -448,8 +450,9 @@ level forms ``functional_idle`` from these conditions:
 * every bank is idle, with no lookup in flight and an empty write queue (``idle`` of
   ``tsf_bank``).
 
-Once the ports are closed nothing can start a lookup or a write, so the condition stays true
-until ``mbist_active`` falls, and it can be registered.
+``functional_idle`` is ``ports_served`` while ``mbist_active`` is high and no sweep runs. Once the
+ports are closed nothing can start a lookup or a write, so the condition stays true until
+``mbist_active`` falls, and it can be registered.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +476,7 @@ until ``mbist_active`` falls, and it can be registered.
 
 The collar multiplexer is selected by ``bist_owned`` and the static ``test_mode``, so the
 functional address, data and enable paths see one multiplexer and a register with a local load.
-Ownership clears on the edge at which the sweep after the fall of ``mbist_active`` starts. A start
+Ownership clears on the first edge that sees ``mbist_active`` low. A start
 (MBIST_START in CONTROL) is taken while ``mbist_active`` is high. Before ownership it sets busy and
 waits, and the controller issues its first command one edge after ownership. MBIST_CYCLES counts
 from the write to done, so it includes the wait. The edges of the hand-over and the BIST count
@@ -595,6 +598,11 @@ Every input is driven by a repeater of the cluster's routing next to the block e
 ``BUFx4_ASAP7_75t_R``, the middle of the kit's drive range, and the clock pins too. Every output
 drives such a repeater (0.51 fF) through about 25 um of wire at 0.173 fF/um, about 4.8 fF,
 taken as 5 fF.
+
+Inside the block every data port meets one buffer next to its pin. The clock tree stage inserts
+them and keeps the wire between each pin and its buffer from timing repair, which may size the
+buffer but not remove it or put cells on that wire, so the chip and the timing model see one
+buffer's pin at each port.
 
 In the shift mode the test clock is 100 MHz. The scan inputs and the functional inputs of the
 capture cycle come from the SoC's test access registers on the same clock, and the outputs go
@@ -1418,17 +1426,72 @@ an edge of the domain's clock, and ``mbist_mode`` is read only by its synchroniz
 selecting from the synchronized copy. Like 1.3C it has no ``[frozen]`` table, because the layout is
 new.
 
-``make signoff`` is the release run of release 1.4. It builds the layout, runs the whole sign-off
-with this configuration and then the project's own checks of the final netlist and layout with
-its views (``make fixes-own-checks``). ``make signoff-1.3`` is the release run of releases 1.3 and
-1.3C, and ``make signoff-earlier`` signs off releases 1.0 to 1.2 in full. On every landing CI runs
-the lock, design, bench, coverage and mutant checks of release 1.4 and the lock, design and bench
-checks of releases 1.0 and 1.3C. It also builds the placements of releases 1.4 and 1.3C with their
-floorplan checks, proves each placed netlist equal to its RTL, runs the early sign-off on each
-placed DEF and the four-state check on each RTL.
+``make fixes-signoff`` is the release run of release 1.4. It builds the layout, runs the whole
+sign-off with this configuration and then the project's own checks of the final netlist and layout
+with its views (``make fixes-own-checks``). ``make signoff-1.3`` is the release run of releases 1.3
+and 1.3C, and ``make signoff-earlier`` signs off releases 1.0 to 1.2 in full.
 
 Layout of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~
 
 The layout is built as the release 1.3C layout, from the release 1.4 netlist, and its run record
 gives the figures.
+
+Release 1.5
+-----------
+
+Release 1.5 is the RTL of release 1.4 with the sweep after the fall of ``mbist_mode`` mended, and
+it reads ID 0x75F5, so that software can tell it from release 1.4. Its ports and protocols are those
+of release 1.4, and release 1.4's behaviour in this case is listed as an erratum in the
+Interlaken-TSF interface document (section Releases). The RTL and bench changes are two patches
+under ``eco/mbist_fall`` on top of those of release 1.4, applied to copies in
+``build/mbist_fall``. The bench keeps the twelve runs of release 1.4 and adds its cases to the
+``mbist`` run (``eco/mbist_fall/bench_runs.mk``).
+
+Sweep after the fall of ``mbist_mode``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 ``tsf_init_ctrl`` starts the sweep on the first edge that sees ``mbist_active``
+low, whatever the ports took on the edges after the rise. The Interlaken-TSF interface document
+lists what a snoop then sees (section Releases, subsection Errata of releases 1.0 to 1.4).
+
+Release 1.5 adds the state ``HOLD`` to ``tsf_init_ctrl``. On the edge after the fall of
+``mbist_active`` the controller enters ``SWEEP`` if ``ports_served`` holds, as release 1.4 did,
+and ``HOLD`` if it does not. ``HOLD`` keeps the ports closed, lets the banks launch and drain as
+in normal operation, and moves to ``SWEEP`` on the first edge at which ``ports_served`` holds with
+``mbist_active`` low. It stays in ``HOLD`` while ``mbist_active`` is high again, because BIST may
+then own the macros. The same ``ports_served`` gates the hand-over on the rise, so every
+transfer that the ports take around a rise and a fall is looked up, written and completed as
+without BIST before the filter is cleared. When BIST has run, the ports have long been served, and
+the sweep starts on the same edge as in release 1.4. STATUS reads neither ready nor sweep running
+while the controller holds. An assertion in ``tsf`` checks that no sweep cycle meets a transfer
+that the ports took, beside the one in ``tsf_bank`` that no lookup launches into the sweep.
+
+Sign-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is signed off with ``signoff/tsf_mbist_fall.toml`` (``tsf_mbist_fall``). It includes
+the locked limits of release 1.3C (``signoff/tsf_compact.limits.toml``) unchanged, and reads the
+1.5 RTL, its bench runs (``eco/mbist_fall/design.json``), the synthesized 1.5 netlist and the final
+DEF and GDS in ``build/mbist_fall/layout``. Its modes, constraints, port budgets and exceptions are
+those of release 1.4. ``mbist_mode`` has a crossing entry of its own, whose reason states that the
+pin may change with the clocks running, since the ports, the collars and the initialization act
+on its synchronized copy and wait for the ports' transfers on both edges. Each mode's constraints
+hold the pin at that mode's value, so the crossing check finds no path from it and takes the entry
+on its reason.
+
+``make signoff`` is the release run of release 1.5. It builds the layout, runs the whole sign-off
+with this configuration and then the project's own checks of the final netlist and layout with
+its views (``make mbist_fall-own-checks``). ``make fixes-signoff`` is the release run of release
+1.4. On every landing CI runs the lock, design, bench, coverage and mutant checks of release 1.5
+and the lock, design and bench checks of releases 1.0 and 1.4. It also builds the placements of
+releases 1.5 and 1.4, proves each placed netlist equal to its RTL, runs the early sign-off on each
+placed DEF and the four-state check on each RTL, and runs the floorplan checks on faulty copies of
+the 1.5 placement.
+
+Layout of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout is built as the release 1.4 layout, from the release 1.5 netlist
+(``flow/layouts.mk``), with the port buffers kept from timing repair (section Port drivers and
+loads), which the layouts of 1.3C and 1.4 did not do. Its run record gives the figures.
