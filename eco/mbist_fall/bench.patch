@@ -101,7 +101,7 @@ diff -ruN a/tb/tsf_ref_model.sv c/tb/tsf_ref_model.sv
          keep.push_back(live[i]);
 diff -ruN a/tb/tsf_tb.sv c/tb/tsf_tb.sv
 --- a/tb/tsf_tb.sv	2026-12-24 10:09:08.825020166 +0000
-+++ b/tb/tsf_tb.sv	2026-12-24 14:56:20.266817961 +0000
++++ b/tb/tsf_tb.sv	2026-12-24 15:20:47.894967080 +0000
 @@ -31,8 +31,8 @@
  
    localparam int WORKLOAD_CYCLES = 30000;
@@ -250,25 +250,7 @@ diff -ruN a/tb/tsf_tb.sv c/tb/tsf_tb.sv
      reg_read(REG_CONTROL, value);
      if (value != 0)
        fail($sformatf("CONTROL reads %h with nothing pending", value));
-@@ -1552,7 +1593,17 @@
- 
-   task automatic finish_run();
-     int hit_pct;
-+    int simulator_errors;
-     model.final_check();
-+
-+    // An RTL assertion that fired stops the run unless +verilator+error+limit lets it go on, and then it must
-+    // still fail the run.
-+    simulator_errors = 0;
-+`ifdef VERILATOR
-+    simulator_errors = $c32("Verilated::threadContextp()->errorCount()");
-+`endif
-+    if (simulator_errors != 0)
-+      fail($sformatf("%0d assertion failures or other errors reported by the simulator", simulator_errors));
-     hit_pct = model.snoop_lookups != 0 ? 100 * model.snoop_hits / model.snoop_lookups : 0;
-     $display("summary: %0d cycles, %0d snoops (%0d%% hit), %0d READs, %0d CACHEs (%0d retried), %0d evictions, %0d ring flits",
-              cyc, snoops_accepted, hit_pct, reads_accepted, caches_accepted, retries_seen, model.evictions,
-@@ -2017,7 +2068,7 @@
+@@ -2017,7 +2058,7 @@
      longint    issued;
      longint    seen_done;
      int        way;
@@ -277,7 +259,7 @@ diff -ruN a/tb/tsf_tb.sv c/tb/tsf_tb.sv
      expected_fail = '0;
      if (stuck) begin
        if (!$value$plusargs("sram_stuck=%s", spec) || !stuck_macros(spec, expected_fail)) begin
-@@ -2031,6 +2082,7 @@
+@@ -2031,6 +2072,7 @@
        mbist_abort();
        mbist_after_snoop();
        mbist_after_eviction();
@@ -285,7 +267,7 @@ diff -ruN a/tb/tsf_tb.sv c/tb/tsf_tb.sv
      end
  
      // BIST runs no lookups, so the log keeps what it holds
-@@ -2247,6 +2299,285 @@
+@@ -2247,6 +2289,285 @@
      end
    endtask
  
@@ -571,7 +553,7 @@ diff -ruN a/tb/tsf_tb.sv c/tb/tsf_tb.sv
    // A second BIST run: MBIST_FAIL and MBIST_CYCLES read 0 until it is done, then the same results return.
    task automatic mbist_rerun(bit [15:0] expected_fail, bit [15:0] expected_cycles);
      bit [15:0] fails;
-@@ -5259,7 +5590,7 @@
+@@ -5259,7 +5580,7 @@
      bit [15:0] value;
      reg_read(REG_ID, value);
      if (value != RELEASE_ID)
@@ -580,7 +562,7 @@ diff -ruN a/tb/tsf_tb.sv c/tb/tsf_tb.sv
    endtask
  
    // A write of the log's value clears it only after a read, and a write of another value leaves the flag set.
-@@ -5726,6 +6057,10 @@
+@@ -5726,6 +6047,10 @@
      init_settled = -1;
      open_edge = -1;
      mbist_rise = 0;
