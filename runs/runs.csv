@@ -79,3 +79,12 @@ gatesim-fixes-680273e,signoff,,,,,,,signoff run signoff/tsf_fixes.toml --only ga
 ci-680273e,ci,,,,,,,.ci/run on a clean clone of 680273e: 13 passed 0 failed in 3200 s beside the release run signoff-680273e; ci-signoff-fixes 912 s; fixes-early 782 s; compact-early 672 s
 signoff-680273e,signoff,0.0530,0.000,0.00832,,0,9573.4,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 680273e in 5195 s beside CI: final DEF c9c31cf1 as the working build; SIGNOFF PASS tsf_fixes (27; lock not applicable outside the project folder and passed on the working tree); own checks and views pass; runs/signoff.csv gained the tsf_fixes rows
 drc-fixes-seeds,drc,,,,,0,,signoff/tsf_fixes.toml --only drc --seed 2 to 10 -j 4 on the 1.4 DEF c9c31cf1: every draw 0 judged markers; with the release run's draw 196 of 260 windows hold 90.22% of the signal wire
+mbist_fall-layout-first,9_eco,0.0442,0.000,0.0080,50,0,,release 1.5 (RTL of 3b9683c) make mbist_fall-gds in the 1.3C outline: 46642 cells; 50 edges over the reserve all under strap groups; detailed routing 0 violations; ECO stage repaired nothing
+signoff-mbist_fall-first,signoff,0.0474,0.000,0.00743,,0,9476.9,make mbist_fall-signoff on the first 1.5 layout with a bench that changed only the ID: 28 checks pass and record fails (no row yet); own checks: views-check FAIL (ack_data[13] func SS model -12.1 ps setup +10.3 ps hold against flat; timing repair had left 166 of 831 ports without their buffer and ack_data[13] drove 23.7 fF of wire)
+mbist_fall-layout,9_eco,0.0343,0.000,0.0085,64,0,,release 1.5 make mbist_fall-gds with the port nets kept from timing repair (d80266e): 831 port nets kept; 64 edges over the reserve all under strap groups; detailed routing 0 violations; ECO stage repaired nothing; final DEF ca0beaa1; views and views-check pass (model against flat -8.1 to +3.7 ps setup and -3.4 to +7.2 ps hold)
+bench-mbist_fall,bench,,,,,,,release 1.5 bench (Verilator -O0) on the 1.5 RTL: 12 of 12 runs pass; on the 1.4 RTL: 12 of 12 fail (mbist on its new checks then the tsf_bank assertion; eleven on the ID); mbist run with the tsf_bank assertion out of the 1.4 RTL: 41 errors in eleven of fifteen cases; three mutants of the mend all caught by the bench's checks
+signoff-d80266e-stopped,signoff,,,,,,,clean-checkout make signoff of d80266e stopped after design failed bench/dpi: the bench called out of SystemVerilog ($c32) to count simulator errors; the call was removed in 7994e0d
+signoff-mbist_fall-bench-7994e0d,signoff,,,,,,,signoff run signoff/tsf_mbist_fall.toml --only design then --only bench on the working build of 7994e0d: design 14 of 14 and bench 16 of 16 pass (692 s at -j 14); mbist 5124 cycles; snoop to invalidate 7
+ci-7994e0d,ci,,,,,,,.ci/run on a clean clone of 7994e0d: 13 passed 0 failed in 4261 s beside the release run signoff-7994e0d and DRC draws; ci-signoff-mbist-fall 1261 s (mutant survivor 101); mbist_fall-early 1006 s; fixes-early 1048 s
+signoff-7994e0d,signoff,0.0439,0.000,0.00791,,0,9467.5,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 7994e0d beside the project folder in 6323 s beside CI and DRC draws: final DEF ca0beaa1 as the working build; SIGNOFF PASS tsf_mbist_fall (28 with lock); own checks and views pass (models -8.1 to +7.2 ps of flat); runs/signoff.csv gained the tsf_mbist_fall rows
+drc-mbist_fall-seeds,drc,,,,,0,,signoff/tsf_mbist_fall.toml --only drc --seed 2 to 11 -j 4 on the 1.5 DEF ca0beaa1: every draw 0 judged markers; with the release run's draw 203 of 260 windows hold 91.95% of the signal wire

@@ -101,3 +101,20 @@ tsf_log_clear,setup_slack_ns,0.027597
 tsf_log_clear,synth_cells,46325
 tsf_log_clear,timed_endpoints,97702
 tsf_log_clear,wire_length_um,498453
+tsf_mbist_fall,bench_fills_per_cycle,1
+tsf_mbist_fall,bench_mbist_cycles,5124
+tsf_mbist_fall,bench_snoop_to_invalidate_cycles,7
+tsf_mbist_fall,bench_snoops_per_cycle,1
+tsf_mbist_fall,cell_area_um2,9467.46
+tsf_mbist_fall,core_area_um2,23620.1
+tsf_mbist_fall,die_area_um2,24303
+tsf_mbist_fall,excepted_endpoints,458
+tsf_mbist_fall,exceptions,20
+tsf_mbist_fall,hold_slack_ns,0.00791
+tsf_mbist_fall,max_delays_ns,11
+tsf_mbist_fall,period_ns,1
+tsf_mbist_fall,power_mw,86.3953
+tsf_mbist_fall,setup_slack_ns,0.043902
+tsf_mbist_fall,synth_cells,46626
+tsf_mbist_fall,timed_endpoints,98495
+tsf_mbist_fall,wire_length_um,520520
