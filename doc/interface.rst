@@ -433,7 +433,9 @@ Registers
      - RO
      - Bit 0 ready, bit 1 sweep running, bit 2 flush-all busy, bit 3 BIST running, bit 4 BIST
        done, bit 5 BIST passed. Bit 0 reads 1 once the sweep and the flush-all after the last
-       core reset or BIST have ended, and it stays 1 while ``mbist_mode`` is high.
+       core reset or fall of ``mbist_mode`` have ended, and it stays 1 while ``mbist_mode`` is
+       high. From a fall it reads 0 until that sweep and flush-all have ended, also if the pin
+       rises again before the sweep has begun.
    * - 0x03
      - MBIST_FAIL
      - RO
