@@ -88,3 +88,4 @@ signoff-mbist_fall-bench-7994e0d,signoff,,,,,,,signoff run signoff/tsf_mbist_fal
 ci-7994e0d,ci,,,,,,,.ci/run on a clean clone of 7994e0d: 13 passed 0 failed in 4261 s beside the release run signoff-7994e0d and DRC draws; ci-signoff-mbist-fall 1261 s (mutant survivor 101); mbist_fall-early 1006 s; fixes-early 1048 s
 signoff-7994e0d,signoff,0.0439,0.000,0.00791,,0,9467.5,clean-checkout make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record of 7994e0d beside the project folder in 6323 s beside CI and DRC draws: final DEF ca0beaa1 as the working build; SIGNOFF PASS tsf_mbist_fall (28 with lock); own checks and views pass (models -8.1 to +7.2 ps of flat); runs/signoff.csv gained the tsf_mbist_fall rows
 drc-mbist_fall-seeds,drc,,,,,0,,signoff/tsf_mbist_fall.toml --only drc --seed 2 to 11 -j 4 on the 1.5 DEF ca0beaa1: every draw 0 judged markers; with the release run's draw 203 of 260 windows hold 91.95% of the signal wire
+ci-cb69512,ci,,,,,,,.ci/run on a clean clone of cb69512 (the release 1.5 record): 13 passed 0 failed in 3703 s with no other run beside it; ci-signoff-mbist-fall 1028 s; mbist_fall-early 783 s

@@ -96,8 +96,9 @@ estimates.
   proof of each placed netlist against its RTL, the early sign-off of each placed DEF and the
   four-state check of each RTL. Of release 1.0 it runs only the bench in the sign-off. Release
   1.3C left CI at `3b9683c`. The ECO flows of 1.1 to 1.3, their benches and the netlist patch's own
-  checks (`make eco-patch-fails`) are outside CI. CI passed on `7994e0d` (13 steps) in 4,261 s beside the release run, most of it
-  in the sign-off of 1.5 and the two early sign-offs.
+  checks (`make eco-patch-fails`) are outside CI. CI passed on `7994e0d` (13 steps) in 4,261 s beside the release run, and on `cb69512` in
+  3,703 s with no other run beside it, most of it in the sign-off of 1.5 and the two early
+  sign-offs.
 - Eleven DRC draws ran on the 1.5 layout, all clean. They cover 203 of its 260 windows and 91.95%
   of the signal wire, short of the 95% sought, so 8.05% of the wire was not drawn
   (`runs/mbist_fall.rst`, section DRC draws).
